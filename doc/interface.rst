@@ -1,0 +1,466 @@
+Interface
+=========
+
+Marowijne-BC is seen from outside through four valid/ready links on the south edge, a request/acknowledge configuration
+port on the east edge, two clocks, two resets and the scan pins. This page specifies everything that can be observed at
+those ports, and at the ports of the hardened caller partition, fully enough to build a checking testbench from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 943 ps (1.06 GHz); every link is sampled on its rising edge
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to both clocks
+   * - ``cfg_clk``
+     - in
+     - configuration clock, 10 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - configuration reset, active low, asynchronous to both clocks
+
+Both resets are taken through two-stage synchronizers and act synchronously inside. A reset must be held for its
+minimum length with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``cfg_clk`` cycles, whichever is longer
+     - the whole core domain: ports, dispatch, credits, both merges, the register fabric, every caller, ``RUN``, ``SHIFT``,
+       ``WADDR`` and the counters. Weight store contents are kept.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - the configuration half of the bridge: ``cfg_ack``, ``cfg_rdata`` and ``cfg_err`` go low
+
+The 64 cycles cover the synchronizer, the registered reset that is sent to each caller, the register fabric's depth of
+eight stages in each direction, and two ``cfg_clk`` cycles seen from the core side.
+
+While the core domain is in reset, ``pls_ready`` and ``sti_ready`` are low and ``sto_valid`` and ``call_valid`` are low.
+They reach that state at most three ``clk`` cycles after ``rst_n`` falls. A beat accepted in those cycles is lost with
+every other chunk, pulse, call record and state held in the core domain. The first beat can be accepted in the first
+cycle after the synchronized reset ends, at most three cycles after ``rst_n`` rises.
+
+A reset of one domain alone leaves the other domain working:
+
+- ``rst_n`` alone: a configuration access that starts while the core domain is in reset ends with ``cfg_err`` set,
+  ``cfg_rdata`` zero and no effect. An access that is in flight when ``rst_n`` falls ends with ``cfg_err`` set and may
+  or may not have taken effect. After ``rst_n`` rises, the core half accepts a request only once it has seen
+  ``cfg_req`` low, so a request that was answered during the reset is never performed.
+- ``cfg_rst_n`` alone: the core domain and its traffic carry on. An access in flight may have taken effect, and its
+  acknowledge is not given. After the reset, the next access starts once the core half has dropped its own
+  acknowledge, which it does when it sees the request low.
+
+Links
+-----
+
+Every link moves a beat on a rising edge of ``clk`` at which its valid and ready are both high. A sender that raises
+valid keeps it high, with its data unchanged, until the beat moves. Ready may rise and fall at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - direction
+     - signals
+     - beats of one transfer
+   * - ``sti_``
+     - in
+     - ``sti_valid``, ``sti_ready``, ``sti_data[127:0]``, ``sti_last``
+     - a state header, then four state beats; ``sti_last`` is high on the fourth state beat only
+   * - ``pls_``
+     - in
+     - ``pls_valid``, ``pls_ready``, ``pls_data[127:0]``, ``pls_last``
+     - one pulse a beat; ``pls_last`` is high on the last pulse of a chunk
+   * - ``sto_``
+     - out
+     - ``sto_valid``, ``sto_ready``, ``sto_data[127:0]``, ``sto_last``
+     - a state header, then four state beats; ``sto_last`` is high on the fourth state beat only
+   * - ``call_``
+     - out
+     - ``call_valid``, ``call_ready``, ``call_data[63:0]``
+     - one call record a beat
+
+The k-th state transfer on ``sti_`` belongs to the k-th chunk on ``pls_``. The chunk's length in the header must equal
+the number of its pulses, and every pulse of a chunk carries the header's well. A sender that breaks either rule gets
+undefined calls and may stall the design until the next ``rst_n``.
+
+State header (``sti_`` and ``sto_``, first beat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 5:0
+     - ``well``
+     - well number
+   * - 7:6
+     -
+     - zero
+   * - 15:8
+     - ``length``
+     - pulses in the chunk, 1 to 128
+   * - 23:16
+     - ``tag``
+     - returned unchanged on ``sto_``
+   * - 26:24
+     - ``instance``
+     - ``sto_`` only: the caller that ran the chunk; zero on ``sti_`` and ignored
+   * - 31:27
+     -
+     - zero
+   * - 39:32
+     - ``calls``
+     - ``sto_`` only: call records sent for the chunk, 0 to 128; ignored on ``sti_``
+   * - 127:40
+     -
+     - zero on ``sto_``, ignored on ``sti_``
+
+State beat k (k = 0 to 3) carries hidden values h[16k] to h[16k + 15], with h[16k + i] in bits 8i + 7 to 8i as a
+two's-complement byte.
+
+Pulse beat (``pls_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 95:0
+     - ``features``
+     - feature k (k = 0 to 11) in bits 8k + 7 to 8k, two's complement
+   * - 101:96
+     - ``well``
+     - the chunk's well
+   * - 111:102
+     -
+     - ignored
+   * - 127:112
+     - ``index``
+     - pulse index, returned in the call record
+
+Call record (``call_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 15:0
+     - ``index``
+     - the pulse's index
+   * - 21:16
+     - ``well``
+     - the chunk's well
+   * - 23:22
+     -
+     - zero
+   * - 26:24
+     - ``label``
+     - 1 A, 2 C, 3 G, 4 T, 5 deletion, 6 merge
+   * - 27
+     -
+     - zero
+   * - 30:28
+     - ``instance``
+     - the caller that ran the pulse
+   * - 31
+     -
+     - zero
+   * - 63:32
+     - ``score``
+     - the winning label's logit, sign-extended to 32 bits
+
+Ordering
+--------
+
+Each pulse gives at most one call record, in the order of the pulses within the chunk. A pulse whose winning label is
+blank (label 0) gives none. The outcome of every case in which transfers meet is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - records and the state of one chunk
+     - every call record of a chunk leaves on ``call_`` before the first beat of its state leaves on ``sto_``, also when
+       either output is held back by its ready
+   * - records of chunks on different callers
+     - their interleaving on ``call_`` is free; records of one caller keep their order
+   * - states of chunks on different callers
+     - their order on ``sto_`` is free; the beats of one state transfer are never interleaved with another's
+   * - two chunks for one caller
+     - they run in arrival order, and their states return in that order
+   * - several chunks of one well
+     - the sender must not send a well's next chunk before its state has returned on ``sto_``; the design does not
+       check this
+   * - a state header and no caller with room
+     - ``sti_ready`` stays low until a running caller has a free well slot and pulse credits for the whole chunk
+   * - several callers with room
+     - the next caller in round-robin order after the last one chosen takes the chunk
+   * - a credit returning in the cycle a dispatch is decided
+     - the decision uses the counters before that credit; the credit counts from the next cycle, so a caller with
+       exactly enough room after the return is chosen one cycle later
+   * - a caller stopped (``RUN`` cleared) with chunks in it
+     - it receives no new chunk from the next dispatch decision on, finishes every chunk it holds and then reports
+       idle; chunks already decided for it are delivered and finished
+
+A chunk of ``length`` pulses is finished on one caller in ``length`` times the cycles a pulse takes, 976 at 16 lanes,
+once its pulses are present. The ``call_`` and ``sto_`` outputs hold the engine back only when their queues are full.
+
+Configuration port
+------------------
+
+The port is a four-phase handshake on ``cfg_clk``. Every input is captured, and every output is driven, by ``cfg_clk``
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``cfg_req``
+     - in
+     - raised to start an access, held until ``cfg_ack`` is high, then lowered
+   * - ``cfg_we``
+     - in
+     - 1 for a write, 0 for a read; stable while ``cfg_req`` is high
+   * - ``cfg_addr[15:0]``
+     - in
+     - word address; stable while ``cfg_req`` is high
+   * - ``cfg_wdata[31:0]``
+     - in
+     - write data; stable while ``cfg_req`` is high
+   * - ``cfg_ack``
+     - out
+     - raised once the access is done, lowered after ``cfg_req`` is seen low
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data, valid while ``cfg_ack`` is high; zero for writes and refused accesses
+   * - ``cfg_err``
+     - out
+     - valid while ``cfg_ack`` is high: the access was refused and had no effect
+
+The host raises ``cfg_req`` only while ``cfg_ack`` is low. Address bits 15 to 12 pick the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr[15:12]``
+     - target
+   * - 0 to 7
+     - caller 0 to 7, register ``cfg_addr[11:0]``
+   * - 8
+     - all callers, writes only; a read is refused
+   * - 15
+     - the top, register ``cfg_addr[11:0]``
+   * - 9 to 14
+     - none; every access is refused
+
+An access to an address with no register, a write to a read-only register and a refused guarded access all end with
+``cfg_err`` set and no effect.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0xF000
+     - ``ID``
+     - read
+     - 0x4D420108
+     - bits 31:16 0x4D42, bits 15:8 version 1, bits 7:0 number of callers (8)
+   * - 0xF001
+     - ``RUN``
+     - read, write
+     - 0
+     - bit i lets caller i take new chunks; bits 31:8 read zero and are ignored
+   * - 0xF002
+     - ``IDLE``
+     - read
+     - 0xFF
+     - bit i is set while caller i is stopped and idle
+   * - 0xF003
+     - ``CHUNKS``
+     - read
+     - 0
+     - chunks dispatched, counting modulo 2^32
+
+Caller i is stopped and idle when its ``RUN`` bit is clear, every credit of it is back at the top, no beat for it is
+queued in the top, and it reports that it holds no chunk (``reg_idle``).
+
+Caller registers
+----------------
+
+Caller i's registers lie at 0xi000 plus the offset below. Guarded accesses are refused unless the target caller is stopped
+and idle. A broadcast write (0x8000 plus the offset) goes to every caller, and a guarded one is refused, and reaches no
+caller, unless all eight are stopped and idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4D4201nn
+     - bits 7:0 the number of lanes (nn), bits 15:8 version 1, bits 31:16 0x4D42
+   * - 0x001
+     - ``STATUS``
+     - read
+     - 0x00000001
+     - bit 0 holds no chunk, bits 14:8 well slots in use, bits 23:16 pulses in the pulse FIFO
+   * - 0x002
+     - ``SHIFT``
+     - read; write guarded
+     - 0
+     - requantization shifts: bits 3:0 for r, 7:4 for z, 11:8 for n
+   * - 0x004
+     - ``WADDR``
+     - read, write, both guarded
+     - 0
+     - bits 9:0 weight word address
+   * - 0x008 to 0x00B
+     - ``WDATA0`` to ``WDATA3``
+     - read, write, both guarded
+     - 0
+     - parts 0 to 3 (bits 31:0 to 127:96) of a weight word
+   * - 0x010
+     - ``PULSES``
+     - read
+     - 0
+     - pulses finished, modulo 2^32
+   * - 0x011
+     - ``CALLS``
+     - read
+     - 0
+     - call records sent, modulo 2^32
+   * - 0x012
+     - ``CHUNKS``
+     - read
+     - 0
+     - chunks finished (states sent), modulo 2^32
+
+A write to ``WDATAp`` stores part p in a holding register. A write to ``WDATA3`` then writes the word made of the four
+held parts at ``WADDR`` and increments ``WADDR``, wrapping from 1023 to 0. A read of ``WDATAp`` returns part p of the
+stored word at ``WADDR`` and leaves ``WADDR`` alone. A read of ``SHIFT`` is not guarded.
+
+Weights and ``SHIFT`` are guarded because the lanes read one weight word in every cycle of a pulse and requantize every
+row with ``SHIFT``. A change in mid-pulse would mix old and new values in one well's state, which then carries into every
+later chunk of that well.
+
+Configuration cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a weight or ``WADDR`` access, or a ``SHIFT`` write, to a caller that is running or holds a chunk
+     - refused with ``cfg_err``; the traffic and the caller's results are unchanged
+   * - a broadcast guarded write while any caller is running or holds a chunk
+     - refused with ``cfg_err``; no caller is changed
+   * - a broadcast read
+     - refused with ``cfg_err``
+   * - a ``RUN`` write while chunks flow
+     - takes effect at the next dispatch decision; see the ordering cases
+   * - an access while ``rst_n`` is asserted
+     - refused with ``cfg_err``, whatever its address
+   * - ``cfg_req`` still high when ``rst_n`` rises
+     - ignored until ``cfg_req`` has been seen low
+
+Caller partition ports
+----------------------
+
+Each caller (``mbc_caller``) is a hardened partition. Its ports are registered inside it. The links have the formats
+above; the caller leaves ``instance`` zero in records and headers, and the top fills it in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, from a register of the top
+   * - ``sti_*``, ``pls_*``
+     - in
+     - the caller's input links; the top sends only chunks for which the caller has room
+   * - ``sto_*``, ``call_*``
+     - out
+     - the caller's output links
+   * - ``crd_pulse``
+     - out
+     - one cycle high for each pulse FIFO entry freed
+   * - ``crd_well``
+     - out
+     - one cycle high for each well slot freed, after the slot's last ``sto_`` beat has moved
+   * - ``reg_req``
+     - in
+     - one cycle high to start a register access
+   * - ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     - the access, valid with ``reg_req``
+   * - ``reg_ack``
+     - out
+     - one cycle high, one or more cycles after ``reg_req``, to end the access
+   * - ``reg_rdata[31:0]``, ``reg_err``
+     - out
+     - valid with ``reg_ack``
+   * - ``reg_idle``
+     - out
+     - the caller holds no chunk, pulse, state or call record
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan shift enable and the four chains
+
+At most one register access is open at a time. A caller starts with 128 pulse credits and 64 well credits.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain and opens every clock gate
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - chain k of caller i on bit 4i + k; bits 32 to 34 the top's ``clk`` chains, bit 35 its ``cfg_clk`` chain
+
+Every flip-flop but the synchronizer stages is on a chain. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high.
