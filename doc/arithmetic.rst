@@ -82,7 +82,10 @@ For each unit j, with shifts sr, sz and sn from ``SHIFT``:
 - z[j] = sig(rq(A[64 + j] + bz[j], sz))
 - P[j] = AX[j] + bnx[j] + ((r[j] (AH[j] + bnh[j])) >> 7), with an arithmetic shift that rounds toward minus infinity
 - n[j] = tanh(rq(P[j], sn))
-- h'[j] = sat8(n[j] + ((z[j] (h[j] - n[j]) + 64) >> 7)), again with an arithmetic shift
+- h'[j] = n[j] + ((z[j] (h[j] - n[j]) + 64) >> 7), again with an arithmetic shift
+
+h'[j] always lies between n[j] and h[j], so the update needs no saturation. The product r[j] (AH[j] + bnh[j])
+takes 29 signed bits before its shift, while P[j] fits in 22.
 
 The output layer reads h'. The label is the smallest k whose O[k] is largest. A label other than 0 gives a call record
 whose ``score`` is O[label]. h' becomes h for the next pulse of the chunk, and the state returned after the chunk's
@@ -105,7 +108,7 @@ consecutive words come from four different macros.
    * - 14,592 to 15,039
      - output weights: for each column c from 0 to 63, Wo[0][c] to Wo[6][c]
    * - 15,040 to 15,295
-     - br[0..63] and bz[0..63], two bytes each, low byte first
+     - br[0] to br[63], then bz[0] to bz[63], two bytes each, low byte first
    * - 15,296 to 15,551
      - bnx[j] then bnh[j], for j from 0 to 63, two bytes each, low byte first
    * - 15,552 to 15,565

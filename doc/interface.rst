@@ -109,7 +109,7 @@ State header (``sti_`` and ``sto_``, first beat):
      - well number
    * - 7:6
      -
-     - zero
+     - zero on ``sto_``, ignored on ``sti_``
    * - 15:8
      - ``length``
      - pulses in the chunk, 1 to 128
@@ -121,7 +121,7 @@ State header (``sti_`` and ``sto_``, first beat):
      - ``sto_`` only: the caller that ran the chunk; zero on ``sti_`` and ignored
    * - 31:27
      -
-     - zero
+     - zero on ``sto_``, ignored on ``sti_``
    * - 39:32
      - ``calls``
      - ``sto_`` only: call records sent for the chunk, 0 to 128; ignored on ``sti_``
@@ -340,12 +340,12 @@ caller, unless all eight are stopped and idle.
      - ``SHIFT``
      - read; write guarded
      - 0
-     - requantization shifts: bits 3:0 for r, 7:4 for z, 11:8 for n
+     - requantization shifts: bits 3:0 for r, 7:4 for z, 11:8 for n; bits 31:12 read zero
    * - 0x004
      - ``WADDR``
      - read, write, both guarded
      - 0
-     - bits 9:0 weight word address
+     - bits 9:0 weight word address; bits 31:10 read zero
    * - 0x008 to 0x00B
      - ``WDATA0`` to ``WDATA3``
      - read, write, both guarded

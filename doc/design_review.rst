@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the level boundary and the corners, the clock and power plans, and the design's own
+hazards. Each finding below was fixed in the plan before design work, and each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The B0 configuration included the A0 limits, so its 120 ps transition limit and 10 ps hold uncertainty could
+       not bind (an included value cannot be tightened, and the first matching clock entry wins). B0 would have been
+       judged at A0's limits.
+     - high
+     - The locked limits are split into a ``_base`` file for both revisions and an A0 file. The B0 configurations
+       include only ``_base`` and add the B0 targets.
+     - an early run of each B0 configuration on an A0 SDC, which must fail ``sdc``; the B0 sign-off runs
+   * - R2
+     - ``rst_n`` is released while the host still holds ``cfg_req`` for an access already answered with ``cfg_err``
+       during reset. The core half performs it and sends a stray acknowledge, which ends the host's next access with
+       stale data.
+     - high
+     - After reset the core half accepts a request only once it has seen it low. The interface gives the outcome of an
+       access in flight at reset and a minimum reset length covering two ``cfg_clk`` cycles and the fabric's depth.
+     - bench run ``reset_handshake``
+   * - R3
+     - ``cfg_`` inputs fed straight into core-domain synchronizers miss the 0.9 ns crossing bound by about 3 ns against
+       their 4 ns input delay, and a write goes through while only ``cfg_rst_n`` is asserted.
+     - high
+     - Every ``cfg_`` input and output is a ``cfg_clk`` flip-flop cleared by ``cfg_rst_n``. Only those flip-flops cross
+       to ``clk``.
+     - sign-off ``crossings``, ``constrained`` and ``slack`` at the top; bench run ``reset_cfg``
+   * - R4
+     - A0 closed at its own margins leaves B0 over its 4% budget: about 4,000 hold buffers on macro inputs per caller,
+       half of the repaired endpoints under 5 ps, and about 2,000 nets over a lower caller at 110 to 140 ps.
+     - high
+     - Macro clock pins lead their driving registers by planned skew. Drivers of crossing nets are sized for 120 ps at
+       the far end. A0 hold repair keeps a margin. The first full pass reports the B0 exposure and counts a trial ECO.
+     - hold-buffer area script; B0 exposure report; B0 ``frozen`` figures against 4%
+   * - R5
+     - The top balanced its band registers against the callers' clock pins, but caller flip-flops clock later by their
+       own insertion delay. At FF, hold from a band register into a caller misses by about 45 ps on about 2,500 inputs.
+     - high
+     - The top's tree clocks the band registers at the callers' mean register arrival at each corner, taken from the
+       callers' timing views.
+     - flat timing script at both corners; hold-buffer area at the top
+   * - R6
+     - The stages gave a turn of 14 cycles at 16 lanes, over the 12 allowed.
+     - medium
+     - The output group reads the next-state register in column order, so it needs only bytes finished in earlier
+       groups and starts in the next cycle. The turn is one cycle.
+     - sequencer assertions; the bench's record spacing of 976 cycles; ``FIGURE pulses_per_ms``
+   * - R7
+     - With no gap between groups, the next group's first product overwrites the accumulators one cycle after the last
+       accumulate, and an activation unit taking one row a cycle loses most of a group.
+     - medium
+     - Each lane has a 48-bit result register loaded at the group's end, which the activation unit drains.
+     - bit-exact comparison with the model in every bench run
+   * - R8
+     - The host stops every caller and writes weights while traffic runs. The top keeps dispatching to callers with
+       room, so none goes idle and every weight write fails.
+     - medium
+     - Callers leave reset stopped. A stopped caller gets no new chunks, drains and reports idle, so one caller can be
+       reloaded while the others carry traffic.
+     - bench run ``reload``
+   * - R9
+     - A caller with a fast bench of its own takes its power from that bench, and a short bench with idle lanes
+       understates both IR checks.
+     - medium
+     - The caller is tested where it stands by the top's workload.
+     - sign-off ``power`` at both levels (annotated pins, workload window)
+   * - R10
+     - Sign-off adds the specified macro power to the macro views' own 1.345 pJ a clock edge, so a caller would count
+       about 42 mW of macro power instead of 13 mW.
+     - medium
+     - The flow writes run-time copies of the three views without power tables, and the sign-off configuration names
+       them.
+     - ``power/instances.tsv`` of the caller's sign-off run
+   * - R11
+     - ``cells`` is locked at twice the estimates, and the size check allows 1.5 times that, so an 81,000-cell caller
+       would pass.
+     - medium
+     - No change. ``cells`` is a ceiling against runaway synthesis. The estimate is held by choosing ``LANES`` at trial
+       synthesis, by the reported count and by the utilization check.
+     - trial synthesis counts in ``runs/``; the utilization check
+   * - C1
+     - An output register clocked at the callers' mean register arrival leaves too little of the 445 ps for the
+       ``call_`` output budget, and inputs need hold padding to match the insertion delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the top's registers (``at_mean_arrival``), the
+       chip's convention for a balanced clock, so insertion delay is not part of the budget. The port registers stay
+       on the balanced tree, since sign-off holds registers on port paths to within 30 ps of the mean.
+     - sign-off ``slack`` and ``clocks`` (port skew) at the top in both corners
+   * - C2
+     - A register read of a weight word, or a ``SHIFT`` write, reaches a running caller while its lanes read weights
+       every cycle. One side gets the wrong word, or a pulse is requantized with two shifts.
+     - high
+     - Weight reads and writes, ``WADDR`` accesses and ``SHIFT`` writes are refused with ``cfg_err`` unless the target
+       caller is stopped and idle.
+     - bench run ``guards``
+   * - C3
+     - A broadcast weight write with one caller still busy is applied by the idle callers and refused by the busy one,
+       so the instances end up with different weights.
+     - high
+     - Each caller sends its idle status to the top, and the top refuses a guarded broadcast write, reaching no caller,
+       unless all eight are stopped and idle.
+     - bench run ``guards``

@@ -1,0 +1,142 @@
+Marowijne-BC specification
+==========================
+
+Marowijne-BC is the base caller of a real-time sequencing analysis chip. It turns pulse features from the pulse
+detector into base calls with a gated recurrent unit (GRU). Eight identical caller instances (``mbc_caller``,
+``u_caller0`` to ``u_caller7``) do the arithmetic, and a shared top (``mbc_top``) takes chunks from the read-staging
+block, hands each chunk to an instance with room, and merges the returned states and call records back onto the staging
+block's links. The design is built in ASAP7 at 1.06 GHz, as two hardened levels: the caller partition and the top.
+
+.. toctree::
+
+   interface
+   arithmetic
+   caller
+   protocol
+   design_review
+   integration
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level
+     - ``mbc_top``
+   * - hardened partition, eight copies
+     - ``mbc_caller``, instances ``u_caller0`` to ``u_caller7``
+   * - clocks
+     - ``clk`` (core, 943 ps), ``cfg_clk`` (configuration, 10 ns, asynchronous to ``clk``)
+   * - resets
+     - ``rst_n`` (core domain), ``cfg_rst_n`` (configuration domain), both active low
+   * - modes
+     - ``func``, ``shift``
+   * - revisions
+     - A0 (base targets), B0 (timing ECO on the routed A0 databases)
+   * - sizing parameter
+     - ``LANES`` of ``mbc_caller``, 16
+
+Throughput
+----------
+
+A caller takes 976 cycles a pulse at 16 lanes (doc/arithmetic.rst gives the schedule), so eight busy callers call
+8 x 1.0604 GHz / 976 = 8.69 million pulses a second, or 8,692 a millisecond. The goal of 8,550 a millisecond leaves 16
+cycles a pulse for stalls. Chunk changes cost nothing, because the next chunk's state is loaded while the first group's
+input columns run, and the last state is written back while the output group runs.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and ``cfg_clk`` on the east edge. The configuration bridge is the only
+crossing between them. In ``shift`` both clocks run at 100 MHz.
+
+Each caller builds its own tree. Its macro clock pins are hung on the tree ahead of the registers that drive them, so
+that the skew gives the 50 ps of macro input hold (55 ps with the 10% derate of the typical-only macro views) instead of
+delay buffers. The macro read paths gain the same time, which suits the 240 ps macro clock-to-output.
+
+The top's tree clocks its band registers at the callers' mean register arrival at each corner, taken from the callers'
+timing views, because the top times each caller through a view that includes the caller's own insertion delay. The
+port registers stay on the same balanced tree, since port budgets count from the mean register arrival.
+
+Resets
+------
+
+The top synchronizes ``rst_n`` and sends each caller a registered synchronous reset. Every flip-flop that needs a reset
+uses it synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. ``cfg_rst_n`` resets only the
+configuration half of the bridge. Minimum lengths and the effect of each reset alone are in doc/interface.rst.
+
+Test
+----
+
+Every flip-flop but the synchronizer stages is a scan flip-flop. Each caller has four chains, declared as ports in its
+RTL and stitched by location after placement. The top adds three chains in ``clk`` and one in ``cfg_clk``, and brings
+all 36 chains to ``scan_`` pins on the east edge. Clock gates are ``ICGx1_ASAP7_75t_R`` with their test enable on
+``scan_en``.
+
+Timing budgets
+--------------
+
+The period is 943 ps. Setup uncertainty is 28 ps, the on-chip variation derate 5% on cells and nets, and the
+typical-only macro views take 10%. A register-to-register stage keeps about 780 ps for logic and wire at the slow
+corner once clock-to-output, setup and derate are taken off. The macro clock-to-output of 218 ps becomes 240 ps, so
+every macro output goes straight into a register near its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - structure
+   * - weight macro to lanes
+     - macro, register at the pin channel, aligner, lane weight register
+   * - state to lanes
+     - state register, pipelined 64-to-1 byte select, register, broadcast to the lanes
+   * - lane
+     - operand registers, 8 x 8 multiply, product register, 24-bit accumulate in one cycle
+   * - activation
+     - bias and shift, piecewise-linear function, update multiply, saturate, at most seven stages
+   * - top to caller
+     - top register in the band, long net on M7 with repeaters, caller input register
+
+Caller ports are registered on both sides. Each caller input has 520 ps of input delay, the top's share of the link,
+and each output has 520 ps of output delay. The top's port budgets are the specification's: 380 ps input delay on
+``pls_``, 420 ps on ``sti_``, 420 ps output delay on ``sto_`` and 470 ps on ``call_``, and 4 ns each way on ``cfg_``.
+Ready outputs of the input links take the 470 ps output delay and ready inputs of the output links the 420 ps input
+delay. Scan ports in ``shift`` take 3 ns each way.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle of 736 x 368 um. The eight callers stand in two rows of four, all in R0, with 12 um channels
+between them, so four callers of 170 um and three channels take 716 um of the width. A south band of about 30 um holds
+the port registers, dispatch, both merges and the clock entry, with the configuration bridge at its east end. The
+staging block abuts the whole south edge, so ``pls_``, ``sti_``, ``sto_`` and ``call_`` pins lie there in the staging
+block's order (doc/integration.rst). ``cfg_`` and ``scan_`` pins are on the east edge.
+
+Each caller is about 170 x 158 um, so that its cells and macros fill 54% of the core. Its macros take 9,292 um2:
+four ``fakeram_256x128`` of 16.72 x 84 um, two ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeregfile_128x64``
+of 8.36 x 33.6 um. All caller pins are on the south edge on M5. The lower row connects from the band. The upper row's
+nets cross the lower callers on M7, which no caller uses, and drop into the middle channel, where repeaters for the
+long nets also go.
+
+Every macro pin lies on M4 along the macro's west edge, so macros are placed in R0 or MY only. The four weight macros
+stand along the caller's north edge as two face-to-face pairs with a pin channel of about 8 um in each pair. The lanes
+and the aligner sit below those channels. The state buffer macros stack on the east edge with their pins facing west,
+toward the state register and the activation unit in the middle. The pulse FIFO macros sit at the south-east, next to
+the ``pls_`` pins. Ingress and egress line the south edge.
+
+Power and routing
+-----------------
+
+Callers route on M1 to M6. Their grid has M1 and M2 rails with M5 and M6 straps, and their supply pins are on M6. The
+top routes signals on M1 to M7 and adds M7 and M8 straps over the whole die. The IR check feeds the top at points that
+stand for the chip's bumps on a pitch of about 40 um. The 3% drop allowed on each rail is shared as 1% in each caller
+and 2% in the top, because the two drops add.
+
+Macro power is taken as 2.0 mW for each ``fakeram_256x128``, 1.5 mW for each ``fakeram7_64x256`` and 1.0 mW for each
+``fakeregfile_128x64``, 13 mW a caller. These are estimates. The shipped macro Liberty views carry 1.345 pJ a clock edge,
+about 2.85 mW a clock pin at 1.06 GHz, which sign-off would add to these figures, so the flow writes run-time copies of
+the three views without power tables and the sign-off configurations name them. The caller's power, and with it both IR
+checks, comes from the testbench's sustained workload with every lane busy.
