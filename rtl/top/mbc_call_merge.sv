@@ -1,0 +1,94 @@
+module mbc_call_merge (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [7:0]      caller_valid,
+  output logic [7:0]      caller_ready,
+  input  logic [7:0][63:0] caller_data,
+  output logic [7:0]      record_pending,
+  output logic            call_valid,
+  input  logic            call_ready,
+  output logic [63:0]     call_data
+);
+
+  logic [7:0]      waiting;
+  logic [7:0]      pick;
+  logic [2:0]      pick_index;
+  logic [2:0]      grant_index;
+  logic [7:0]      taken;
+  logic [63:0]     merged_data;
+  logic            space_next;
+  logic [7:0]      sent_from;
+  logic [7:0][1:0] pending_count;
+
+  // a record seen but not taken is still there a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= caller_valid & ~caller_ready;
+    end
+  end
+
+  mbc_round_robin u_round_robin (
+    .request(waiting & ~caller_ready),
+    .last(grant_index),
+    .grant(pick),
+    .grant_index(pick_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      caller_ready <= '0;
+      grant_index <= 3'd7;
+    end else begin
+      caller_ready <= pick & {8{space_next}};
+      if ((|pick) && space_next) begin
+        grant_index <= pick_index;
+      end
+    end
+  end
+
+  always_comb begin
+    merged_data = '0;
+    for (int i = 0; i < 8; i++) begin
+      merged_data = merged_data | (caller_data[i] & {64{caller_ready[i]}});
+    end
+  end
+
+  assign taken = caller_valid & caller_ready;
+
+  mbc_link_out #(
+    .WIDTH(64)
+  ) u_out (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(|taken),
+    .push_data({merged_data[63:31], grant_index, merged_data[27:0]}),
+    .space_next(space_next),
+    .out_valid(call_valid),
+    .out_ready(call_ready),
+    .out_data(call_data)
+  );
+
+  // records of each caller still in the top
+  assign sent_from = {7'd0, call_valid && call_ready} << call_data[30:28];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_count <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        pending_count[i] <= pending_count[i] + 2'(taken[i]) - 2'(sent_from[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      record_pending[i] = pending_count[i] != 2'd0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+module mbc_dispatch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         head_valid,
+  input  logic [128:0] head_data,
+  output logic         head_take,
+  input  logic [7:0]   run,
+  input  logic [7:0]   crd_pulse,
+  input  logic [7:0]   crd_well,
+  output logic         order_valid,
+  output logic [2:0]   order_caller,
+  input  logic         order_pop,
+  output logic         dispatched,
+  output logic [7:0]   credits_full,
+  output logic [7:0]   sti_valid,
+  input  logic [7:0]   sti_ready,
+  output logic [127:0] sti_data,
+  output logic         sti_last
+);
+
+  logic [7:0]       pulse_returned;
+  logic [7:0]       well_returned;
+  logic [7:0][7:0]  pulse_credit;
+  logic [7:0][6:0]  well_credit;
+  logic [7:0][7:0]  pulse_kept;
+  logic [7:0][7:0]  pulse_taken;
+  logic [7:0][6:0]  well_kept;
+  logic [7:0][6:0]  well_taken;
+  logic [7:0]       eligible;
+  logic [7:0]       choice;
+  logic [2:0]       choice_index;
+  logic [2:0]       last_chosen;
+  logic             decided;
+  logic [7:0]       chosen;
+  logic [3:0][2:0]  order_queue;
+  logic [1:0]       order_write;
+  logic [1:0]       order_read;
+  logic [2:0]       order_count;
+  logic             order_full;
+
+  // credit returns
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pulse_returned <= '0;
+      well_returned <= '0;
+    end else begin
+      pulse_returned <= crd_pulse;
+      well_returned <= crd_well;
+    end
+  end
+
+  // choice for the header at the head
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      eligible[i] = run[i] && (well_credit[i] != 7'd0) && (pulse_credit[i] >= head_data[15:8]);
+      credits_full[i] = (pulse_credit[i] == 8'd128) && (well_credit[i] == 7'd64);
+    end
+  end
+
+  mbc_round_robin u_round_robin (
+    .request(eligible),
+    .last(last_chosen),
+    .grant(choice),
+    .grant_index(choice_index)
+  );
+
+  assign order_full = order_count[2];
+  assign dispatched = head_valid && !decided && !order_full && (|eligible);
+
+  // credit counters
+  // both outcomes are formed beside the decision, which then only selects one
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pulse_kept[i] = pulse_credit[i] + 8'(pulse_returned[i]);
+      pulse_taken[i] = pulse_kept[i] - head_data[15:8];
+      well_kept[i] = well_credit[i] + 7'(well_returned[i]);
+      well_taken[i] = well_kept[i] - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pulse_credit <= {8{8'd128}};
+      well_credit <= {8{7'd64}};
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        pulse_credit[i] <= (dispatched && choice[i]) ? pulse_taken[i] : pulse_kept[i];
+        well_credit[i] <= (dispatched && choice[i]) ? well_taken[i] : well_kept[i];
+      end
+    end
+  end
+
+  // transfer in progress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+      last_chosen <= 3'd7;
+    end else if (dispatched) begin
+      decided <= 1'b1;
+      last_chosen <= choice_index;
+    end else if (head_take && head_data[128]) begin
+      decided <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatched) begin
+      chosen <= choice;
+    end
+  end
+
+  // chunk order queue
+  always_ff @(posedge clk) begin
+    if (dispatched) begin
+      order_queue[order_write] <= choice_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+    end else begin
+      order_write <= order_write + 2'(dispatched);
+      order_read <= order_read + 2'(order_pop);
+      order_count <= order_count + 3'(dispatched) - 3'(order_pop);
+    end
+  end
+
+  assign order_valid = order_count != 3'd0;
+  assign order_caller = order_queue[order_read];
+
+  // state beats to the chosen caller
+  mbc_link_fanout #(
+    .WIDTH(129)
+  ) u_fanout (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .source_valid(head_valid && decided),
+    .source_data(head_data),
+    .source_target(chosen),
+    .source_take(head_take),
+    .out_valid(sti_valid),
+    .out_ready(sti_ready),
+    .out_data({sti_last, sti_data})
+  );
+
+endmodule

@@ -1,0 +1,108 @@
+module mbc_state_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0]       caller_valid,
+  output logic [7:0]       caller_ready,
+  input  logic [7:0][127:0] caller_data,
+  input  logic [7:0]       caller_last,
+  input  logic [7:0]       record_pending,
+  output logic             sto_valid,
+  input  logic             sto_ready,
+  output logic [127:0]     sto_data,
+  output logic             sto_last
+);
+
+  logic [7:0]   waiting;
+  logic [7:0]   candidate;
+  logic [7:0]   pick;
+  logic [2:0]   pick_index;
+  logic [7:0]   grant;
+  logic [7:0]   grant_next;
+  logic [2:0]   grant_index;
+  logic         start;
+  logic         first;
+  logic         moved;
+  logic         finish;
+  logic [127:0] merged_data;
+  logic         merged_last;
+  logic [127:0] header_data;
+  logic         space_next;
+
+  // a beat seen but not taken is still there a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= caller_valid & ~caller_ready;
+    end
+  end
+
+  // a caller whose call records are still in the top waits
+  assign candidate = waiting & ~record_pending;
+
+  mbc_round_robin u_round_robin (
+    .request(candidate),
+    .last(grant_index),
+    .grant(pick),
+    .grant_index(pick_index)
+  );
+
+  always_comb begin
+    merged_data = '0;
+    merged_last = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      merged_data = merged_data | (caller_data[i] & {128{grant[i]}});
+      merged_last = merged_last | (caller_last[i] & grant[i]);
+    end
+  end
+
+  assign moved = |(caller_valid & caller_ready);
+  assign finish = moved && merged_last;
+  assign start = !(|grant) && (|candidate);
+
+  always_comb begin
+    if (start) begin
+      grant_next = pick;
+    end else if (finish) begin
+      grant_next = '0;
+    end else begin
+      grant_next = grant;
+    end
+  end
+
+  // one whole transfer at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant <= '0;
+      grant_index <= 3'd7;
+      first <= 1'b0;
+      caller_ready <= '0;
+    end else begin
+      grant <= grant_next;
+      first <= start || (first && !moved);
+      caller_ready <= grant_next & {8{space_next}};
+      if (start) begin
+        grant_index <= pick_index;
+      end
+    end
+  end
+
+  // instance field of the header
+  assign header_data = {merged_data[127:27], grant_index, merged_data[23:0]};
+
+  mbc_link_out #(
+    .WIDTH(129)
+  ) u_out (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(moved),
+    .push_data({merged_last, first ? header_data : merged_data}),
+    .space_next(space_next),
+    .out_valid(sto_valid),
+    .out_ready(sto_ready),
+    .out_data({sto_last, sto_data})
+  );
+
+endmodule

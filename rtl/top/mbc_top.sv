@@ -1,0 +1,539 @@
+module mbc_top (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cfg_clk,
+  input  logic         cfg_rst_n,
+  input  logic         pls_valid,
+  output logic         pls_ready,
+  input  logic [127:0] pls_data,
+  input  logic         pls_last,
+  input  logic         sti_valid,
+  output logic         sti_ready,
+  input  logic [127:0] sti_data,
+  input  logic         sti_last,
+  output logic         sto_valid,
+  input  logic         sto_ready,
+  output logic [127:0] sto_data,
+  output logic         sto_last,
+  output logic         call_valid,
+  input  logic         call_ready,
+  output logic [63:0]  call_data,
+  input  logic         cfg_req,
+  input  logic         cfg_we,
+  input  logic [15:0]  cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+  output logic         cfg_err,
+  input  logic         scan_en,
+  input  logic [35:0]  scan_in,
+  output logic [35:0]  scan_out
+);
+
+  logic              core_reset_n;
+  logic              cfg_reset_n;
+  logic [7:0]        caller_reset_n;
+
+  logic              pls_head_valid;
+  logic [128:0]      pls_head_data;
+  logic              pls_head_take;
+  logic              sti_head_valid;
+  logic [128:0]      sti_head_data;
+  logic              sti_head_take;
+
+  logic              order_valid;
+  logic [2:0]        order_caller;
+  logic              order_pop;
+  logic              dispatched;
+  logic [7:0]        credits_full;
+  logic [7:0]        run;
+  logic [7:0]        record_pending;
+
+  logic [7:0]        caller_sti_valid;
+  logic [7:0]        caller_sti_ready;
+  logic [127:0]      caller_sti_data;
+  logic              caller_sti_last;
+  logic [7:0]        caller_pls_valid;
+  logic [7:0]        caller_pls_ready;
+  logic [127:0]      caller_pls_data;
+  logic              caller_pls_last;
+  logic [7:0]        caller_sto_valid;
+  logic [7:0]        caller_sto_ready;
+  logic [7:0][127:0] caller_sto_data;
+  logic [7:0]        caller_sto_last;
+  logic [7:0]        caller_call_valid;
+  logic [7:0]        caller_call_ready;
+  logic [7:0][63:0]  caller_call_data;
+  logic [7:0]        caller_crd_pulse;
+  logic [7:0]        caller_crd_well;
+
+  logic [7:0]        caller_reg_req;
+  logic              caller_reg_we;
+  logic [11:0]       caller_reg_addr;
+  logic [31:0]       caller_reg_wdata;
+  logic [7:0]        caller_reg_ack;
+  logic [7:0][31:0]  caller_reg_rdata;
+  logic [7:0]        caller_reg_err;
+  logic [7:0]        caller_reg_idle;
+
+  logic              front_request;
+  logic              front_we;
+  logic [15:0]       front_addr;
+  logic [31:0]       front_wdata;
+  logic              core_busy;
+  logic              core_ack;
+  logic              core_err;
+  logic [31:0]       core_rdata;
+  logic              issue;
+  logic [7:0]        target;
+  logic              request_we;
+  logic [11:0]       request_addr;
+  logic [31:0]       request_wdata;
+  logic [7:0]        response_ack;
+  logic              response_err;
+  logic [31:0]       response_rdata;
+  logic [7:0]        caller_idle;
+
+  mbc_reset_ctrl u_reset_ctrl (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .core_reset_n(core_reset_n),
+    .cfg_reset_n(cfg_reset_n),
+    .caller_reset_n(caller_reset_n)
+  );
+
+  // south links
+  mbc_link_in #(
+    .WIDTH(129)
+  ) u_pls_in (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .in_valid(pls_valid),
+    .in_ready(pls_ready),
+    .in_data({pls_last, pls_data}),
+    .head_valid(pls_head_valid),
+    .head_data(pls_head_data),
+    .head_take(pls_head_take)
+  );
+
+  mbc_link_in #(
+    .WIDTH(129)
+  ) u_sti_in (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .in_valid(sti_valid),
+    .in_ready(sti_ready),
+    .in_data({sti_last, sti_data}),
+    .head_valid(sti_head_valid),
+    .head_data(sti_head_data),
+    .head_take(sti_head_take)
+  );
+
+  mbc_dispatch u_dispatch (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .head_valid(sti_head_valid),
+    .head_data(sti_head_data),
+    .head_take(sti_head_take),
+    .run(run),
+    .crd_pulse(caller_crd_pulse),
+    .crd_well(caller_crd_well),
+    .order_valid(order_valid),
+    .order_caller(order_caller),
+    .order_pop(order_pop),
+    .dispatched(dispatched),
+    .credits_full(credits_full),
+    .sti_valid(caller_sti_valid),
+    .sti_ready(caller_sti_ready),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last)
+  );
+
+  mbc_pulse_router u_pulse_router (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .head_valid(pls_head_valid),
+    .head_data(pls_head_data),
+    .head_take(pls_head_take),
+    .order_valid(order_valid),
+    .order_caller(order_caller),
+    .order_pop(order_pop),
+    .pls_valid(caller_pls_valid),
+    .pls_ready(caller_pls_ready),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last)
+  );
+
+  mbc_state_merge u_state_merge (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .caller_valid(caller_sto_valid),
+    .caller_ready(caller_sto_ready),
+    .caller_data(caller_sto_data),
+    .caller_last(caller_sto_last),
+    .record_pending(record_pending),
+    .sto_valid(sto_valid),
+    .sto_ready(sto_ready),
+    .sto_data(sto_data),
+    .sto_last(sto_last)
+  );
+
+  mbc_call_merge u_call_merge (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .caller_valid(caller_call_valid),
+    .caller_ready(caller_call_ready),
+    .caller_data(caller_call_data),
+    .record_pending(record_pending),
+    .call_valid(call_valid),
+    .call_ready(call_ready),
+    .call_data(call_data)
+  );
+
+  // configuration bridge
+  mbc_cfg_front u_cfg_front (
+    .cfg_clk(cfg_clk),
+    .cfg_reset_n(cfg_reset_n),
+    .rst_n(rst_n),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_err(cfg_err),
+    .front_request(front_request),
+    .front_we(front_we),
+    .front_addr(front_addr),
+    .front_wdata(front_wdata),
+    .core_busy(core_busy),
+    .core_ack(core_ack),
+    .core_err(core_err),
+    .core_rdata(core_rdata)
+  );
+
+  mbc_cfg_core u_cfg_core (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .front_request(front_request),
+    .front_we(front_we),
+    .front_addr(front_addr),
+    .front_wdata(front_wdata),
+    .core_busy(core_busy),
+    .core_ack(core_ack),
+    .core_err(core_err),
+    .core_rdata(core_rdata),
+    .issue(issue),
+    .target(target),
+    .request_we(request_we),
+    .request_addr(request_addr),
+    .request_wdata(request_wdata),
+    .response_ack(response_ack),
+    .response_err(response_err),
+    .response_rdata(response_rdata),
+    .caller_idle(caller_idle),
+    .credits_full(credits_full),
+    .dispatched(dispatched),
+    .run(run)
+  );
+
+  mbc_reg_fabric u_reg_fabric (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .issue(issue),
+    .target(target),
+    .request_we(request_we),
+    .request_addr(request_addr),
+    .request_wdata(request_wdata),
+    .reg_req(caller_reg_req),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack),
+    .reg_rdata(caller_reg_rdata),
+    .reg_err(caller_reg_err),
+    .reg_idle(caller_reg_idle),
+    .response_ack(response_ack),
+    .response_err(response_err),
+    .response_rdata(response_rdata),
+    .caller_idle(caller_idle)
+  );
+
+  // the top's own chains are stitched in layout
+  assign scan_out[35:32] = 4'd0;
+
+  // callers
+  mbc_caller u_caller0 (
+    .clk(clk),
+    .rst_n(caller_reset_n[0]),
+    .sti_valid(caller_sti_valid[0]),
+    .sti_ready(caller_sti_ready[0]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[0]),
+    .pls_ready(caller_pls_ready[0]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[0]),
+    .sto_ready(caller_sto_ready[0]),
+    .sto_data(caller_sto_data[0]),
+    .sto_last(caller_sto_last[0]),
+    .call_valid(caller_call_valid[0]),
+    .call_ready(caller_call_ready[0]),
+    .call_data(caller_call_data[0]),
+    .crd_pulse(caller_crd_pulse[0]),
+    .crd_well(caller_crd_well[0]),
+    .reg_req(caller_reg_req[0]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[0]),
+    .reg_rdata(caller_reg_rdata[0]),
+    .reg_err(caller_reg_err[0]),
+    .reg_idle(caller_reg_idle[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:0]),
+    .scan_out(scan_out[3:0])
+  );
+
+  mbc_caller u_caller1 (
+    .clk(clk),
+    .rst_n(caller_reset_n[1]),
+    .sti_valid(caller_sti_valid[1]),
+    .sti_ready(caller_sti_ready[1]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[1]),
+    .pls_ready(caller_pls_ready[1]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[1]),
+    .sto_ready(caller_sto_ready[1]),
+    .sto_data(caller_sto_data[1]),
+    .sto_last(caller_sto_last[1]),
+    .call_valid(caller_call_valid[1]),
+    .call_ready(caller_call_ready[1]),
+    .call_data(caller_call_data[1]),
+    .crd_pulse(caller_crd_pulse[1]),
+    .crd_well(caller_crd_well[1]),
+    .reg_req(caller_reg_req[1]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[1]),
+    .reg_rdata(caller_reg_rdata[1]),
+    .reg_err(caller_reg_err[1]),
+    .reg_idle(caller_reg_idle[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_out[7:4])
+  );
+
+  mbc_caller u_caller2 (
+    .clk(clk),
+    .rst_n(caller_reset_n[2]),
+    .sti_valid(caller_sti_valid[2]),
+    .sti_ready(caller_sti_ready[2]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[2]),
+    .pls_ready(caller_pls_ready[2]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[2]),
+    .sto_ready(caller_sto_ready[2]),
+    .sto_data(caller_sto_data[2]),
+    .sto_last(caller_sto_last[2]),
+    .call_valid(caller_call_valid[2]),
+    .call_ready(caller_call_ready[2]),
+    .call_data(caller_call_data[2]),
+    .crd_pulse(caller_crd_pulse[2]),
+    .crd_well(caller_crd_well[2]),
+    .reg_req(caller_reg_req[2]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[2]),
+    .reg_rdata(caller_reg_rdata[2]),
+    .reg_err(caller_reg_err[2]),
+    .reg_idle(caller_reg_idle[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_out[11:8])
+  );
+
+  mbc_caller u_caller3 (
+    .clk(clk),
+    .rst_n(caller_reset_n[3]),
+    .sti_valid(caller_sti_valid[3]),
+    .sti_ready(caller_sti_ready[3]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[3]),
+    .pls_ready(caller_pls_ready[3]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[3]),
+    .sto_ready(caller_sto_ready[3]),
+    .sto_data(caller_sto_data[3]),
+    .sto_last(caller_sto_last[3]),
+    .call_valid(caller_call_valid[3]),
+    .call_ready(caller_call_ready[3]),
+    .call_data(caller_call_data[3]),
+    .crd_pulse(caller_crd_pulse[3]),
+    .crd_well(caller_crd_well[3]),
+    .reg_req(caller_reg_req[3]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[3]),
+    .reg_rdata(caller_reg_rdata[3]),
+    .reg_err(caller_reg_err[3]),
+    .reg_idle(caller_reg_idle[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_out[15:12])
+  );
+
+  mbc_caller u_caller4 (
+    .clk(clk),
+    .rst_n(caller_reset_n[4]),
+    .sti_valid(caller_sti_valid[4]),
+    .sti_ready(caller_sti_ready[4]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[4]),
+    .pls_ready(caller_pls_ready[4]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[4]),
+    .sto_ready(caller_sto_ready[4]),
+    .sto_data(caller_sto_data[4]),
+    .sto_last(caller_sto_last[4]),
+    .call_valid(caller_call_valid[4]),
+    .call_ready(caller_call_ready[4]),
+    .call_data(caller_call_data[4]),
+    .crd_pulse(caller_crd_pulse[4]),
+    .crd_well(caller_crd_well[4]),
+    .reg_req(caller_reg_req[4]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[4]),
+    .reg_rdata(caller_reg_rdata[4]),
+    .reg_err(caller_reg_err[4]),
+    .reg_idle(caller_reg_idle[4]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[19:16]),
+    .scan_out(scan_out[19:16])
+  );
+
+  mbc_caller u_caller5 (
+    .clk(clk),
+    .rst_n(caller_reset_n[5]),
+    .sti_valid(caller_sti_valid[5]),
+    .sti_ready(caller_sti_ready[5]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[5]),
+    .pls_ready(caller_pls_ready[5]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[5]),
+    .sto_ready(caller_sto_ready[5]),
+    .sto_data(caller_sto_data[5]),
+    .sto_last(caller_sto_last[5]),
+    .call_valid(caller_call_valid[5]),
+    .call_ready(caller_call_ready[5]),
+    .call_data(caller_call_data[5]),
+    .crd_pulse(caller_crd_pulse[5]),
+    .crd_well(caller_crd_well[5]),
+    .reg_req(caller_reg_req[5]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[5]),
+    .reg_rdata(caller_reg_rdata[5]),
+    .reg_err(caller_reg_err[5]),
+    .reg_idle(caller_reg_idle[5]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[23:20]),
+    .scan_out(scan_out[23:20])
+  );
+
+  mbc_caller u_caller6 (
+    .clk(clk),
+    .rst_n(caller_reset_n[6]),
+    .sti_valid(caller_sti_valid[6]),
+    .sti_ready(caller_sti_ready[6]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[6]),
+    .pls_ready(caller_pls_ready[6]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[6]),
+    .sto_ready(caller_sto_ready[6]),
+    .sto_data(caller_sto_data[6]),
+    .sto_last(caller_sto_last[6]),
+    .call_valid(caller_call_valid[6]),
+    .call_ready(caller_call_ready[6]),
+    .call_data(caller_call_data[6]),
+    .crd_pulse(caller_crd_pulse[6]),
+    .crd_well(caller_crd_well[6]),
+    .reg_req(caller_reg_req[6]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[6]),
+    .reg_rdata(caller_reg_rdata[6]),
+    .reg_err(caller_reg_err[6]),
+    .reg_idle(caller_reg_idle[6]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[27:24]),
+    .scan_out(scan_out[27:24])
+  );
+
+  mbc_caller u_caller7 (
+    .clk(clk),
+    .rst_n(caller_reset_n[7]),
+    .sti_valid(caller_sti_valid[7]),
+    .sti_ready(caller_sti_ready[7]),
+    .sti_data(caller_sti_data),
+    .sti_last(caller_sti_last),
+    .pls_valid(caller_pls_valid[7]),
+    .pls_ready(caller_pls_ready[7]),
+    .pls_data(caller_pls_data),
+    .pls_last(caller_pls_last),
+    .sto_valid(caller_sto_valid[7]),
+    .sto_ready(caller_sto_ready[7]),
+    .sto_data(caller_sto_data[7]),
+    .sto_last(caller_sto_last[7]),
+    .call_valid(caller_call_valid[7]),
+    .call_ready(caller_call_ready[7]),
+    .call_data(caller_call_data[7]),
+    .crd_pulse(caller_crd_pulse[7]),
+    .crd_well(caller_crd_well[7]),
+    .reg_req(caller_reg_req[7]),
+    .reg_we(caller_reg_we),
+    .reg_addr(caller_reg_addr),
+    .reg_wdata(caller_reg_wdata),
+    .reg_ack(caller_reg_ack[7]),
+    .reg_rdata(caller_reg_rdata[7]),
+    .reg_err(caller_reg_err[7]),
+    .reg_idle(caller_reg_idle[7]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[31:28]),
+    .scan_out(scan_out[31:28])
+  );
+
+endmodule
