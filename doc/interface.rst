@@ -209,10 +209,15 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
    * - several chunks of one well
      - the sender must not send a well's next chunk before its state has returned on ``sto_``; the design does not
        check this
-   * - a state header and no caller with room
-     - ``sti_ready`` stays low until a running caller has a free well slot and pulse credits for the whole chunk
+   * - a state transfer that cannot be dispatched yet
+     - ``sti_`` takes at most its first two beats and then holds ``sti_ready`` low until a running caller has a free
+       well slot and pulse credits for the whole chunk, and fewer than four dispatched chunks wait for their first pulse
+   * - pulses that arrive before their chunk's state
+     - ``pls_`` takes at most two beats and then holds ``pls_ready`` low until the chunk's state is dispatched; the
+       sender must not make a state transfer wait for its pulses to be accepted
    * - several callers with room
-     - the next caller in round-robin order after the last one chosen takes the chunk
+     - the next caller in round-robin order after the last one chosen takes the chunk; after ``rst_n`` the search
+       starts at caller 0
    * - a credit returning in the cycle a dispatch is decided
      - the decision uses the counters before that credit; the credit counts from the next cycle, so a caller with
        exactly enough room after the return is chosen one cycle later
@@ -308,8 +313,9 @@ Top registers
      - 0
      - chunks dispatched, counting modulo 2^32
 
-Caller i is stopped and idle when its ``RUN`` bit is clear, every credit of it is back at the top, no beat for it is
-queued in the top, and it reports that it holds no chunk (``reg_idle``).
+Caller i is stopped and idle when its ``RUN`` bit is clear, every credit of it is back at the top, and it reports that
+it holds no chunk (``reg_idle``). Every record of the caller has then left on ``call_``, but the last beats of its
+last state may still wait for ``sto_ready``.
 
 Caller registers
 ----------------
@@ -390,7 +396,8 @@ Configuration cases
    * - a broadcast read
      - refused with ``cfg_err``
    * - a ``RUN`` write while chunks flow
-     - takes effect at the next dispatch decision; see the ordering cases
+     - a chunk whose header beat is accepted after the write's ``cfg_ack`` never goes to a caller whose bit the write
+       cleared
    * - an access while ``rst_n`` is asserted
      - refused with ``cfg_err``, whatever its address
    * - ``cfg_req`` still high when ``rst_n`` rises
