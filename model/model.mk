@@ -2,6 +2,7 @@
 
 vectors:
 	python3 model/gen_vectors.py
+	python3 tests/bench/make_retune.py
 
 vectors-check:
 	python3 model/mbc_model.py check tests/cases/main tests/cases/reload tests/cases/short

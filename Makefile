@@ -1,0 +1,41 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+include flow/flow.mk
+include model/model.mk
+-include model/murphi/model.mk
+
+LEVELS := mbc_caller mbc_top
+CHECKS_CI := lock,design,bench,mutants
+OUT := build/signoff
+
+.PHONY: help ci bench mutants coverage early signoff clean
+
+help:
+	@echo "make ci           the checks that run on every landing"
+	@echo "make bench        lock, design and bench of both levels"
+	@echo "make caller-place the caller through global placement"
+	@echo "make top-place    the top through global placement"
+	@echo "make early        signoff --early on the placed caller and the top"
+	@echo "make vectors      regenerate tests/cases from the model"
+	@echo "make model        the Murphi protocol models (needs rumur)"
+
+# function checks on the RTL, one output folder a level
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(OUT)/$$level.bench || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CHECKS_CI) --out $(OUT)/$$level.ci || exit 1; \
+	done
+
+early: caller-place top-synth
+	signoff run signoff/mbc_caller.toml --early $(MBC_BUILD)/mbc_caller/3_place.odb --out $(OUT)/mbc_caller.early
+	signoff run signoff/mbc_top.toml --early $(MBC_BUILD)/mbc_top/1_synth.v --out $(OUT)/mbc_top.early
+
+ci: model-test vectors-check mutants caller-check early
+
+clean:
+	rm -rf build/*

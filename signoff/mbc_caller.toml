@@ -1,0 +1,42 @@
+include = "signoff/mbc_caller.limits.toml"
+design = "designs/mbc_caller.json"
+
+[files]
+synth = "build/flow/mbc_caller/1_synth.v"
+odb = "build/flow/mbc_caller/6_final.odb"
+gds = "build/flow/mbc_caller/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mbc_caller.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mbc_caller.shift.sdc"]
+
+# run-time copies of the kit's views without their power tables, so that macro power is the specification's alone
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+lib = { typical = "build/flow/macros/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+lib = { typical = "build/flow/macros/fakeram7_64x256.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/flow/macros/fakeregfile_128x64.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after floorplan and placement"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
