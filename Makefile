@@ -39,3 +39,5 @@ ci: model-test vectors-check mutants caller-check early
 
 clean:
 	rm -rf build/*
+
+include checks/checks.mk

@@ -54,11 +54,13 @@ cycle after the synchronized reset ends, at most three cycles after ``rst_n`` ri
 
 A reset of one domain alone leaves the other domain working:
 
-- ``rst_n`` alone: a configuration access that starts while the core domain is in reset ends with ``cfg_err`` set,
-  ``cfg_rdata`` zero and no effect. An access that is in flight when ``rst_n`` falls ends with ``cfg_err`` set and may
-  or may not have taken effect. After ``rst_n`` rises, the core half accepts a request only once it has seen
+- ``rst_n`` alone: a configuration access whose request rises while the configuration half sees the core domain in
+  reset (through its two-stage synchronizer) ends with ``cfg_err`` set, ``cfg_rdata`` zero and no effect. An access that
+  is in flight when ``rst_n`` falls ends within 4 ``clk`` and 3 ``cfg_clk`` cycles. It ends normally if its
+  acknowledge had already crossed, else with ``cfg_err`` set, and then it may or may not have taken effect. After ``rst_n`` rises, the core half accepts a request only once it has seen
   ``cfg_req`` low, so a request that was answered during the reset is never performed.
-- ``cfg_rst_n`` alone: the core domain and its traffic carry on. An access in flight may have taken effect, and its
+- ``cfg_rst_n`` alone: ``cfg_ack``, ``cfg_rdata`` and ``cfg_err`` are low from the fourth ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls. The core domain and its traffic carry on. An access in flight may have taken effect, and its
   acknowledge is not given. After the reset, the next access starts once the core half has dropped its own
   acknowledge, which it does when it sees the request low.
 
@@ -341,7 +343,7 @@ caller, unless all eight are stopped and idle.
      - ``STATUS``
      - read
      - 0x00000001
-     - bit 0 holds no chunk, bits 14:8 well slots in use, bits 23:16 pulses in the pulse FIFO
+     - bit 0 holds no chunk, bits 14:8 well slots in use, bits 23:16 pulses written to the pulse FIFO and not yet taken by the engine
    * - 0x002
      - ``SHIFT``
      - read; write guarded
@@ -420,7 +422,9 @@ above; the caller leaves ``instance`` zero in records and headers, and the top f
      - core clock
    * - ``rst_n``
      - in
-     - synchronous reset, active low, from a register of the top
+     - synchronous reset, active low, from a register of the top. The caller registers it once more, so its control
+       outputs take their reset values two cycles after ``rst_n`` falls, and ``reg_req`` and the link valids must
+       stay low for two cycles after it rises.
    * - ``sti_*``, ``pls_*``
      - in
      - the caller's input links; the top sends only chunks for which the caller has room

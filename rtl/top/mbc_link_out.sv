@@ -1,5 +1,6 @@
 module mbc_link_out #(
-  parameter int WIDTH = 129
+  parameter int WIDTH = 129,
+  parameter int CONTROL_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,15 +13,18 @@ module mbc_link_out #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             head_free;
-  logic             head_load;
-  logic             spare_load;
-  logic             head_valid_next;
-  logic             spare_valid_next;
-  logic             head_clk;
-  logic             spare_clk;
+  localparam int DATA_BITS = WIDTH - CONTROL_BITS;
+
+  logic                 spare_valid;
+  logic [DATA_BITS-1:0] spare_data;
+  logic [DATA_BITS-1:0] head_data;
+  logic                 head_free;
+  logic                 head_load;
+  logic                 spare_load;
+  logic                 head_valid_next;
+  logic                 spare_valid_next;
+  logic                 head_clk;
+  logic                 spare_clk;
 
   assign head_free = !out_valid || out_ready;
   assign head_load = head_free && (spare_valid || push);
@@ -50,7 +54,7 @@ module mbc_link_out #(
   );
 
   always_ff @(posedge head_clk) begin
-    out_data <= spare_valid ? spare_data : push_data;
+    head_data <= spare_valid ? spare_data : push_data[DATA_BITS-1:0];
   end
 
   mbc_clock_gate u_spare_gate (
@@ -61,7 +65,31 @@ module mbc_link_out #(
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_data <= push_data;
+    spare_data <= push_data[DATA_BITS-1:0];
+  end
+
+  // control bits such as last are reset, so that they are never unknown while valid is low
+  if (CONTROL_BITS > 0) begin : g_control
+    logic [CONTROL_BITS-1:0] head_control;
+    logic [CONTROL_BITS-1:0] spare_control;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_control <= '0;
+        spare_control <= '0;
+      end else begin
+        if (head_load) begin
+          head_control <= spare_valid ? spare_control : push_data[WIDTH-1:DATA_BITS];
+        end
+        if (spare_load) begin
+          spare_control <= push_data[WIDTH-1:DATA_BITS];
+        end
+      end
+    end
+
+    assign out_data = {head_control, head_data};
+  end else begin : g_data
+    assign out_data = head_data;
   end
 
 endmodule

@@ -92,7 +92,8 @@ module mbc_state_merge (
   assign header_data = {merged_data[127:27], grant_index, merged_data[23:0]};
 
   mbc_link_out #(
-    .WIDTH(129)
+    .WIDTH(129),
+    .CONTROL_BITS(1)
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),

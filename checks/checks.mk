@@ -1,0 +1,64 @@
+CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MBC_ROOT ?= $(abspath $(CHECKS_DIR)/..)
+MBC_BUILD ?= $(MBC_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_BUILD ?= $(MBC_ROOT)/build/checks
+CHECKS_SIGNOFF ?= $(MBC_ROOT)/build/signoff
+
+# the specification's limits
+SLVT_LIMIT_PCT := 35
+HOLD_BUFFER_LIMIT_PCT := 10
+
+# LEVEL picks one level, otherwise every level is checked. CHECK_STAGE picks the flow's database.
+CHECK_LEVELS = $(or $(LEVEL),mbc_caller mbc_top)
+CHECK_STAGE ?= 6_final
+check_database = $(or $(CHECK_DATABASE),$(MBC_BUILD)/$(1)/$(CHECK_STAGE).odb)
+
+.PHONY: check-four-state check-scan-shift check-slvt check-hold-buffers check-flat-timing checks
+
+check-four-state:
+	FLOW_HOME=$(FLOW_HOME) CHECKS_BUILD=$(CHECKS_BUILD) $(CHECKS_DIR)/four_state.sh
+
+# The top's chains run through the callers, so the caller's netlist of the same stage is linked in.
+check-scan-shift:
+	for level in $(CHECK_LEVELS); do \
+	  caller=$$([ $$level = mbc_top ] && echo "--caller $(MBC_BUILD)/mbc_caller/$(CHECK_STAGE).odb"); \
+	  FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS_DIR)/scan_shift.py $$level $(call check_database,$$level) $$caller \
+	    --work $(CHECKS_BUILD)/scan_shift || exit 1; \
+	done
+
+check-slvt:
+	for level in $(CHECK_LEVELS); do \
+	  CHECK_DATABASE=$(call check_database,$$level) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	    openroad -exit -no_init -threads 1 $(CHECKS_DIR)/slvt_share.tcl || exit 1; \
+	done
+
+check-hold-buffers:
+	for level in $(CHECK_LEVELS); do \
+	  CHECK_DATABASE=$(call check_database,$$level) HOLD_BUFFER_LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) \
+	    openroad -exit -no_init -threads 1 $(CHECKS_DIR)/hold_buffers.tcl || exit 1; \
+	done
+
+# Sign-off's final netlists and parasitics of both levels, one sta session for each corner and mode.
+FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/mbc_top/layout/final.v
+FLAT_CALLER_NETLIST ?= $(CHECKS_SIGNOFF)/mbc_caller/layout/final.v
+FLAT_TOP_SPEF ?= $(CHECKS_SIGNOFF)/mbc_top/parasitics/%.spef
+FLAT_CALLER_SPEF ?= $(CHECKS_SIGNOFF)/mbc_caller/parasitics/%.spef
+
+check-flat-timing:
+	mkdir -p $(CHECKS_BUILD)/flat_timing
+	status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_WORK=$(CHECKS_BUILD)/flat_timing \
+	    MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CALLER_NETLIST=$(FLAT_CALLER_NETLIST) \
+	    FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) FLAT_CALLER_SPEF=$(subst %,$$corner,$(FLAT_CALLER_SPEF)) \
+	      sta -no_init -no_splash -exit -threads 1 $(CHECKS_DIR)/flat_timing.tcl \
+	      > $(CHECKS_BUILD)/flat_timing/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(flat_timing|clock_arrival|Error)" $(CHECKS_BUILD)/flat_timing/$${corner}_$$mode.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+checks: check-four-state check-scan-shift check-slvt check-hold-buffers check-flat-timing
