@@ -96,7 +96,8 @@ every macro output goes straight into a register near its pins.
    * - lane
      - operand registers, 8 x 8 multiply, product register, 24-bit accumulate in one cycle
    * - activation
-     - bias and shift, piecewise-linear function, update multiply, saturate, at most seven stages
+     - bias add, requantize, piecewise-linear function, the r and z products split into sum and carry rows, the
+       update, nine stages
    * - top to caller
      - top register in the band, long net on M7 with repeaters, caller input register
 

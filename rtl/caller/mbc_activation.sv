@@ -34,48 +34,76 @@ module mbc_activation #(
   localparam logic [1:0] KIND_N = 2'd2;
   localparam logic [1:0] KIND_OUTPUT = 2'd3;
 
+  typedef struct packed {
+    logic [29:0] sum;
+    logic [29:0] carry;
+  } carry_save_t;
+
+  // three rows into two
+  function automatic carry_save_t compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    carry_save_t reduced;
+    reduced.sum = a ^ b ^ c;
+    reduced.carry = {(a[28:0] & b[28:0]) | (a[28:0] & c[28:0]) | (b[28:0] & c[28:0]), 1'b0};
+    return reduced;
+  endfunction
+
   logic                 draining;
   logic [LANE_BITS-1:0] lane;
   logic [7:0]           row;
   logic [1:0]           kind;
   logic                 issue;
   logic                 group_last;
-  logic [40:0]          result;
   logic [2:0]           half;
   logic [15:0]          bias_low;
   logic [15:0]          bias_high;
-  logic signed [15:0]   state_bias;
-  logic signed [15:0]   input_bias;
 
-  logic [6:1]           valid;
+  logic [9:1]           valid;
   logic [7:0]           row_1;
   logic [7:0]           row_2;
   logic [7:0]           row_3;
   logic [7:0]           row_4;
-  logic [5:0]           unit_5;
+  logic [7:0]           row_5;
   logic [5:0]           unit_6;
+  logic [5:0]           unit_7;
+  logic [5:0]           unit_8;
+  logic [5:0]           unit_9;
 
+  logic [40:0]          result;
+  logic signed [15:0]   state_bias;
+  logic signed [15:0]   input_bias;
+  logic [11:0]          shifts;
+  logic [3:0]           shift;
+  logic [3:0]           shift_2;
+  logic [3:0]           shift_3;
+  logic [3:0]           shift_4;
+  logic [14:0]          half_unit;
   logic signed [21:0]   lane_state;
   logic signed [18:0]   lane_input;
-  logic signed [7:0]    r_value;
-  logic signed [29:0]   scaled;
-  logic [3:0]           shift;
-  logic signed [21:0]   half_unit;
-  logic signed [21:0]   shifted;
-  logic signed [8:0]    z_value;
-  logic signed [8:0]    difference;
   logic signed [21:0]   state_sum;
   logic signed [18:0]   input_sum;
-  logic signed [21:0]   gated;
-  logic signed [18:0]   input_2;
+  logic [7:0]           multiplier;
+  logic [29:0]          state_wide;
+  logic [8:0][29:0]     rows;
+  carry_save_t [2:0]    level_1;
+  carry_save_t [1:0]    level_2;
+  carry_save_t          level_3;
+  carry_save_t          level_4;
+  logic [29:0]          product_sum;
+  logic [29:0]          product_carry;
+  logic signed [29:0]   rounding_sum;
   logic signed [21:0]   rounded;
-  logic [3:0]           shift_3;
+  logic signed [21:0]   shifted;
   logic [7:0]           quantized;
   logic signed [7:0]    candidate;
   logic signed [7:0]    old_state;
-  logic signed [16:0]   blend;
-  logic signed [9:0]    update_sum;
-  logic signed [7:0]    candidate_6;
+  logic signed [8:0]    difference;
+  logic signed [7:0]    candidate_7;
+  logic signed [4:0]    z_high;
+  logic signed [4:0]    z_low;
+  logic signed [12:0]   blend_high;
+  logic signed [12:0]   blend_low;
+  logic signed [7:0]    candidate_8;
+  logic signed [17:0]   update_sum;
 
   logic [511:0]         r_store;
   logic [511:0]         z_store;
@@ -125,58 +153,87 @@ module mbc_activation #(
   assign half = kind == KIND_N ? {row[1:0], 1'b0} : row[2:0];
   assign bias_low = bias_data[16*half +: 16];
   assign bias_high = bias_data[16*{row[1:0], 1'b1} +: 16];
-  assign state_bias = kind == KIND_N ? bias_high : bias_low;
-  assign input_bias = kind == KIND_N ? bias_low : 16'd0;
 
-  // bias add
-  assign result = lane_results[41*lane +: 41];
-  assign lane_state = result[21:0];
-  assign lane_input = result[40:22];
-
+  // lane and bias select
   always_ff @(posedge clk) begin
-    state_sum <= lane_state + 22'(state_bias);
-    input_sum <= lane_input + 19'(input_bias);
+    result <= lane_results[41*lane +: 41];
+    state_bias <= kind == KIND_N ? bias_high : bias_low;
+    input_bias <= kind == KIND_N ? bias_low : 16'd0;
     row_1 <= row;
   end
 
-  assign label_valid = valid[1] && row_1[7:6] == KIND_OUTPUT;
-  assign label_index = row_1[2:0];
-  assign label_logit = state_sum;
-
-  // r times the state part
-  // r and z rows pass unscaled, as if r were 1.0, so that all rows share the rounding below.
-  assign r_value = {1'b0, r_store[6:0]};
-  assign scaled = r_value * state_sum;
-
+  // bias add, the r operand and the rounding half
+  // SHIFT is registered here to cut the path from the register block. It changes only while the caller is idle, so
+  // the extra cycle is never seen.
   always_ff @(posedge clk) begin
-    if (row_1[7:6] == KIND_N && !r_store[7]) begin
-      gated <= 22'(scaled >>> 7);
-    end else begin
-      gated <= state_sum;
-    end
-    input_2 <= input_sum;
-    row_2 <= row_1;
+    shifts <= {shift_n, shift_z, shift_r};
   end
 
-  // sum and rounding
   always_comb begin
-    case (row_2[7:6])
-      KIND_R: shift = shift_r;
-      KIND_Z: shift = shift_z;
-      default: shift = shift_n;
+    case (row_1[7:6])
+      KIND_R: shift = shifts[3:0];
+      KIND_Z: shift = shifts[7:4];
+      default: shift = shifts[11:8];
     endcase
   end
 
-  assign half_unit = shift == 4'd0 ? 22'sd0 : 22'sd1 <<< (shift - 4'd1);
+  assign lane_state = result[21:0];
+  assign lane_input = result[40:22];
+
+  // r and z rows take 128 as their r, so that all rows share the sums below.
+  always_ff @(posedge clk) begin
+    state_sum <= lane_state + 22'(state_bias);
+    input_sum <= lane_input + 19'(input_bias);
+    multiplier <= row_1[7:6] == KIND_N ? r_store[7:0] : 8'd128;
+    half_unit <= shift == 4'd0 ? 15'd0 : 15'd1 << (shift - 4'd1);
+    shift_2 <= shift;
+    row_2 <= row_1;
+  end
+
+  assign label_valid = valid[2] && row_2[7:6] == KIND_OUTPUT;
+  assign label_index = row_2[2:0];
+  assign label_logit = state_sum;
+
+  // r times the state part, as a sum and a carry row
+  // The input part and the rounding half go in scaled by 128, so the shift by 7 below still rounds only r times the
+  // state part. r is at most 128, so its top two bits share a row.
+  assign state_wide = 30'(state_sum);
+
+  for (genvar i = 0; i < 6; i++) begin : g_row
+    assign rows[i] = multiplier[i] ? state_wide << i : 30'd0;
+  end
+
+  assign rows[6] = multiplier[7] ? state_wide << 7 : multiplier[6] ? state_wide << 6 : 30'd0;
+  assign rows[7] = 30'(input_sum) << 7;
+  assign rows[8] = 30'(half_unit) << 7;
+
+  // 3:2 reduction
+  assign level_1[0] = compress(rows[0], rows[1], rows[2]);
+  assign level_1[1] = compress(rows[3], rows[4], rows[5]);
+  assign level_1[2] = compress(rows[6], rows[7], rows[8]);
+  assign level_2[0] = compress(level_1[0].sum, level_1[0].carry, level_1[1].sum);
+  assign level_2[1] = compress(level_1[1].carry, level_1[2].sum, level_1[2].carry);
+  assign level_3 = compress(level_2[0].sum, level_2[0].carry, level_2[1].sum);
+  assign level_4 = compress(level_3.sum, level_3.carry, level_2[1].carry);
 
   always_ff @(posedge clk) begin
-    rounded <= 22'(input_2) + gated + half_unit;
-    shift_3 <= shift;
+    product_sum <= level_4.sum;
+    product_carry <= level_4.carry;
+    shift_3 <= shift_2;
     row_3 <= row_2;
   end
 
+  // sum and rounding
+  assign rounding_sum = product_sum + product_carry;
+
+  always_ff @(posedge clk) begin
+    rounded <= 22'(rounding_sum >>> 7);
+    shift_4 <= shift_3;
+    row_4 <= row_3;
+  end
+
   // shift and saturate
-  assign shifted = rounded >>> shift_3;
+  assign shifted = rounded >>> shift_4;
 
   always_ff @(posedge clk) begin
     if (shifted > 22'sd127) begin
@@ -186,60 +243,77 @@ module mbc_activation #(
     end else begin
       quantized <= shifted[7:0];
     end
-    row_4 <= row_3;
+    row_5 <= row_4;
   end
 
   // sigmoid into the r and z stores, tanh for n rows
   mbc_piecewise_linear u_function (
     .value(quantized),
-    .tanh(row_4[7:6] == KIND_N),
+    .tanh(row_5[7:6] == KIND_N),
     .result(function_value)
   );
 
-  assign unit_index = row_4[5:0];
+  assign unit_index = row_5[5:0];
 
   always_ff @(posedge clk) begin
     candidate <= function_value;
     old_state <= unit_state;
-    unit_5 <= row_4[5:0];
+    unit_6 <= row_5[5:0];
   end
 
-  // z (h - n)
-  assign z_value = {1'b0, z_store[7:0]};
-  assign difference = 9'(old_state) - 9'(candidate);
+  // h - n
+  always_ff @(posedge clk) begin
+    difference <= 9'(old_state) - 9'(candidate);
+    candidate_7 <= candidate;
+    unit_7 <= unit_6;
+  end
+
+  // z (h - n), one half of z each
+  assign z_high = {1'b0, z_store[7:4]};
+  assign z_low = {1'b0, z_store[3:0]};
 
   always_ff @(posedge clk) begin
-    blend <= z_value * difference;
-    candidate_6 <= candidate;
-    unit_6 <= unit_5;
+    blend_high <= z_high * difference;
+    blend_low <= z_low * difference;
+    candidate_8 <= candidate_7;
+    unit_8 <= unit_7;
   end
 
   // h' into the next-state register
-  // The blend lies between n and h, so the sum never needs saturation.
-  assign update_sum = 10'(candidate_6) + 10'((blend + 17'sd64) >>> 7);
-  assign update_write = valid[6];
-  assign update_index = unit_6;
-  assign update_value = update_sum[7:0];
-  assign last_update = valid[6] && unit_6 == 6'd63;
+  // n goes in scaled by 128, with the rounding 64 in its empty low bits. The result lies between n and h, so it
+  // never needs saturation.
+  assign update_sum = (18'(blend_high) <<< 4) + 18'(blend_low) + 18'(signed'({candidate_8, 7'b1000000}));
+
+  always_ff @(posedge clk) begin
+    update_value <= update_sum[14:7];
+    unit_9 <= unit_8;
+  end
+
+  assign update_write = valid[9];
+  assign update_index = unit_9;
+  assign last_update = valid[9] && unit_9 == 6'd63;
 
   // stage valids
-  // Output rows leave the pipeline after stage 1, and r and z rows after stage 4.
+  // Output rows leave the pipeline after stage 2, and r and z rows after stage 5.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
       valid[1] <= issue;
-      valid[2] <= valid[1] && row_1[7:6] != KIND_OUTPUT;
-      valid[3] <= valid[2];
+      valid[2] <= valid[1];
+      valid[3] <= valid[2] && row_2[7:6] != KIND_OUTPUT;
       valid[4] <= valid[3];
-      valid[5] <= valid[4] && row_4[7:6] == KIND_N;
-      valid[6] <= valid[5];
+      valid[5] <= valid[4];
+      valid[6] <= valid[5] && row_5[7:6] == KIND_N;
+      valid[7] <= valid[6];
+      valid[8] <= valid[7];
+      valid[9] <= valid[8];
     end
   end
 
   // r and z stores, filled in unit order and read once in the same order
-  assign r_shift = (valid[4] && row_4[7:6] == KIND_R) || (valid[1] && row_1[7:6] == KIND_N);
-  assign z_shift = (valid[4] && row_4[7:6] == KIND_Z) || valid[5];
+  assign r_shift = (valid[5] && row_5[7:6] == KIND_R) || (valid[1] && row_1[7:6] == KIND_N);
+  assign z_shift = (valid[5] && row_5[7:6] == KIND_Z) || valid[7];
 
   mbc_clock_gate u_r_gate (
     .clk(clk),
@@ -267,9 +341,9 @@ module mbc_activation #(
     !lane_unload || !draining);
 
   update_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    !valid[6] || (update_sum >= -10'sd128 && update_sum <= 10'sd127));
+    !valid[8] || (update_sum >>> 7 >= -18'sd128 && update_sum >>> 7 <= 18'sd127));
 
   stores_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    !(valid[4] && row_4[7:6] == KIND_R && valid[1] && row_1[7:6] == KIND_N));
+    !(valid[5] && row_5[7:6] == KIND_R && valid[1] && row_1[7:6] == KIND_N));
 
 endmodule

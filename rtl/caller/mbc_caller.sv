@@ -75,13 +75,21 @@ module mbc_caller #(
   logic         slot_taken;
   logic         links_busy;
   logic         call_sent;
+  logic         reset_n;
 
   // the chains are stitched in layout
   assign scan_out = 4'd0;
 
+  // local reset
+  // The port reset is registered once before it fans out, because the top's share of the cycle leaves too little
+  // for the tree. A reg_req in the first cycle after rst_n rises is lost, so the top must not send one then.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   mbc_ingress u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .sti_valid(sti_valid),
     .sti_ready(sti_ready),
@@ -105,7 +113,7 @@ module mbc_caller #(
 
   mbc_pulse_fifo u_pulse_fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .write(fifo_write),
     .write_data(fifo_write_data),
@@ -120,7 +128,7 @@ module mbc_caller #(
 
   mbc_state_buffer u_state_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .state_load(state_load),
     .state_load_data(state_load_data),
@@ -142,7 +150,7 @@ module mbc_caller #(
     .LANES(LANES)
   ) u_engine (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .pulse_valid(pulse_valid),
     .pulse_features(pulse_features),
@@ -174,7 +182,7 @@ module mbc_caller #(
 
   mbc_egress u_egress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result_label(result_label),
@@ -204,7 +212,7 @@ module mbc_caller #(
     .LANES(LANES)
   ) u_regs (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_we(reg_we),

@@ -181,7 +181,7 @@ module mbc_engine #(
       .unload_clk(unload_clk),
       .weight(lane_weights[8*i +: 8]),
       .operand(operand),
-      .restart(lane_restart),
+      .restart_ahead(lane_restart),
       .result(lane_results[41*i +: 41])
     );
   end

@@ -4,13 +4,14 @@ module mbc_lane (
   input  logic        unload_clk,
   input  logic [7:0]  weight,
   input  logic [7:0]  operand,
-  input  logic        restart,
+  input  logic        restart_ahead,
   output logic [40:0] result
 );
 
   // A sum over 76 products fits 22 bits, and over the 12 input columns 19 bits.
   logic signed [7:0]  weight_q;
   logic signed [7:0]  operand_q;
+  logic               restart;
   logic signed [15:0] product;
   logic signed [21:0] accumulator;
   logic signed [21:0] sum;
@@ -19,6 +20,7 @@ module mbc_lane (
   always_ff @(posedge clk) begin
     weight_q <= weight;
     operand_q <= operand;
+    restart <= restart_ahead;
     product <= weight_q * operand_q;
     accumulator <= sum;
   end

@@ -37,6 +37,7 @@ module mbc_sequencer #(
 
   logic [GROUP_BITS-1:0] group;
   logic [GROUP_BITS-1:0] next_group;
+  logic [GROUP_BITS-1:0] following_group;
   logic [6:0]            next_column;
   logic                  next_running;
   logic                  group_end;
@@ -46,12 +47,10 @@ module mbc_sequencer #(
   logic                  result_pending;
   logic [2:0]            take_delay;
   logic [2:0]            port_delay;
-  logic [3:0]            restart_delay;
+  logic [2:0]            restart_delay;
   logic [3:0]            capture_delay;
   logic [3:0]            unload_delay;
 
-  assign group_end = column == 7'd75;
-  assign output_group = group == OUTPUT_GROUP;
   assign pulse_end = running && group_end && output_group;
   assign output_start = running && group_end && group == LAST_GATE_GROUP;
   assign pulse_take = (!running || pulse_end) && pulse_valid && !engine_hold;
@@ -78,25 +77,32 @@ module mbc_sequencer #(
   always_ff @(posedge clk) begin
     group <= next_group;
     column <= next_column;
+    group_end <= next_column == 7'd75;
+    output_group <= next_group == OUTPUT_GROUP;
   end
 
   // weight fetch of the next step
   assign fetch_valid = next_running;
   assign fetch_first = pulse_take;
 
-  always_comb begin
-    if (next_group == OUTPUT_GROUP) begin
-      fetch_bytes = 5'd7;
-    end else if (next_group == LAST_GATE_GROUP) begin
-      fetch_bytes = 5'(LAST_ROWS);
+  // The byte count of a step is worked out a cycle ahead for a pulse that goes on. A pulse's first step uses the
+  // weight store's own count, so pulse_take reaches the read address only through the last select.
+  assign following_group = next_column == 7'd75 ? next_group + 1'b1 : next_group;
+
+  always_ff @(posedge clk) begin
+    if (following_group == OUTPUT_GROUP) begin
+      fetch_bytes <= 5'd7;
+    end else if (following_group == LAST_GATE_GROUP) begin
+      fetch_bytes <= 5'(LAST_ROWS);
     end else begin
-      fetch_bytes = 5'(LANES);
+      fetch_bytes <= 5'(LANES);
     end
   end
 
   // lane controls at the accumulate stage
+  // restart leaves a cycle early, because every lane registers its own copy.
   always_ff @(posedge clk) begin
-    restart_delay <= {restart_delay[2:0], column == 7'd0 || column == 7'd12};
+    restart_delay <= {restart_delay[1:0], column == 7'd0 || column == 7'd12};
   end
 
   always_ff @(posedge clk) begin
@@ -109,7 +115,7 @@ module mbc_sequencer #(
     end
   end
 
-  assign lane_restart = restart_delay[3];
+  assign lane_restart = restart_delay[2];
   assign lane_capture = capture_delay[3];
   assign lane_unload = unload_delay[3];
 

@@ -28,10 +28,14 @@ module mbc_weight_store #(
   localparam int SUM_BITS = TWO_WORDS ? 6 : 5;
   localparam logic [7:0] BIAS_ADDRESS = 8'd235;
 
+  // a pulse's first step starts from offset 15 and takes LANES bytes
+  localparam logic [5:0] FIRST_SUM = 6'(15 + LANES);
+
   logic [9:0]   word_pointer;
   logic [3:0]   byte_offset;
   logic [9:0]   first_word;
   logic [3:0]   first_offset;
+  logic [SUM_BITS-1:0] continue_sum;
   logic [SUM_BITS-1:0] offset_sum;
   logic [1:0]   fetch_words;
   logic [3:0]   lane_read;
@@ -57,7 +61,8 @@ module mbc_weight_store #(
   // lane read sequence
   assign first_word = fetch_first ? 10'd0 : word_pointer;
   assign first_offset = fetch_first ? 4'd15 : byte_offset;
-  assign offset_sum = SUM_BITS'(first_offset) + SUM_BITS'(fetch_bytes);
+  assign continue_sum = SUM_BITS'(byte_offset) + SUM_BITS'(fetch_bytes);
+  assign offset_sum = fetch_first ? SUM_BITS'(FIRST_SUM) : continue_sum;
 
   if (TWO_WORDS) begin : g_two_words
     assign fetch_words = fetch_valid ? offset_sum[5:4] : 2'd0;

@@ -120,6 +120,11 @@ module mbc_engine_tb;
   int           takes;
   int           result_count;
   logic         store_busy;
+  int           write_cycle [64];
+  int           pulse_start;
+  int           byte_margin;
+  int           drain_end;
+  int           drain_slack;
 
   function automatic int field(input logic [63:0] entry, input int number);
     return int'(entry[16*number +: 16]);
@@ -242,6 +247,35 @@ module mbc_engine_tb;
       if (loads_seen + 1 != loads_expected) begin
         fail("state_load at a pulse that does not start a chunk");
       end
+    end
+  end
+
+  // every h' byte is in the next-state register before the output group reads it
+  always @(posedge clk) begin
+    int unit;
+    if (rst_n && dut.running && dut.output_group && dut.column >= 7'd12) begin
+      unit = int'(dut.column) - 12;
+      if (write_cycle[unit] <= pulse_start) begin
+        fail($sformatf("h' byte %0d read before it was written", unit));
+      end else if (cycle - write_cycle[unit] < byte_margin) begin
+        byte_margin = cycle - write_cycle[unit];
+      end
+    end
+    if (rst_n && dut.update_write) begin
+      write_cycle[dut.update_index] = cycle;
+    end
+    if (rst_n && pulse_take) begin
+      pulse_start = cycle;
+    end
+  end
+
+  // a group's rows are drained before the next group unloads
+  always @(posedge clk) begin
+    if (rst_n && dut.lane_unload && cycle - drain_end < drain_slack) begin
+      drain_slack = cycle - drain_end;
+    end
+    if (rst_n && dut.u_activation.issue && dut.u_activation.group_last) begin
+      drain_end = cycle;
     end
   end
 
@@ -395,6 +429,13 @@ module mbc_engine_tb;
     result_count = 0;
     back_to_back = 0;
     shortest_period = 1 << 30;
+    for (int b = 0; b < 64; b++) begin
+      write_cycle[b] = 0;
+    end
+    pulse_start = 0;
+    byte_margin = 1 << 30;
+    drain_end = 0;
+    drain_slack = 1 << 30;
 
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
@@ -448,6 +489,8 @@ module mbc_engine_tb;
 
     $display("FIGURE cycles_per_pulse %0d", shortest_period);
     $display("FIGURE back_to_back_pulses %0d", back_to_back);
+    $display("FIGURE state_byte_margin %0d", byte_margin);
+    $display("FIGURE drain_slack %0d", drain_slack);
     $display("%0d results and %0d states checked, %0d errors", result_checks, state_checks, errors);
     if (errors == 0 && result_checks > 0 && state_checks > 0) begin
       $display("BENCH PASS");

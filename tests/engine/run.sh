@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/engine
+out=${OUT:-build/engine}
 mkdir -p "$out"
 
 # behavioural clock gate for Verilator, written outside the repository
@@ -52,7 +52,7 @@ run() {
   "$binary" "$@" > "$log" 2>&1 || true
   if [ "$(grep '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q '%Error' "$log"; then
     passed=$((passed + 1))
-    echo "pass: $* ($(grep -c . "$log") lines, $(grep 'checked' "$log"))"
+    echo "pass: $* ($(grep -c . "$log") lines, $(grep 'checked' "$log"), $(grep -o 'state_byte_margin.*\|drain_slack.*' "$log" | tr '\n' ' '))"
   else
     failed=$((failed + 1))
     echo "FAIL: $*"

@@ -349,6 +349,7 @@ module mbc_shell_tb;
   int           last_beat_cycle = -10;
   int           store_open_cycle = -1;
   int           reset_cycles = 0;
+  int           release_cycles = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -361,11 +362,20 @@ module mbc_shell_tb;
       store_open_cycle <= -1;
       last_take <= -1;
       reset_cycles <= reset_cycles + 1;
-      if (reset_cycles > 0 && (sti_ready | pls_ready | sto_valid | call_valid | crd_pulse | crd_well | reg_ack)) begin
+      release_cycles <= 0;
+
+      // the caller registers rst_n once, so its ports settle in the second cycle
+      if (reset_cycles > 1 && (sti_ready | pls_ready | sto_valid | call_valid | crd_pulse | crd_well | reg_ack)) begin
         fail("a port is active in reset");
       end
     end else begin
       reset_cycles <= 0;
+      if (release_cycles < 2) begin
+        release_cycles <= release_cycles + 1;
+        if (sti_ready | pls_ready) begin
+          fail("a ready is high while the caller's own reset is on");
+        end
+      end
 
       // pulses handed to the engine
       if (pulse_valid_seen & ~dut.pulse_valid & ~take_seen) begin
@@ -773,8 +783,9 @@ module mbc_shell_tb;
     shift_model = '0;
     waddr_model = '0;
 
-    // an access in the first cycle after the reset
+    // an access in the first cycle allowed after the reset
     rst_n <= #1 1'b1;
+    repeat (2) @(posedge clk);
     reg_req <= #1 1'b1;
     reg_we <= #1 1'b0;
     reg_addr <= #1 12'h000;
