@@ -213,7 +213,7 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
        check this
    * - a state transfer that cannot be dispatched yet
      - ``sti_`` takes at most its first two beats and then holds ``sti_ready`` low until a running caller has a free
-       well slot and pulse credits for the whole chunk, and fewer than four dispatched chunks wait for their first pulse
+       well slot and pulse credits for the whole chunk, and fewer than five dispatched chunks wait for their first pulse
    * - pulses that arrive before their chunk's state
      - ``pls_`` takes at most two beats and then holds ``pls_ready`` low until the chunk's state is dispatched; the
        sender must not make a state transfer wait for its pulses to be accepted

@@ -140,9 +140,10 @@ Rules
 
 These rules close cases that the Interface chapter leaves open. Each has a directed test below.
 
-1. The dispatch holds a state header while the chunk-order queue holds four chunks whose first pulse has not reached
-   the top. Such a header waits as it would for a caller with room, and it is dispatched once the first pulse of the
-   oldest queued chunk arrives.
+1. The dispatch holds a state header while five dispatched chunks wait for their first pulse: four in the chunk-order
+   queue and one whose route the pulse router has already opened. Such a header waits as it would for a caller with
+   room, and it is dispatched once the first pulse of the oldest waiting chunk arrives. The dispatch model keeps a
+   queue of four with the pop at the first pulse, which is the same rule with one place fewer.
 2. A pulse is routed only once the state of its chunk has been dispatched. Until then ``pls_`` accepts at most the two
    beats that its port register holds. A sender may present pulses before their state, but it must not make the state
    transfer wait for those pulses to be accepted.
@@ -193,8 +194,8 @@ a record with label A. The "all-blank weights" have bias 100 for blank instead, 
      - queue overflow, rule 1
      - ``RUN`` = 0xFF, outputs ready, ``pls_valid`` low. Transfers for wells 0 to 5, length 1, back to back. After 200
        cycles, the six pulses in order.
-     - Transfers 0 to 3 complete and go to callers 0 to 3. The ``sti_last`` beat of transfer 4 is not accepted while
-       ``pls_valid`` is low, and transfer 4 completes after the pulse of chunk 0 is accepted. All six chunks return,
+     - Transfers 0 to 4 complete and go to callers 0 to 4. The ``sti_last`` beat of transfer 5 is not accepted while
+       ``pls_valid`` is low, and transfer 5 completes after the pulse of chunk 0 is accepted. All six chunks return,
        chunk k from caller k.
    * - ``proto_pulses_first``
      - rules 2 and 3
