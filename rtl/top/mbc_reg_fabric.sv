@@ -7,9 +7,9 @@ module mbc_reg_fabric (
   input  logic [11:0]     request_addr,
   input  logic [31:0]     request_wdata,
   output logic [7:0]      reg_req,
-  output logic            reg_we,
-  output logic [11:0]     reg_addr,
-  output logic [31:0]     reg_wdata,
+  output logic [7:0]      reg_we,
+  output logic [7:0][11:0] reg_addr,
+  output logic [7:0][31:0] reg_wdata,
   input  logic [7:0]      reg_ack,
   input  logic [7:0][31:0] reg_rdata,
   input  logic [7:0]      reg_err,
@@ -31,10 +31,16 @@ module mbc_reg_fabric (
     end
   end
 
+  // One request register for each caller, loaded only for its target, because a single register could not reach
+  // the far upper caller within its share of the link.
   always_ff @(posedge clk) begin
-    reg_we <= request_we;
-    reg_addr <= request_addr;
-    reg_wdata <= request_wdata;
+    for (int i = 0; i < 8; i++) begin
+      if (issue && target[i]) begin
+        reg_we[i] <= request_we;
+        reg_addr[i] <= request_addr;
+        reg_wdata[i] <= request_wdata;
+      end
+    end
   end
 
   // response band register
