@@ -1,0 +1,145 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MBC_ROOT ?= $(abspath $(FLOW_DIR)/..)
+MBC_BUILD ?= $(MBC_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+.PHONY: FORCE
+FORCE:
+
+# A stamp holds the hashes of its files and is rewritten only when they change, so stages follow content, not dates.
+define stamp
+$(MBC_BUILD)/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# macro views without power tables
+MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+MACRO_LIBS := $(MACROS:%=$(MBC_BUILD)/macros/%.lib)
+
+$(eval $(call stamp,macro_lib,$(FLOW_DIR)/scripts/macro_lib.tcl $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)))
+
+$(MBC_BUILD)/macros/%.lib: $(MBC_BUILD)/stamps/macro_lib.sha256
+	tclsh $(FLOW_DIR)/scripts/macro_lib.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# caller synthesis
+CALLER := $(MBC_BUILD)/mbc_caller
+CALLER_RTL ?= $(sort $(wildcard $(MBC_ROOT)/rtl/caller/*.sv)) $(sort $(wildcard $(MBC_ROOT)/rtl/lib/*.sv))
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CALLER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/mbc_caller/config.mk WORK_HOME=$(CALLER) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(CALLER_RTL)' MBC_BUILD=$(MBC_BUILD)
+
+$(eval $(call stamp,mbc_caller/synth,$(CALLER_RTL) $(FLOW_DIR)/mbc_caller/config.mk $(FLOW_DIR)/constraints/mbc_caller.func.sdc $(MACRO_LIBS)))
+
+$(CALLER)/1_synth.odb: $(MBC_BUILD)/stamps/mbc_caller/synth.sha256
+	$(CALLER_ORFS) clean_synth
+	$(CALLER_ORFS) synth
+	cp $(CALLER)/results/asap7/mbc_caller/base/1_2_yosys.v $(CALLER)/1_synth.v
+	cp $(CALLER)/results/asap7/mbc_caller/base/1_synth.odb $@
+
+$(CALLER)/1_synth.v: $(CALLER)/1_synth.odb
+
+.PHONY: caller-synth
+caller-synth: $(CALLER)/1_synth.odb
+
+# own stages: each reads the previous database and writes its own
+# $(1) level, $(2) script, $(3) log, $(4) more variables
+openroad_stage = cd $(MBC_ROOT) && $(4) MBC_LEVEL=$(1) MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(FLOW_THREADS) $(if $(3),-log $(3)) $(FLOW_DIR)/scripts/$(2)
+
+$(eval $(call stamp,mbc_caller/floorplan,$(CALLER)/1_synth.odb $(MACRO_LIBS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/scan_swap.tcl scripts/caller_floorplan.tcl scripts/caller_pdn.tcl mbc_caller/settings.tcl)))
+
+$(CALLER)/2_floorplan.odb: $(MBC_BUILD)/stamps/mbc_caller/floorplan.sha256
+	$(call openroad_stage,mbc_caller,caller_floorplan.tcl,$(CALLER)/2_floorplan.log)
+
+$(eval $(call stamp,mbc_caller/place,$(CALLER)/2_floorplan.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_caller/settings.tcl \
+	constraints/mbc_caller.flow.sdc constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/3_place.odb: $(MBC_BUILD)/stamps/mbc_caller/place.sha256
+	$(call openroad_stage,mbc_caller,place.tcl,$(CALLER)/3_place.log)
+
+.PHONY: caller-floorplan caller-place caller-check
+caller-floorplan: $(CALLER)/2_floorplan.odb
+caller-place: $(CALLER)/3_place.odb
+
+caller-check: $(CALLER)/3_place.odb
+	$(call openroad_stage,mbc_caller,check_floorplan.tcl)
+
+# caller views for the top, one session for each corner
+CALLER_VIEWS := $(CALLER)/abstract/mbc_caller.lef $(foreach corner,SS TT FF,$(CALLER)/abstract/mbc_caller_$(corner).lib)
+CALLER_ABSTRACT_SOURCE ?= 3_place
+
+$(eval $(call stamp,mbc_caller/abstract,$(CALLER)/$(CALLER_ABSTRACT_SOURCE).odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/abstract.tcl constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/abstract/mbc_caller_%.lib: $(MBC_BUILD)/stamps/mbc_caller/abstract.sha256
+	$(call openroad_stage,mbc_caller,abstract.tcl,$(CALLER)/abstract_$*.log,\
+	MBC_CORNER=$* MBC_ABSTRACT_SOURCE=$(CALLER_ABSTRACT_SOURCE))
+
+$(CALLER)/abstract/mbc_caller.lef: $(CALLER)/abstract/mbc_caller_SS.lib
+
+.PHONY: caller-abstract
+caller-abstract: $(CALLER_VIEWS)
+
+# top synthesis stops at the netlist, since linking needs the caller's LEF
+TOP := $(MBC_BUILD)/mbc_top
+TOP_RTL ?= $(sort $(wildcard $(MBC_ROOT)/rtl/top/*.sv)) $(CALLER_RTL)
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/mbc_top/config.mk WORK_HOME=$(TOP) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(TOP_RTL)' MBC_BUILD=$(MBC_BUILD)
+TOP_NETLIST := $(TOP)/results/asap7/mbc_top/base/1_2_yosys.v
+
+$(eval $(call stamp,mbc_top/synth,$(TOP_RTL) $(FLOW_DIR)/mbc_top/config.mk $(FLOW_DIR)/constraints/mbc_top.func.sdc $(MACRO_LIBS)))
+
+# OpenSTA reads no parameters on a cell instance. The callers are hardened with their default LANES, so the
+# value that Yosys writes on each black box is dropped.
+$(TOP)/1_synth.v: $(MBC_BUILD)/stamps/mbc_top/synth.sha256
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(TOP_NETLIST)
+	perl -0pe 's/\bmbc_caller\s+#\(\s*\.LANES\([^()]*\)\s*\)/mbc_caller/g' $(TOP_NETLIST) > $@
+
+$(eval $(call stamp,mbc_top/floorplan,$(TOP)/1_synth.v $(CALLER_VIEWS) $(MACRO_LIBS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/scan_swap.tcl scripts/top_floorplan.tcl scripts/top_pdn.tcl \
+	mbc_top/settings.tcl mbc_top/south_pins.txt)))
+
+$(TOP)/2_floorplan.odb: $(MBC_BUILD)/stamps/mbc_top/floorplan.sha256
+	$(call openroad_stage,mbc_top,top_floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(eval $(call stamp,mbc_top/place,$(TOP)/2_floorplan.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_top/settings.tcl \
+	constraints/mbc_top.flow.sdc constraints/mbc_top.func.sdc)))
+
+$(TOP)/3_place.odb: $(MBC_BUILD)/stamps/mbc_top/place.sha256
+	$(call openroad_stage,mbc_top,place.tcl,$(TOP)/3_place.log)
+
+.PHONY: top-synth top-floorplan top-place top-check
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+top-check: $(TOP)/3_place.odb
+	$(call openroad_stage,mbc_top,check_floorplan.tcl)
+
+# layout pictures of the placed levels
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
+
+$(MBC_BUILD)/%/3_place.def: $(MBC_BUILD)/%/3_place.odb
+	MBC_DATABASE=$< MBC_DEF=$@ openroad -exit -no_init -threads 1 $(FLOW_DIR)/scripts/write_def.tcl
+
+$(MBC_BUILD)/mbc_caller/layout.png: $(CALLER)/3_place.def
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=800
+
+$(MBC_BUILD)/mbc_top/layout.png: $(TOP)/3_place.def $(CALLER_VIEWS)
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< \
+	  -rd lefs="$(IMAGE_LEFS) $(CALLER)/abstract/mbc_caller.lef" -rd image=$@ -rd width=1000
+
+.PHONY: caller-image top-image
+caller-image: $(MBC_BUILD)/mbc_caller/layout.png
+top-image: $(MBC_BUILD)/mbc_top/layout.png

@@ -1,0 +1,89 @@
+source $::env(MBC_ROOT)/flow/scripts/setup.tcl
+set level $::env(MBC_LEVEL)
+source $::env(MBC_ROOT)/flow/$level/settings.tcl
+set build $::env(MBC_BUILD)/$level
+open_database $build/2_floorplan.odb
+read_constraints $::env(MBC_ROOT)/flow/constraints/$level.flow.sdc
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+
+# a first placement only to find where the flops lie
+global_placement -density $place_density -overflow 0.3
+source $::env(MBC_ROOT)/flow/scripts/scan_stitch.tcl
+
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+
+# Cells that buffering and repair add belong to no fence, and the legalizer keeps them out of every fence.
+# Before each legalization, each new cell joins the group of the nearest fence and is moved inside it, so that
+# no cell is left over a block.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![llength $fences] || [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1
+      set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $fence]
+      }
+    }
+    lassign [lindex $best 1] x0 y0 x1 y1 region
+    if {![llength [$region getGroups]]} {
+      odb::dbGroup_create $region [$region getName]
+    }
+    [lindex [$region getGroups] 0] addInst $inst
+    $inst setLocation [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}] \
+      [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+  }
+}
+
+buffer_ports
+repair_design -buffer_gain 4.0 {*}$repair_options
+join_fences
+detailed_placement -max_displacement $max_displacement
+
+# setup repair with sizing, Vt swaps and buffering, then legal again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+join_fences
+detailed_placement -max_displacement $max_displacement
+check_placement
+estimate_parasitics -placement
+
+# reports
+report_design_area
+set vt_count {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr vt_count $vt
+  }
+}
+puts [format "cells by threshold: %s, SLVT %.1f%%" $vt_count [expr {100.0 * [dict get $vt_count SL] / ([dict get $vt_count L] + [dict get $vt_count R] + [dict get $vt_count SL])}]]
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+
+# Any finding of check_setup (an unconstrained endpoint, a missing clock, a loop) or a supply pin off the grid
+# stops the flow.
+utl::teeStringBegin
+check_setup
+set findings [string trim [utl::teeStringEnd]]
+if {$findings ne ""} {
+  error "check_setup: $findings"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/3_place.odb
