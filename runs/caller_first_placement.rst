@@ -6,7 +6,7 @@ the slow corner (SS, 0.63 V, 100 C), with scan flops swapped in, four chains sti
 in, 5% derates, the macros' 10% derate and 28 ps of setup uncertainty. Clocks are ideal at this stage.
 
 Synthesis gave 41,683 cells, 7,474 flops and 106 clock gates, with 5,351 um2 of standard cells (5,897 um2 once the
-flops are scan flops) and 26% SLVT. The plan expected 27,000 cells. The core was sized for 54% and came out at
+flops are scan flops) and 26% SLVT. The estimate was 27,000 cells. The core was sized for 54% and came out at
 178.0 x 165.5 um instead of 170 x 158 um.
 
 ::

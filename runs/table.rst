@@ -78,3 +78,23 @@ are empty until the stages that measure them run.
      -
      - 16,503
      -
+   * - whole make chain, latest RTL
+     - ``mbc_top``
+     - global placement
+     - -70
+     - -0.22
+     -
+     -
+     -
+     - 262,663
+     - ``top_first_placement.rst``
+   * - a fabric register for each caller
+     - ``mbc_top``
+     - global placement
+     - -1.2
+     - -0.001
+     -
+     -
+     -
+     - 262,886
+     - ``top_first_placement.rst``

@@ -3,8 +3,8 @@ First top placement
 
 The top was placed with the caller's abstract (LEF from ``write_abstract_lef``, Liberty from
 ``write_timing_model`` at SS, TT and FF, each corner in its own session, from the placed caller with ideal
-clocks). The die is 791.9 x 395.8 um with a band of 26.5 um, because the caller came out at 186.5 x 173.6 um
-instead of the planned 172 x 160 um.
+clocks). With the caller at 186.1 x 173.1 um instead of the estimated 172 x 160 um, the die is 790.3 x 395.3 um
+and the band 27.0 um.
 
 The first run stopped in legalization:
 
@@ -29,29 +29,46 @@ delay, and in functional mode the scan inputs to the upper callers failed setup 
 the common 420 ps budget against their own clock under their 900 ps bound, and in functional mode the setup of
 the scan ports is left to the shift mode.
 
+The first complete run also failed the floorplan check, since each caller's position had been rounded to the
+site grid on its own: one channel came out at 12.02 um and the east callers 12 nm outside the core. The column
+and row pitches are now rounded down to the grid once.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - first complete run
      - with aligned caller pitch
+     - latest caller view
+     - a fabric register for each caller
    * - WNS (ps)
      - -85
      - -60
+     - -70
+     - -1.2
    * - TNS (ns)
      - -0.33
      - -0.15
+     - -0.22
+     - -0.001
    * - failing endpoints
      - 7
      - 4
+     - 6
+     - 1
    * - buffers added by repair
      - 5,920
      - 5,990
+     - not counted
+     - not counted
 
-Every failing endpoint is a ``reg_wdata`` bit from ``u_reg_fabric`` to ``u_caller4``, the west caller of the
-upper row, with 13 to 18 buffers on the path. One fabric register drives all eight callers across the band, so
-the far caller needs a register of its own, or one for each row, in the RTL. The caller's view gives that pin
-88 ps of setup. The floorplan check passed on this database.
+The first two columns used an earlier caller view of 186.5 x 173.6 um.
+
+Up to the third column every failing endpoint was a ``reg_wdata`` bit from ``u_reg_fabric`` to ``u_caller4``, the
+west caller of the upper row, with 11 to 18 buffers on the path. One fabric register drove all eight callers
+across the band, and the caller's view gives that pin 88 ps of setup. With a request register for each caller
+in the RTL, one endpoint is left, ``u_dispatch/well_credit`` at -1.2 ps with 22 cells from ``u_sti_in``. The
+floorplan check passed on this database.
 
 Slack here rests on the caller's abstract, taken before its clock tree, and on placement parasitics, so it is
 an estimate.

@@ -6,6 +6,23 @@ synth = "build/flow/mbc_caller/1_synth.v"
 odb = "build/flow/mbc_caller/6_final.odb"
 gds = "build/flow/mbc_caller/6_final.gds"
 
+# the caller's share of each link: the top's band register and long net take 520 ps of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/mbc_caller.func.sdc"]

@@ -17,13 +17,15 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary
+# The caller's views for the top are written without the driving cell, which write_timing_model would fold into
+# every arc.
 if {![info exists ::env(MBC_ABSTRACT)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 set_max_transition 150 [current_design]
 
-# links, register fabric, credits and idle against the top's half of the cycle
+# links, register fabric, credits and idle, each with the top's share of the cycle
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]

@@ -1,6 +1,6 @@
 # floorplan
 # The core holds 54% of cells and macros. Placement repair grew the scan netlist by 24% and the clock tree and
-# hold buffers come on top, so the core is sized for 1.30 times the scan netlist with the plan's aspect.
+# hold buffers come on top, so the core is sized for 1.30 times the scan netlist, at an aspect of 170 to 158.
 set utilization 0.54
 set growth 1.30
 set aspect [expr {158.0 / 170.0}]

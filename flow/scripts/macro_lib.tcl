@@ -1,4 +1,4 @@
-# Sign-off adds each macro's power from the specification on top of its Liberty power, and the kit's views
+# Sign-off adds each macro's power figure on top of its Liberty power, and the kit's views
 # carry 1.345 pJ a clock edge. The copy therefore drops every internal_power group and the leakage figure.
 lassign $argv source target
 

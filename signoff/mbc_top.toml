@@ -1,0 +1,73 @@
+include = "signoff/mbc_top.limits.toml"
+design = "designs/mbc_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/mbc_top/1_synth.v"
+odb = "build/flow/mbc_top/6_final.odb"
+gds = "build/flow/mbc_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mbc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mbc_top.shift.sdc"]
+
+# the hardened caller, through its own level's views
+[[macro]]
+name = "mbc_caller"
+lef = "build/flow/mbc_caller/abstract/mbc_caller.lef"
+gds = "build/flow/mbc_caller/6_final.gds"
+lib = { slow = "build/flow/mbc_caller/abstract/mbc_caller_SS.lib", typical = "build/flow/mbc_caller/abstract/mbc_caller_TT.lib", fast = "build/flow/mbc_caller/abstract/mbc_caller_FF.lib" }
+
+# run-time copies of the kit's views without their power tables, so that macro power is the specification's alone
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+lib = { typical = "build/flow/macros/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+lib = { typical = "build/flow/macros/fakeram7_64x256.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/flow/macros/fakeregfile_128x64.lib" }
+
+# configuration bridge and resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken through a two-stage synchronizer in every domain that it clears or informs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_front.front_request", "u_cfg_core.core_ack", "u_cfg_core.core_busy"]
+reason = "the bridge's request, acknowledge and busy flags, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_front.front_we", "u_cfg_front.front_addr", "u_cfg_front.front_wdata", "u_cfg_core.core_err", "u_cfg_core.core_rdata"]
+reason = "held stable by the four-phase handshake while the synchronized request or acknowledge selects them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in shift the resets are held inactive by the tester, and the chains stay within their own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted after floorplan and placement"
+
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

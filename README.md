@@ -1,0 +1,60 @@
+# Marowijne-BC
+
+Marowijne-BC is the GRU pulse-to-base caller of a real-time sequencing analysis chip, in ASAP7 at 1.06 GHz. Eight
+hardened caller instances (`mbc_caller`), each with 16 int8 multiply-accumulate lanes and eight SRAM macros, run one
+GRU step and a greedy output layer for every pulse. A shared top (`mbc_top`) hands chunks of pulses to whichever caller
+has room over 128-bit valid/ready links, and merges the returned hidden states and 64-bit call records onto the
+read-staging block's links. Weights, configuration and status go through a request/acknowledge port on its own clock.
+
+![mbc_top after placement](runs/mbc_top_placed.png)
+
+The design is not signed off. Both levels are placed at full size; clock trees, routing, GDS and the sign-off runs
+are still to come, so every timing figure below uses ideal clocks and placement parasitics.
+
+## Targets and results
+
+STATUS_TABLE
+
+## Using it
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It runs the model's self-tests, checks the committed vectors against the model, runs the sign-off command's `lock`,
+`design`, `bench` and `mutants` checks on both levels, takes the caller through synthesis, floorplan and placement,
+holds the placed caller to the floorplan and scan targets, and runs `signoff run --early` on the placed caller and on
+the top's netlist.
+
+| target | what it does |
+| --- | --- |
+| `make bench` | the testbench on the RTL through `signoff`, both levels |
+| `make caller-place`, `make top-place` | a level through placement, in `build/flow/` |
+| `make caller-check`, `make top-check` | the floorplan and scan check on a placed level |
+| `make early` | `signoff run --early` on both levels |
+| `make check-four-state`, `check-scan-shift`, `check-slvt`, `check-hold-buffers`, `check-flat-timing` | the project's own checks |
+| `make vectors`, `make vectors-check`, `make model-test` | the reference model and its vector sets |
+| `make model` | the Murphi protocol models (needs the Debian package `rumur`) |
+
+Stages rebuild when the content of their inputs changes. `build/` may be a link to a folder outside the checkout.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
+OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, Python 3 and Tcl. `make model` also needs `rumur`.
+
+## Contents
+
+| folder | contents |
+| --- | --- |
+| `doc/` | the specification (`specification.rst` and the pages it lists), design review and integration notes |
+| `rtl/` | the SystemVerilog RTL: `caller/`, `top/`, wrappers in `lib/`, simulation models of the macros in `models/` |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model, the vector generator and the Murphi protocol models |
+| `tests/` | vector sets (`cases/`) and the developer benches of the engine, shell and top |
+| `flow/` | synthesis settings, constraints by level and mode, and the project's own Tcl stages |
+| `checks/` | the project's own checks that `signoff` does not make |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | the design descriptions that `signoff` reads |
+| `runs/` | the run table, run records and layout pictures |
