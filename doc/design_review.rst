@@ -112,3 +112,22 @@ hazards. Each finding below was fixed in the plan before design work, and each n
      - Each caller sends its idle status to the top, and the top refuses a guarded broadcast write, reaching no caller,
        unless all eight are stopped and idle.
      - bench run ``guards``
+   * - C4
+     - A sender may run any number of state transfers ahead of their pulses. With only the stalls the interface
+       stated, the dispatch model overflowed the chunk-order queue at the fifth header.
+     - high
+     - The dispatch holds a header while five dispatched chunks wait for their first pulse (four queued and one
+       routed).
+     - ``make model`` (``dispatch.m``); bench phase ``proto_order_queue_full``
+   * - C5
+     - ``sto_last`` sat in the clock-gated data bank of the top's output register, so it stayed unknown after reset
+       while ``sto_valid`` was low.
+     - low
+     - Control bits of an output register are reset flip-flops outside the gated bank.
+     - ``make check-four-state``
+   * - C6
+     - One register-fabric request register drove all eight callers, and the far upper caller missed setup by 60 ps
+       on ``reg_wdata`` at placement.
+     - medium
+     - Each caller has its own request register, loaded only when the request is for it.
+     - top placement run (``runs/top_first_placement.rst``)

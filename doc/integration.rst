@@ -7,7 +7,7 @@ The chip sees only ``mbc_top``. The read-staging block abuts its whole south edg
 Outline and pins
 ----------------
 
-The die is a 2:1 rectangle of 736 x 368 um. Signals route on M1 to M7, and the power grid adds M7 and M8 straps over the
+The die is a 2:1 rectangle of 790.3 x 395.3 um. Signals route on M1 to M7, and the power grid adds M7 and M8 straps over the
 whole die.
 
 .. list-table::

@@ -110,13 +110,15 @@ delay. Scan ports in ``shift`` take 3 ns each way.
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 736 x 368 um. The eight callers stand in two rows of four, all in R0, with 12 um channels
-between them, so four callers of 170 um and three channels take 716 um of the width. A south band of about 30 um holds
+The top is a 2:1 rectangle of 790.3 x 395.3 um. The eight callers stand in two rows of four, all in R0, with 12 um
+channels between them, so four callers of 184 um and three channels take 772 um of the width. A south band of about 30 um holds
 the port registers, dispatch, both merges and the clock entry, with the configuration bridge at its east end. The
 staging block abuts the whole south edge, so ``pls_``, ``sti_``, ``sto_`` and ``call_`` pins lie there in the staging
 block's order (doc/integration.rst). ``cfg_`` and ``scan_`` pins are on the east edge.
 
-Each caller is about 170 x 158 um, so that its cells and macros fill 54% of the core. Its macros take 9,292 um2:
+Each caller is 183.9 x 170.9 um, so that its cells and macros fill 54% of the core. The caller synthesizes to
+about 41,300 cells and 5,350 um2 of standard cells at 16 lanes, well above the 27,000 cells first estimated, because
+the flow maps without ABC to meet the clock (runs/trial_synthesis.rst). Its macros take 9,292 um2:
 four ``fakeram_256x128`` of 16.72 x 84 um, two ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeregfile_128x64``
 of 8.36 x 33.6 um. All caller pins are on the south edge on M5. The lower row connects from the band. The upper row's
 nets cross the lower callers on M7, which no caller uses, and drop into the middle channel, where repeaters for the

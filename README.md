@@ -13,7 +13,21 @@ are still to come, so every timing figure below uses ideal clocks and placement 
 
 ## Targets and results
 
-STATUS_TABLE
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller WNS -0.5 ps, top WNS -1.2 ps, both placed with ideal clocks | `runs/table.rst`: clean CI path; top with a fabric register per caller |
+| caller placed timing before the clock tree | WNS no worse than -47 ps | -0.5 ps | as above |
+| sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
+| caller size | 27,000 cells planned, 54,000 ceiling | 41,276 cells, 7,676 flip-flops after synthesis | `runs/caller_timing_repair.rst` |
+| top size | 14,000 cells planned, 28,000 ceiling | 8,053 cells after synthesis | `runs/top_first_placement.rst` |
+| SLVT share | at most 35% of cells | caller 4.2%, top 0.8% after placement | `make check-slvt` on the placed databases |
+| caller utilization | 54% | 52.5% after placement (cells and macros over the core) | caller floorplan check |
+| top outline | 2:1 rectangle | 790.3 x 395.3 um | top floorplan check |
+| channels between callers | at most 12 um | 12 um | top floorplan check |
+| routing layers | callers M1-M6, top M1-M7 | set in the flow and held by the floorplan check | floorplan check |
+| hold (5 ps A0, 10 ps B0), transitions (150 ps A0, 120 ps B0), IR drop (3%), DRC, LVS | | not measured yet: no clock tree or routing | |
+| hold buffers | under 10% of cell area after the ECO | not measured yet | |
+| B0 ECO | at most 4% of instances, WNS at or above zero | not started | |
 
 ## Using it
 
