@@ -223,9 +223,10 @@ a record with label A. The "all-blank weights" have bias 100 for blank instead, 
      - ``RUN`` = 0x01, outputs ready. Chunk A (well 0, length 128), chunk B (well 1, length 1), chunk C (well 2,
        length 128), each transfer presented as soon as the previous one completes, and every pulse as soon as
        ``pls_ready`` allows.
-     - B's ``sti_last`` is not accepted before the second cycle after the first ``crd_pulse`` of ``u_caller0``. C's
-       ``sti_last`` is not accepted before the second cycle after the 129th ``crd_pulse``, which frees the last pulse
-       of A and B. States return in the order A, B, C.
+     - The credit returns are not visible at the ports of ``mbc_top``, so the test bounds each dispatch by A's
+       records. B's transfer completes after A's first pulse is taken and before A's first record. With C of length 2,
+       C's transfer completes between A's first and third records, and at most two beats of C are taken while it
+       waits. The two-cycle delay of rule 8 itself is checked only in the dispatch model.
    * - ``proto_well_reopened``
      - a well credit still in flight in the messages model
      - ``RUN`` = 0x01, outputs ready. 64 chunks for wells 0 to 63, length 1, back to back. In the cycle after the
@@ -233,8 +234,7 @@ a record with label A. The "all-blank weights" have bias 100 for blank instead, 
      - The new chunk runs on caller 0 after the other 63 chunks and returns with the new tag. No chunk is lost and
        nothing stalls.
 
-The two ``proto_pulse_credits`` checks that name ``crd_pulse`` read it at ``dut.u_caller0``. Every other check uses the
-ports of ``mbc_top`` only.
+Every check uses the ports of ``mbc_top`` only.
 
 Limits of the models
 --------------------

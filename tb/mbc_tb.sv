@@ -141,10 +141,13 @@ module mbc_tb;
   int errors = 0;
   longint cycle = 0;
   longint start_cycle = 0;
+  string scope = "";
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= MOST_ERRORS)
+    if (errors <= MOST_ERRORS && scope != "")
+      $display("error: cycle %0d: %s: %s", cycle, scope, text);
+    else if (errors <= MOST_ERRORS)
       $display("error: cycle %0d: %s", cycle, text);
     if (errors == MOST_ERRORS) begin
       $display("BENCH FAIL after %0d errors", errors);
@@ -206,6 +209,8 @@ module mbc_tb;
   longint send_header_cycle [MAX_SENDS];
   longint send_state_cycle [MAX_SENDS];
   longint send_done_cycle [MAX_SENDS];
+  longint send_return_cycle [MAX_SENDS];
+  longint send_record_cycle [MAX_SENDS];
   longint pulse_cycle [MAX_PULSES];
   int well_owner [64];
   int epoch;
@@ -222,6 +227,11 @@ module mbc_tb;
 
   // outputs always ready and no reset since quiet_epoch last moved
   int quiet_epoch = 0;
+  bit steady = 1'b1;
+
+  // beats offered or moved on the output links
+  longint sto_beats = 0;
+  longint call_offers = 0;
 
   // observed per caller since the last core reset
   int caller_pulses [CALLERS];
@@ -388,12 +398,13 @@ module mbc_tb;
       caller_record_send[caller] = s;
     end
     send_records[s]++;
+    send_record_cycle[s] = cycle;
     caller_calls[caller]++;
     if (record_count < MAX_RECORDS) begin
       seen_cycle[record_count] = cycle;
       seen_send[record_count] = s;
       seen_position[record_count] = record_position[r];
-      seen_quiet[record_count] = stall_rate == 0 && sto_ready_pct >= 100 && call_ready_pct >= 100 && sto_stall == 0
+      seen_quiet[record_count] = steady && stall_rate == 0 && sto_ready_pct >= 100 && call_ready_pct >= 100 && sto_stall == 0
                                  && call_stall == 0 ? quiet_epoch : -1;
       record_count++;
     end
@@ -415,8 +426,11 @@ module mbc_tb;
       expected = return_mem[5 * g] | (128'(sto_caller) << 24);
       if (data !== expected)
         fail($sformatf("chunk %0d: sto_ header %h, expected %h", sto_send, data, expected));
+      send_return_cycle[sto_send] = cycle;
       if (send_records[sto_send] != chunk_records[g])
         fail($sformatf("chunk %0d: state header left after %0d of its %0d records", sto_send, send_records[sto_send], chunk_records[g]));
+      else if (chunk_records[g] > 0 && send_record_cycle[sto_send] == cycle)
+        fail($sformatf("chunk %0d: state header left in the cycle of its last record", sto_send));
       if (caller_state_send[sto_caller] > sto_send)
         fail($sformatf("caller %0d returned chunk %0d after the later chunk %0d", sto_caller, sto_send, caller_state_send[sto_caller]));
       caller_state_send[sto_caller] = sto_send;
@@ -512,10 +526,14 @@ module mbc_tb;
       call_waiting = call_valid && !call_ready && reset_edges == 0;
       call_held = call_data;
 
+      if (call_valid)
+        call_offers++;
       if (call_valid && call_ready)
         call_beat(call_data);
-      if (sto_valid && sto_ready)
+      if (sto_valid && sto_ready) begin
+        sto_beats++;
         state_beat(sto_data, sto_last);
+      end
     end
   end
 
@@ -525,6 +543,7 @@ module mbc_tb;
   int sti_gap = 0;
   int pls_gap = 0;
   longint pls_hold_until = 0;
+  longint sti_hold_until = 0;
 
   always @(negedge clk) begin : sti_source
     if (sti_moved && sti_valid) begin
@@ -540,7 +559,8 @@ module mbc_tb;
     sti_moved = 1'b0;
     if (!sti_on) begin
       sti_valid = 1'b0;
-    end else if (!sti_valid && sti_send < plan_count && (sti_gap == 0 || $urandom_range(99) >= sti_gap)) begin
+    end else if (!sti_valid && sti_send < plan_count && cycle >= sti_hold_until
+                 && (sti_gap == 0 || $urandom_range(99) >= sti_gap)) begin
       int g;
       g = send_chunk[sti_send];
       if (sti_beat == 0) begin
@@ -610,19 +630,28 @@ module mbc_tb;
   bit cfg_abort = 1'b0;
   int cfg_linger = 0;
   int cfg_reset_edges = 0;
+  int cfg_reset_checks = 0;
   logic cfg_ack_seen = 1'b0;
   logic cfg_req_seen = 1'b0;
   logic cfg_err_seen = 1'b0;
   logic [31:0] cfg_rdata_seen = '0;
+  realtime cfg_raised_at;
   realtime cfg_acked_at;
 
-  always @(negedge cfg_clk) begin : cfg_monitor
+  // rising edges of cfg_clk in cfg_rst_n, because the outputs must be low from the fourth one
+  always @(posedge cfg_clk) begin : cfg_reset_count
     if (cfg_rst_n)
       cfg_reset_edges = 0;
     else
       cfg_reset_edges++;
+  end
+
+  always @(negedge cfg_clk) begin : cfg_monitor
+    if (cfg_judge && cfg_reset_edges >= 4)
+      cfg_reset_checks++;
     if (cfg_judge && cfg_reset_edges >= 4 && (cfg_ack || cfg_err || cfg_rdata != '0))
-      fail($sformatf("in cfg_rst_n: cfg_ack %0d cfg_err %0d cfg_rdata %h", cfg_ack, cfg_err, cfg_rdata));
+      fail($sformatf("%0d cfg_clk edges into cfg_rst_n: cfg_ack %0d cfg_err %0d cfg_rdata %h", cfg_reset_edges, cfg_ack,
+                     cfg_err, cfg_rdata));
     if (cfg_judge && cfg_rst_n) begin
       if (cfg_ack && !cfg_ack_seen && !cfg_req_seen)
         fail("cfg_ack rose with no request open");
@@ -659,6 +688,7 @@ module mbc_tb;
     cfg_addr = address;
     cfg_wdata = data;
     cfg_req = 1'b1;
+    cfg_raised_at = $realtime;
 
     // request phase
     waited = 0;
@@ -830,6 +860,8 @@ module mbc_tb;
     send_header_cycle[plan_count] = -1;
     send_state_cycle[plan_count] = -1;
     send_done_cycle[plan_count] = -1;
+    send_return_cycle[plan_count] = -1;
+    send_record_cycle[plan_count] = -1;
     for (int p = 0; p < chunk_length[g]; p++)
       pulse_cycle[plan_pulses + p] = -1;
     plan_pulses += chunk_length[g];
@@ -912,11 +944,12 @@ module mbc_tb;
     end
   endtask
 
-  // dispatch order: a running caller with certain room must not be passed over, and no chunk goes to a stopped caller
+  // dispatch order: a running caller with certain room must not be passed over, and no chunk goes to a stopped caller.
+  // A header accepted after a RUN write has ended sees the new value, so only writes still open at the header count.
   function automatic bit run_known(longint from, longint to, output logic [7:0] mask);
     mask = '0;
     for (int c = 0; c < change_count; c++) begin
-      if (change_until[c] + MARGIN >= from && change_from[c] <= to + MARGIN)
+      if (change_until[c] >= from && change_from[c] <= to + MARGIN)
         return 1'b0;
       if (change_until[c] < from)
         mask = change_mask[c];
@@ -942,7 +975,9 @@ module mbc_tb;
   task automatic check_dispatch();
     int previous;
     int checked;
+    int previous_epoch;
     previous = -1;
+    previous_epoch = -1;
     checked = 0;
     for (int s = 0; s < plan_count; s++) begin
       logic [7:0] mask;
@@ -952,8 +987,11 @@ module mbc_tb;
         previous = -1;
         continue;
       end
-      if (s > 0 && send_epoch[s - 1] != send_epoch[s])
-        previous = -1;
+
+      // after a reset the search starts at caller 0
+      if (send_epoch[s] != previous_epoch)
+        previous = CALLERS - 1;
+      previous_epoch = send_epoch[s];
       if (run_known(send_header_cycle[s], send_state_cycle[s], mask)) begin
         if (!mask[chosen])
           fail($sformatf("chunk %0d went to caller %0d, which was stopped (RUN %h)", s, chosen, mask));
@@ -1264,6 +1302,13 @@ module mbc_tb;
       cfg_expect(caller_register(i, WADDR), 32'h0);
       cfg_expect(caller_register(i, PULSES + 12'(i % 3)), 32'h0);
     end
+
+    // bits above the SHIFT and WADDR fields read zero
+    cfg_write(caller_register(2, SHIFT), 32'hFFFFF5A5);
+    cfg_expect(caller_register(2, SHIFT), 32'h5A5);
+    cfg_write(caller_register(2, WADDR), 32'hFFFFFD5A);
+    cfg_expect(caller_register(2, WADDR), 32'h15A);
+
     for (int n = 0; n < 6; n++) begin
       logic [15:0] address;
       address = {4'(9 + n), 12'(n * 683)};
@@ -1493,6 +1538,8 @@ module mbc_tb;
       cfg_abort = 1'b0;
       cfg_expect({TOP[15:12], k % 2 == 1 ? ID : RUN}, k % 2 == 1 ? TOP_ID : {24'h0, run_mask});
     end
+    if (cfg_reset_checks == 0)
+      fail("the cfg_ outputs were never seen four cfg_clk edges into cfg_rst_n");
   endtask
 
   // rst_n alone in mid-traffic, after a full pulse FIFO in caller 0 has made a chunk wait for a credit
@@ -1581,6 +1628,358 @@ module mbc_tb;
     return 1'b0;
   endfunction
 
+  // protocol directed tests, each from rst_n with set main chunks renamed to the wells it names
+  function automatic int renamed_chunk(int g, int well, int tag);
+    int c;
+    c = loaded_chunks;
+    if (c >= MAX_CHUNKS || loaded_pulses + chunk_length[g] > MAX_PULSES || loaded_records + chunk_records[g] > MAX_RECORDS) begin
+      fail("no room for another chunk in the vector tables");
+      return g;
+    end
+    header_mem[c] = header_mem[g];
+    header_mem[c][5:0] = 6'(well);
+    return_mem[5 * c] = return_mem[5 * g];
+    return_mem[5 * c][5:0] = 6'(well);
+    if (tag >= 0) begin
+      header_mem[c][23:16] = 8'(tag);
+      return_mem[5 * c][23:16] = 8'(tag);
+    end
+    for (int k = 0; k < 4; k++) begin
+      state_mem[4 * c + k] = state_mem[4 * g + k];
+      return_mem[5 * c + k + 1] = return_mem[5 * g + k + 1];
+    end
+    for (int p = 0; p < chunk_length[g]; p++) begin
+      pulse_mem[loaded_pulses + p] = pulse_mem[chunk_pulse[g] + p];
+      pulse_mem[loaded_pulses + p][101:96] = 6'(well);
+    end
+    for (int r = 0; r < chunk_records[g]; r++) begin
+      record_mem[loaded_records + r] = record_mem[chunk_record[g] + r];
+      record_mem[loaded_records + r][21:16] = 6'(well);
+      record_position[loaded_records + r] = record_position[chunk_record[g] + r];
+    end
+    chunk_well[c] = well;
+    chunk_length[c] = chunk_length[g];
+    chunk_pulse[c] = loaded_pulses;
+    chunk_record[c] = loaded_records;
+    chunk_records[c] = chunk_records[g];
+    loaded_chunks++;
+    loaded_pulses += chunk_length[g];
+    loaded_records += chunk_records[g];
+    return c;
+  endfunction
+
+  // the k-th chunk of set main (cyclically) of this length in which every pulse gives a record, or none does
+  function automatic int main_chunk(int length, bit called, int k);
+    int fitting [$];
+    for (int n = 0; n < set_chunks[MAIN]; n++) begin
+      int g;
+      g = set_first[MAIN] + n;
+      if (chunk_length[g] == length && chunk_records[g] == (called ? length : 0))
+        fitting.push_back(g);
+    end
+    if (fitting.size() == 0) begin
+      fail($sformatf("set main has no chunk of %0d pulses with %s records", length, called ? "all" : "no"));
+      return set_first[MAIN];
+    end
+    return fitting[k % fitting.size()];
+  endfunction
+
+  function automatic int tag_of(int g);
+    return int'(header_mem[g][23:16]);
+  endfunction
+
+  // call after the falling edge, once the sources have counted the beats of that edge
+  function automatic int beats_taken(int s);
+    if (sti_send > s)
+      return 5;
+    if (sti_send < s)
+      return 0;
+    return sti_beat;
+  endfunction
+
+  function automatic int pulses_before(int s, longint limit);
+    int count;
+    count = 0;
+    for (int p = 0; p < chunk_length[send_chunk[s]]; p++)
+      if (pulse_cycle[send_pulse_at[s] + p] >= 0 && pulse_cycle[send_pulse_at[s] + p] < limit)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint record_cycle(int s, int k);
+    int found;
+    found = 0;
+    for (int n = 0; n < record_count; n++) begin
+      if (seen_send[n] == s) begin
+        if (found == k)
+          return seen_cycle[n];
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_callers(int first, string callers);
+    for (int k = 0; k < callers.len(); k++) begin
+      int expected;
+      expected = int'(callers[k]) - 48;
+      if (send_caller[first + k] != expected)
+        fail($sformatf("chunk %0d ran on caller %0d, expected caller %0d", first + k, send_caller[first + k], expected));
+    end
+  endfunction
+
+  task automatic settle();
+    @(negedge clk);
+    #(clk_low * 0.5);
+  endtask
+
+  task automatic begin_test(string name);
+    scope = name;
+    $display("test %s at cycle %0d", name, cycle);
+    set_cfg_period(fast_cfg_ns);
+    core_reset_pulse();
+    cfg_write({ALL[15:12], SHIFT}, set_shift[MAIN]);
+  endtask
+
+  task automatic end_test();
+    $display("test %s done at cycle %0d", scope, cycle);
+    scope = "";
+  endtask
+
+  // the state merge holds a state while a record of its chunk is still in the top
+  task automatic proto_call_before_state();
+    int first;
+    longint beats;
+    begin_test("proto_call_before_state");
+    steady = 1'b0;
+    call_stall = 4000;
+    beats = sto_beats;
+    set_run(8'h01);
+    first = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b1, 0), 9, 8'h5A));
+    start_sources(first);
+    wait (call_stall == 0);
+    if (sto_beats != beats)
+      fail($sformatf("%0d sto_ beats moved while call_ready was low", sto_beats - beats));
+    wait_returned(4 * pulse_cycles);
+    expect_callers(first, "0");
+    if (send_return_cycle[first] <= record_cycle(first, 1))
+      fail("the state header moved before the second record had moved");
+    steady = 1'b1;
+    quiet_epoch++;
+    end_test();
+  endtask
+
+  // a chunk without records returns its state while call_ready stays low
+  task automatic proto_blank_chunk();
+    int first;
+    longint offers;
+    begin_test("proto_blank_chunk");
+    steady = 1'b0;
+    call_ready_pct = 0;
+    offers = call_offers;
+    set_run(8'h01);
+    first = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b0, 0), 4, -1));
+    start_sources(first);
+    wait_returned(4 * pulse_cycles);
+    if (call_offers != offers)
+      fail($sformatf("call_valid was high in %0d cycles for a chunk of blank pulses", call_offers - offers));
+    expect_callers(first, "0");
+    call_ready_pct = 100;
+    steady = 1'b1;
+    quiet_epoch++;
+    end_test();
+  endtask
+
+  // pls_ takes at most the two beats of its port register before the state of their chunk
+  task automatic proto_pulses_first();
+    int first;
+    longint offers;
+    longint beats;
+    begin_test("proto_pulses_first");
+    set_run(8'h01);
+    first = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(3, 1'b1, 0), 7, -1));
+    offers = call_offers;
+    beats = sto_beats;
+    sti_hold_until = cycle + 100;
+    start_sources(first);
+    wait (send_header_cycle[first] >= 0);
+    if (pulses_before(first, send_header_cycle[first]) > 2)
+      fail($sformatf("pls_ took %0d pulses before the state header", pulses_before(first, send_header_cycle[first])));
+    if (call_offers != offers || sto_beats != beats)
+      fail("call_valid or sto_valid rose before the state transfer");
+    wait_returned(5 * pulse_cycles);
+    expect_callers(first, "0");
+    end_test();
+  endtask
+
+  // a stopped caller finishes what it holds, reports idle only once its records are out, and takes no new chunk
+  task automatic proto_stop_running_caller();
+    int first;
+    logic [31:0] value;
+    longint deadline;
+    begin_test("proto_stop_running_caller");
+    set_run(8'h03);
+    first = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b1, 0), 1, -1));
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b1, 1), 2, -1));
+    start_sources(first);
+    wait (send_state_cycle[first + 1] >= 0);
+    set_run(8'h01);
+    plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 0), 3, -1));
+    plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 1), 4, -1));
+
+    deadline = cycle + 4 * pulse_cycles;
+    forever begin
+      cfg_read({TOP[15:12], IDLE}, value);
+      if (value[1])
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("IDLE reads %h long after caller 1 was stopped", value));
+        break;
+      end
+      wait_clk(50);
+    end
+    if (value[1] && send_records[first + 1] != chunk_records[send_chunk[first + 1]])
+      fail($sformatf("IDLE bit 1 was set with %0d of the %0d records of chunk B out", send_records[first + 1],
+                     chunk_records[send_chunk[first + 1]]));
+    if (value != 32'hFE)
+      fail($sformatf("IDLE reads %h with caller 0 running and caller 1 drained", value));
+
+    set_run(8'h00);
+    plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 2), 5, -1));
+    wait_clk(200);
+    settle();
+    if (send_state_cycle[first + 4] >= 0 || beats_taken(first + 4) > 2)
+      fail($sformatf("sti_ took %0d beats of chunk E while RUN was zero", beats_taken(first + 4)));
+    set_run(8'h02);
+    wait_returned(6 * pulse_cycles);
+    expect_callers(first, "01001");
+    end_test();
+  endtask
+
+  // a sixth header waits while five dispatched chunks have no pulse, four queued and one routed
+  task automatic proto_order_queue_full();
+    int first;
+    begin_test("proto_order_queue_full");
+    set_run(8'hFF);
+    first = plan_count;
+    for (int k = 0; k < 6; k++)
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, k), k, -1));
+    pls_hold_until = cycle + 200;
+    start_sources(first);
+    wait (cycle >= pls_hold_until);
+    settle();
+    for (int k = 0; k < 5; k++)
+      if (send_state_cycle[first + k] < 0)
+        fail($sformatf("transfer %0d was not complete before the pulses", k));
+    if (send_state_cycle[first + 5] >= 0 || beats_taken(first + 5) > 2)
+      fail($sformatf("sti_ took %0d beats of transfer 5 with five chunks waiting for pulses", beats_taken(first + 5)));
+    wait_returned(4 * pulse_cycles);
+    if (send_state_cycle[first + 5] <= pulse_cycle[send_pulse_at[first]])
+      fail("transfer 5 completed before the pulse of chunk 0");
+    expect_callers(first, "012345");
+    end_test();
+  endtask
+
+  // A holds every pulse credit of caller 0, so B and C wait for the engine to take pulses of A. The credit returns
+  // are not seen at the ports, so each dispatch is bounded by the records of A instead. rst_n ends the test rather
+  // than the 128 pulses of A.
+  task automatic proto_pulse_credits();
+    int first;
+    longint recorded;
+    longint deadline;
+    begin_test("proto_pulse_credits");
+    set_run(8'h01);
+    first = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(128, 1'b1, 0), 0, -1));
+    plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 0), 1, -1));
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b1, 0), 2, -1));
+    start_sources(first);
+    deadline = cycle + 4 * pulse_cycles;
+    while (send_records[first] < 1 && cycle <= deadline)
+      @(posedge clk);
+    settle();
+    if (send_state_cycle[first + 2] < 0 && beats_taken(first + 2) > 2)
+      fail($sformatf("sti_ took %0d beats of C while caller 0 had no credits for it", beats_taken(first + 2)));
+    while (send_state_cycle[first + 2] < 0 && send_records[first] < 3 && cycle <= deadline)
+      @(posedge clk);
+
+    recorded = record_cycle(first, 0) >= 0 ? record_cycle(first, 0) : cycle + 1;
+    if (send_state_cycle[first + 1] < 0 || send_state_cycle[first + 2] < 0) begin
+      fail($sformatf("B and C were not both taken (B at cycle %0d, C at %0d, %0d records of A out)", send_state_cycle[first + 1],
+                     send_state_cycle[first + 2], send_records[first]));
+    end else begin
+      if (send_state_cycle[first + 1] > recorded)
+        fail("B was taken only after the first record of A");
+      if (send_state_cycle[first + 2] <= recorded)
+        fail("C was taken before the first record of A, with fewer than three credits back");
+      $display("B taken %0d cycles after A, C %0d cycles after the first record of A",
+               send_state_cycle[first + 1] - send_state_cycle[first], send_state_cycle[first + 2] - recorded);
+    end
+    core_reset_pulse();
+    end_test();
+  endtask
+
+  // the slot of well 0 frees while caller 0 holds 63 other chunks, and a new chunk of well 0 takes it at once.
+  // rst_n ends the test, because the new chunk would run only after the 63 others.
+  task automatic proto_well_reopened();
+    int first;
+    int reopened;
+    int original;
+    logic [31:0] value;
+    longint deadline;
+    begin_test("proto_well_reopened");
+    set_run(8'h01);
+    first = plan_count;
+    for (int w = 0; w < 64; w++)
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, w), w, -1));
+    reopened = plan_count;
+    original = main_chunk(1, 1'b1, 0);
+    plan_chunk(renamed_chunk(original, 0, tag_of(original) ^ 8'hFF));
+    start_sources(first);
+    deadline = cycle + 3 * pulse_cycles;
+    while (send_state_cycle[reopened] < 0 && cycle <= deadline)
+      @(posedge clk);
+
+    if (send_state_cycle[first + 63] < 0)
+      fail("caller 0 did not take a chunk of every well");
+    if (send_state_cycle[reopened] < 0)
+      fail("the new chunk of well 0 was not taken");
+    else if (send_header_cycle[reopened] != send_done_cycle[first] + 1
+             || send_state_cycle[reopened] > send_header_cycle[reopened] + 4 + JITTER)
+      fail($sformatf("well 0 returned at cycle %0d, its new header moved at %0d and its sti_last at %0d",
+                     send_done_cycle[first], send_header_cycle[reopened], send_state_cycle[reopened]));
+    cfg_read(caller_register(0, STATUS), value);
+    if (value[15:8] != 8'd64 || value[0])
+      fail($sformatf("caller 0 STATUS %h after the new chunk of well 0", value));
+    core_reset_pulse();
+    end_test();
+  endtask
+
+  task automatic proto_round_robin();
+    int first;
+    begin_test("proto_round_robin");
+    set_run(8'hFF);
+    first = plan_count;
+    for (int k = 0; k < 10; k++)
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, k), k, -1));
+    start_sources(first);
+    wait (send_state_cycle[first + 9] >= 0);
+    set_run(8'h05);
+    for (int k = 0; k < 4; k++)
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, k), 10 + k, -1));
+    wait_returned(6 * pulse_cycles);
+    expect_callers(first, "01234567012020");
+    end_test();
+  endtask
+
+  function automatic bit protocol_on(string name);
+    return phase_on("protocol") || phase_on(name);
+  endfunction
+
   task automatic run_workload();
     if (phase_on("map"))
       phase_map();
@@ -1591,6 +1990,22 @@ module mbc_tb;
       phase_reload();
     if (phase_on("reset_core"))
       phase_reset_core();
+    if (protocol_on("proto_call_before_state"))
+      proto_call_before_state();
+    if (protocol_on("proto_blank_chunk"))
+      proto_blank_chunk();
+    if (protocol_on("proto_pulses_first"))
+      proto_pulses_first();
+    if (protocol_on("proto_stop_running_caller"))
+      proto_stop_running_caller();
+    if (protocol_on("proto_order_queue_full"))
+      proto_order_queue_full();
+    if (protocol_on("proto_pulse_credits"))
+      proto_pulse_credits();
+    if (protocol_on("proto_well_reopened"))
+      proto_well_reopened();
+    if (protocol_on("proto_round_robin"))
+      proto_round_robin();
     check_finished();
     check_registers();
     check_dispatch();
@@ -1657,24 +2072,30 @@ module mbc_tb;
     int handshake;
     realtime fall;
     realtime acknowledged;
+    realtime requested;
     realtime raised;
     realtime risen;
     longint rise;
     logic [31:0] value;
     logic refused;
     bit aborted;
+    int open_count;
+    realtime latest;
     began = cycle;
     cfg_write(caller_register(0, SHIFT), 32'h123);
     handshake = int'(cycle - began);
     $display("a configuration write takes %0d clk cycles at %.2f ns", handshake, cfg_ns);
 
     // rst_n falls in each cycle of an access
+    open_count = 0;
+    latest = 0.0;
     for (int k = 0; k <= handshake + 2; k++) begin
       int caller;
       caller = k % CALLERS;
       fork
         begin
           cfg_access(1'b1, caller_register(caller, SHIFT), 32'h5A5, value, refused, aborted);
+          requested = cfg_raised_at;
           acknowledged = cfg_acked_at;
         end
         begin
@@ -1692,11 +2113,24 @@ module mbc_tb;
         fail($sformatf("an access acknowledged before rst_n fell was refused (offset %0d)", k));
       if (acknowledged > fall + 4.0 * clk_ns + 3.0 * cfg_ns && !refused)
         fail($sformatf("an access open when rst_n fell ended without cfg_err (offset %0d)", k));
+      if (requested < fall && acknowledged > fall) begin
+        open_count++;
+        if (acknowledged - fall > latest)
+          latest = acknowledged - fall;
+        if (acknowledged > fall + 4.0 * clk_ns + 3.0 * cfg_ns)
+          fail($sformatf("an access open when rst_n fell ended %.2f ns after the fall, later than 4 clk and 3 cfg_clk cycles (offset %0d)",
+                         acknowledged - fall, k));
+      end
       while (cycle < rise + 3)
         @(posedge clk);
       cfg_expect({TOP[15:12], ID}, TOP_ID);
       cfg_expect(caller_register(caller, SHIFT), 32'h0);
     end
+
+    $display("%0d accesses open when rst_n fell, the last ended %.2f ns after the fall (at most %.2f ns)", open_count, latest,
+             4.0 * clk_ns + 3.0 * cfg_ns);
+    if (open_count == 0)
+      fail("no access was open when rst_n fell");
 
     // rst_n rises in each cycle of an access that started in reset
     for (int k = 0; k <= handshake + 2; k++) begin
@@ -1747,6 +2181,8 @@ module mbc_tb;
     cfg_rst_n = 1'b1;
     cfg_write(caller_register(6, WADDR), 32'h15A);
     cfg_expect(caller_register(6, WADDR), 32'h15A);
+    if (cfg_reset_checks == 0)
+      fail("the cfg_ outputs were never seen four cfg_clk edges into cfg_rst_n");
   endtask
 
   initial begin : run
@@ -1774,7 +2210,7 @@ module mbc_tb;
       watchdog = test == "workload" ? 160000 : 60000;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("phases=%s", phases))
-      phases = "map,workload,reload,reset_core";
+      phases = "map,workload,reload,reset_core,protocol";
     void'($urandom(seed));
     clk_high = $floor(clk_ns * 500.0) / 1000.0;
     clk_low = clk_ns - clk_high;
