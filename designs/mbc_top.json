@@ -80,6 +80,7 @@
   "spec": "doc/specification.rst",
   "model": "model/mbc_model.py",
   "macros": [
+    "mbc_caller",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64"
