@@ -456,7 +456,9 @@ above; the caller leaves ``instance`` zero in records and headers, and the top f
      - in, in, out
      - scan shift enable and the four chains
 
-At most one register access is open at a time. A caller starts with 128 pulse credits and 64 well credits.
+At most one register access is open at a time. A caller starts with 128 pulse credits and 64 well credits. A caller
+also refuses on its own, with ``reg_err`` and no effect, a guarded access that reaches it while it holds a chunk. Its
+links allow the same order of states and pulses as the top's, within the credits.
 
 Scan
 ----

@@ -6,6 +6,11 @@ synth = "build/flow/mbc_caller/1_synth.v"
 odb = "build/flow/mbc_caller/6_final.odb"
 gds = "build/flow/mbc_caller/6_final.gds"
 
+[[extra_bench]]
+top = "mbc_caller_tb"
+files = ["tests/caller/mbc_caller_tb.sv"]
+plusargs = ["+seed=1"]
+
 # the caller's share of each link: the top's band register and long net take 520 ps of the period
 [[timing.port]]
 name = "*"

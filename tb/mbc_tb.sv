@@ -1976,6 +1976,59 @@ module mbc_tb;
     end_test();
   endtask
 
+  // six chunks on every caller, so that each one's tag queue and slot ring pass their first wrap, with sto_ held
+  // closed until two results of each caller wait in it
+  task automatic proto_chunks_queued();
+    int first;
+    begin_test("proto_chunks_queued");
+    steady = 1'b0;
+    sto_stall = 2 * pulse_cycles + 300;
+    call_stall = pulse_cycles + 200;
+    set_run(8'hFF);
+    first = plan_count;
+    for (int k = 0; k < 6 * CALLERS; k++)
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, k), k, 8'h40 + k));
+    start_sources(first);
+    wait_returned(10 * pulse_cycles);
+    expect_callers(first, "012345670123456701234567012345670123456701234567");
+    steady = 1'b1;
+    quiet_epoch++;
+    end_test();
+  endtask
+
+  // every caller is given 128 pulses, then a chunk of two pulses can go only where a second pulse has been taken,
+  // which is a pulse time after that caller's first pulse arrived at the earliest
+  task automatic proto_credits_all();
+    int first;
+    int waiting;
+    longint earliest;
+    longint deadline;
+    begin_test("proto_credits_all");
+    set_run(8'hFF);
+    first = plan_count;
+    for (int i = 0; i < CALLERS; i++)
+      plan_chunk(renamed_chunk(main_chunk(128, 1'b1, 0), i, 8'h20 + i));
+    waiting = plan_count;
+    plan_chunk(renamed_chunk(main_chunk(2, 1'b1, 0), CALLERS, -1));
+    start_sources(first);
+    wait (send_state_cycle[first + CALLERS - 1] >= 0);
+    deadline = cycle + 3 * pulse_cycles;
+    while (send_state_cycle[waiting] < 0 && cycle <= deadline)
+      @(posedge clk);
+
+    earliest = -1;
+    for (int i = 0; i < CALLERS; i++)
+      if (pulse_cycle[send_pulse_at[first + i]] >= 0 && (earliest < 0 || pulse_cycle[send_pulse_at[first + i]] < earliest))
+        earliest = pulse_cycle[send_pulse_at[first + i]];
+    if (send_state_cycle[waiting] < 0)
+      fail("the chunk of two pulses was never taken");
+    else if (earliest < 0 || send_state_cycle[waiting] < earliest + longint'(pulse_cycles) - longint'(MARGIN))
+      fail($sformatf("the chunk of two pulses was taken at cycle %0d, the first pulse of any caller arrived at %0d",
+                     send_state_cycle[waiting], earliest));
+    core_reset_pulse();
+    end_test();
+  endtask
+
   function automatic bit protocol_on(string name);
     return phase_on("protocol") || phase_on(name);
   endfunction
@@ -2006,6 +2059,10 @@ module mbc_tb;
       proto_well_reopened();
     if (protocol_on("proto_round_robin"))
       proto_round_robin();
+    if (protocol_on("proto_chunks_queued"))
+      proto_chunks_queued();
+    if (protocol_on("proto_credits_all"))
+      proto_credits_all();
     check_finished();
     check_registers();
     check_dispatch();
