@@ -25,9 +25,18 @@ are still to come, so every timing figure below uses ideal clocks and placement 
 | top outline | 2:1 rectangle | 790.3 x 395.3 um | top floorplan check |
 | channels between callers | at most 12 um | 12 um | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | set in the flow and held by the floorplan check | floorplan check |
+| mutants caught (sign-off `mutants`) | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 | `signoff run --only mutants`, both levels |
+| testbench time | all runs under 40 s | about 28 s for the three runs; the caller-level extra bench 2.2 s | `signoff run --only bench` |
 | hold (5 ps A0, 10 ps B0), transitions (150 ps A0, 120 ps B0), IR drop (3%), DRC, LVS | | not measured yet: no clock tree or routing | |
 | hold buffers | under 10% of cell area after the ECO | not measured yet | |
 | B0 ECO | at most 4% of instances, WNS at or above zero | not started | |
+
+Eight mutants survive and are listed here until a test catches them. In the caller's own run, a sequencer column
+that runs on while the engine is idle (no effect found at the ports) and a pulse-link skid buffer that takes a beat
+against ready (only reachable in the first cycle after reset, when valids must be low). In the top's run, a bias read
+from the wrong weight macro (not yet explained), an inverted in-flight count in a caller's egress, a write that also
+marks a weight read done, the lost reset of the sequencer's state store, and two that need more pulses on one caller
+than the top's bench can run (pulse FIFO address bit 6 and bit 9 of `PULSES`, both caught by the caller-level bench).
 
 ## Using it
 
@@ -38,7 +47,7 @@ The test command, which CI runs on every landing:
 It runs the model's self-tests, checks the committed vectors against the model, runs the sign-off command's `lock`,
 `design`, `bench` and `mutants` checks on both levels, takes the caller through synthesis, floorplan and placement,
 holds the placed caller to the floorplan and scan targets, and runs `signoff run --early` on the placed caller and on
-the top's netlist.
+the top's netlist. It takes about 25 minutes on 15 cores.
 
 | target | what it does |
 | --- | --- |
