@@ -17,6 +17,7 @@ help:
 	@echo "make caller-place the caller through global placement"
 	@echo "make top-place    the top through global placement"
 	@echo "make early        signoff --early on the placed caller and the top"
+	@echo "make signoff      both levels to GDS, sign-off and the project's own checks"
 	@echo "make vectors      regenerate tests/cases from the model"
 	@echo "make model        the Murphi protocol models (needs rumur)"
 
@@ -36,6 +37,16 @@ early: caller-place top-synth
 	signoff run signoff/mbc_top.toml --early $(MBC_BUILD)/mbc_top/1_synth.v --out $(OUT)/mbc_top.early
 
 ci: model-test vectors-check mutants caller-check early
+
+# Every level from a clean checkout to GDS, then sign-off of each level and the project's own checks. It runs for
+# hours, outside CI, and goes on past a failure so that every miss is reported.
+signoff: caller-final top-final
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	$(MAKE) -k caller-check-final top-check-final checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

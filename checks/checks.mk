@@ -62,3 +62,32 @@ check-flat-timing:
 	exit $$status
 
 checks: check-four-state check-scan-shift check-slvt check-hold-buffers check-flat-timing
+
+# B0 margins, judged on the routed A0 databases
+B0_HOLD_MARGIN_PS := 5
+B0_SLEW_LIMIT_PS := 120
+B0_CHANGE_LIMIT_PCT := 4
+B0_THREADS ?= 4
+
+# One session for each mode. The trial repair runs on the flow's constraints, whose free scan_en brings the hold
+# paths of both modes into one repair. B0_SPEF=1 times each level with the parasitics of its own sign-off run.
+.PHONY: check-b0-exposure
+check-b0-exposure:
+	mkdir -p $(CHECKS_BUILD)/b0_exposure
+	for level in $(CHECK_LEVELS); do \
+	  for mode in func shift flow; do \
+	    log=$(CHECKS_BUILD)/b0_exposure/$${level}_$$mode.log; \
+	    trial=$$([ $$mode = flow ] && echo 1 || echo 0); \
+	    CHECK_DATABASE=$(call check_database,$$level) CHECK_MODE=$$mode CHECK_TRIAL=$$trial \
+	    CHECK_SPEF=$(if $(B0_SPEF),$(CHECKS_SIGNOFF)/$$level/parasitics/%.spef) \
+	    B0_HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_CHANGE_LIMIT_PCT=$(B0_CHANGE_LIMIT_PCT) \
+	    MBC_LEVEL=$$level MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
+	      openroad -exit -no_init -threads $(B0_THREADS) $(CHECKS_DIR)/b0_exposure.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E "^(b0_|  [^ ])|Error" $$log; \
+	    [ $$status = 0 ] || exit 1; \
+	    for section in "hold FF" "slew SS" estimate $$([ $$trial = 1 ] && echo trial); do \
+	      grep -q "^b0_exposure $$section" $$log || { echo "b0_exposure: $$log has no $$section section"; exit 1; }; \
+	    done; \
+	  done; \
+	done

@@ -7,7 +7,7 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# repair_timing -hold names the buffers it inserts holdN
+# repair_timing -hold names the buffers it inserts holdN, inside the module of the endpoint
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     if {![regexp {^(BUF|HB)} [$master getName]]} {
       error "hold_buffers: [$inst getName] is a [$master getName], not a buffer"
     }

@@ -24,6 +24,17 @@ $(eval $(call stamp,macro_lib,$(FLOW_DIR)/scripts/macro_lib.tcl $(MACROS:%=$(FLO
 $(MBC_BUILD)/macros/%.lib: $(MBC_BUILD)/stamps/macro_lib.sha256
 	tclsh $(FLOW_DIR)/scripts/macro_lib.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
+# KLayout's technology for each level, with the LEFs that the DEF's cells come from. The .lyt gives them relative
+# to the DEF's folder, where it is written.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
+
+klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	--output $(1) --lef-files $(KLAYOUT_LEFS) $(2) --reference-dir $(dir $(1))
+
 # caller synthesis
 CALLER := $(MBC_BUILD)/mbc_caller
 CALLER_RTL ?= $(sort $(wildcard $(MBC_ROOT)/rtl/caller/*.sv)) $(sort $(wildcard $(MBC_ROOT)/rtl/lib/*.sv))
@@ -58,7 +69,7 @@ $(CALLER)/2_floorplan.odb: $(MBC_BUILD)/stamps/mbc_caller/floorplan.sha256
 	$(call openroad_stage,mbc_caller,caller_floorplan.tcl,$(CALLER)/2_floorplan.log)
 
 $(eval $(call stamp,mbc_caller/place,$(CALLER)/2_floorplan.odb \
-	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_caller/settings.tcl \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_caller/settings.tcl \
 	constraints/mbc_caller.flow.sdc constraints/mbc_caller.func.sdc)))
 
 $(CALLER)/3_place.odb: $(MBC_BUILD)/stamps/mbc_caller/place.sha256
@@ -68,12 +79,55 @@ $(CALLER)/3_place.odb: $(MBC_BUILD)/stamps/mbc_caller/place.sha256
 caller-floorplan: $(CALLER)/2_floorplan.odb
 caller-place: $(CALLER)/3_place.odb
 
+$(eval $(call stamp,mbc_caller/cts,$(CALLER)/3_place.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/cts.tcl mbc_caller/settings.tcl constraints/mbc_caller.flow.sdc \
+	constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/4_cts.odb: $(MBC_BUILD)/stamps/mbc_caller/cts.sha256
+	$(call openroad_stage,mbc_caller,cts.tcl,$(CALLER)/4_cts.log)
+
+$(eval $(call stamp,mbc_caller/grt,$(CALLER)/4_cts.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/global_route.tcl mbc_caller/settings.tcl \
+	constraints/mbc_caller.flow.sdc constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/5_1_grt.odb: $(MBC_BUILD)/stamps/mbc_caller/grt.sha256
+	$(call openroad_stage,mbc_caller,global_route.tcl,$(CALLER)/5_1_grt.log)
+
+$(eval $(call stamp,mbc_caller/route,$(CALLER)/5_1_grt.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/detail_route.tcl mbc_caller/settings.tcl)))
+
+$(CALLER)/5_2_route.odb: $(MBC_BUILD)/stamps/mbc_caller/route.sha256
+	$(call openroad_stage,mbc_caller,detail_route.tcl,$(CALLER)/5_2_route.log)
+
+$(eval $(call stamp,mbc_caller/final,$(CALLER)/5_2_route.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_caller/settings.tcl constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/6_final.odb: $(MBC_BUILD)/stamps/mbc_caller/final.sha256
+	$(call openroad_stage,mbc_caller,final.tcl,$(CALLER)/6_final.log)
+
+$(CALLER)/6_final.def $(CALLER)/6_final.v $(CALLER)/6_final.spef: $(CALLER)/6_final.odb
+
+$(CALLER)/6_final.gds: $(CALLER)/6_final.def
+	$(call klayout_tech,$(CALLER)/klayout.lyt)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_caller -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CALLER)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(CALLER)/6_final_gds.log 2>&1 || (tail $(CALLER)/6_final_gds.log; rm -f $@; exit 1)
+
+caller-check-final: $(CALLER)/6_final.odb
+	$(call openroad_stage,mbc_caller,check_floorplan.tcl,,MBC_DATABASE=$<)
+
+.PHONY: caller-cts caller-grt caller-route caller-final caller-check-final
+caller-cts: $(CALLER)/4_cts.odb
+caller-grt: $(CALLER)/5_1_grt.odb
+caller-route: $(CALLER)/5_2_route.odb
+caller-final: $(CALLER)/6_final.odb $(CALLER)/6_final.gds
+
 caller-check: $(CALLER)/3_place.odb
 	$(call openroad_stage,mbc_caller,check_floorplan.tcl)
 
 # caller views for the top, one session for each corner
 CALLER_VIEWS := $(CALLER)/abstract/mbc_caller.lef $(foreach corner,SS TT FF,$(CALLER)/abstract/mbc_caller_$(corner).lib)
-CALLER_ABSTRACT_SOURCE ?= 3_place
+CALLER_ABSTRACT_SOURCE ?= 6_final
 
 $(eval $(call stamp,mbc_caller/abstract,$(CALLER)/$(CALLER_ABSTRACT_SOURCE).odb \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/abstract.tcl constraints/mbc_caller.func.sdc)))
@@ -111,7 +165,7 @@ $(TOP)/2_floorplan.odb: $(MBC_BUILD)/stamps/mbc_top/floorplan.sha256
 	$(call openroad_stage,mbc_top,top_floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(eval $(call stamp,mbc_top/place,$(TOP)/2_floorplan.odb $(CALLER_VIEWS) \
-	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_top/settings.tcl \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/place.tcl scripts/scan_stitch.tcl mbc_top/settings.tcl \
 	constraints/mbc_top.flow.sdc constraints/mbc_top.func.sdc)))
 
 $(TOP)/3_place.odb: $(MBC_BUILD)/stamps/mbc_top/place.sha256
@@ -122,11 +176,54 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 
+$(eval $(call stamp,mbc_top/cts,$(TOP)/3_place.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/cts.tcl mbc_top/settings.tcl constraints/mbc_top.flow.sdc \
+	constraints/mbc_top.func.sdc)))
+
+$(TOP)/4_cts.odb: $(MBC_BUILD)/stamps/mbc_top/cts.sha256
+	$(call openroad_stage,mbc_top,cts.tcl,$(TOP)/4_cts.log)
+
+$(eval $(call stamp,mbc_top/grt,$(TOP)/4_cts.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/global_route.tcl mbc_top/settings.tcl \
+	constraints/mbc_top.flow.sdc constraints/mbc_top.func.sdc)))
+
+$(TOP)/5_1_grt.odb: $(MBC_BUILD)/stamps/mbc_top/grt.sha256
+	$(call openroad_stage,mbc_top,global_route.tcl,$(TOP)/5_1_grt.log)
+
+$(eval $(call stamp,mbc_top/route,$(TOP)/5_1_grt.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/detail_route.tcl mbc_top/settings.tcl)))
+
+$(TOP)/5_2_route.odb: $(MBC_BUILD)/stamps/mbc_top/route.sha256
+	$(call openroad_stage,mbc_top,detail_route.tcl,$(TOP)/5_2_route.log)
+
+$(eval $(call stamp,mbc_top/final,$(TOP)/5_2_route.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_top/settings.tcl constraints/mbc_top.func.sdc)))
+
+$(TOP)/6_final.odb: $(MBC_BUILD)/stamps/mbc_top/final.sha256
+	$(call openroad_stage,mbc_top,final.tcl,$(TOP)/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# The callers' layout comes from their own GDS.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CALLER)/6_final.gds
+	$(call klayout_tech,$(TOP)/klayout.lyt,$(CALLER)/abstract/mbc_caller.lef)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_top -rd in_def=$< -rd in_files="$(CELL_GDS) $(CALLER)/6_final.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP)/6_final_gds.log 2>&1 || (tail $(TOP)/6_final_gds.log; rm -f $@; exit 1)
+
+top-check-final: $(TOP)/6_final.odb
+	$(call openroad_stage,mbc_top,check_floorplan.tcl,,MBC_DATABASE=$<)
+
+.PHONY: top-cts top-grt top-route top-final top-check-final
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
 top-check: $(TOP)/3_place.odb
 	$(call openroad_stage,mbc_top,check_floorplan.tcl)
 
 # layout pictures of the placed levels
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
 

@@ -19,3 +19,22 @@ set scan_chains {clk 0 4}
 set place_density 0.62
 set max_displacement {27 27}
 set repair_options {}
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# The SRAM clock pins run ahead of the mean register arrival by the planned skew, in ps at SS, through a buffer
+# of their own on a tree net within reach, in um.
+set macro_clock_skew 80
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer_delay 25
+set macro_clock_reach 150
+
+# hold margin in ps, for the 4 to 6 ps that flat timing loses against the caller alone
+set hold_margin 8
+
+# global routing capacity held back for the detailed router, by layer
+set routing_adjustment {M2-M6 0.25}

@@ -7,10 +7,19 @@ source $::env(MBC_ROOT)/flow/scripts/setup.tcl
 open_database $build/$::env(MBC_ABSTRACT_SOURCE).odb $corner
 
 # functional constraints without the driving cell, and with the scan paths that the top times in shift
+set routed [file exists $build/$::env(MBC_ABSTRACT_SOURCE).spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 set ::env(MBC_ABSTRACT) 1
 read_constraints $::env(MBC_ROOT)/flow/constraints/mbc_caller.func.sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/$::env(MBC_ABSTRACT_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $build/abstract
 write_timing_model -library_name mbc_caller_$corner -cell_name mbc_caller $build/abstract/mbc_caller_$corner.lib

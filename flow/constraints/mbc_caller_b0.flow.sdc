@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] mbc_caller.flow.sdc]
+
+# B0 margins
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_max_transition 120 [current_design]

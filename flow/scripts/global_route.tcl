@@ -1,0 +1,57 @@
+source $::env(MBC_ROOT)/flow/scripts/setup.tcl
+set level $::env(MBC_LEVEL)
+source $::env(MBC_ROOT)/flow/$level/settings.tcl
+source $::env(MBC_ROOT)/flow/scripts/fences.tcl
+set build $::env(MBC_BUILD)/$level
+open_database_corners $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(MBC_ROOT)/flow/constraints/$level.flow.sdc
+set_propagated_clock [all_clocks]
+
+# global route
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+foreach {layers adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "global route: before repair"
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on global-route parasitics, each change legalized and rerouted
+global_route -start_incremental
+repair_design {*}$repair_options
+join_fences
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+join_fences
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
+check_placement
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/5_1_grt.odb
