@@ -32,11 +32,16 @@ mutants:
 	  signoff run signoff/$$level.toml --only $(CHECKS_CI) --out $(OUT)/$$level.ci || exit 1; \
 	done
 
+coverage:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage --out $(OUT)/$$level.coverage || exit 1; \
+	done
+
 early: caller-place top-synth
 	signoff run signoff/mbc_caller.toml --early $(MBC_BUILD)/mbc_caller/3_place.odb --out $(OUT)/mbc_caller.early
 	signoff run signoff/mbc_top.toml --early $(MBC_BUILD)/mbc_top/1_synth.v --out $(OUT)/mbc_top.early
 
-ci: model-test vectors-check mutants caller-check early
+ci: model-test vectors-check mutants coverage caller-check early
 
 # Every level from a clean checkout to GDS, then sign-off of each level and the project's own checks. It runs for
 # hours, outside CI, and goes on past a failure so that every miss is reported.

@@ -57,6 +57,11 @@ Each caller builds its own tree. Its macro clock pins are hung on the tree ahead
 that the skew gives the 50 ps of macro input hold (55 ps with the 10% derate of the typical-only macro views) instead of
 delay buffers. The macro read paths gain the same time, which suits the 240 ps macro clock-to-output.
 
+The SRAM clock pins are taken off ``clk`` before the tree is built. Each SRAM then gets a BUFx4 beside its clock pins,
+fed from a tree net that no clock gate drives, so that the pins are clocked 80 ps before the mean register arrival at
+SS. The skew is kept below the SRAM clock-to-output at FF less the register hold, so that the paths out of the SRAMs
+keep their hold margin.
+
 The top's tree clocks its band registers at the callers' mean register arrival at each corner, taken from the callers'
 timing views, because the top times each caller through a view that includes the caller's own insertion delay. The
 port registers stay on the same balanced tree, since port budgets count from the mean register arrival.

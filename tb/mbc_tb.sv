@@ -206,6 +206,7 @@ module mbc_tb;
   int send_epoch [MAX_SENDS];
   bit send_done [MAX_SENDS];
   bit send_lost [MAX_SENDS];
+  int send_lag [MAX_SENDS];
   longint send_header_cycle [MAX_SENDS];
   longint send_state_cycle [MAX_SENDS];
   longint send_done_cycle [MAX_SENDS];
@@ -578,6 +579,11 @@ module mbc_tb;
     end
   end
 
+  // a chunk with a lag holds its first pulse until that many cycles after its state has moved
+  function automatic bit lagging(int s, int position);
+    return position == 0 && send_lag[s] >= 0 && (send_state_cycle[s] < 0 || cycle < send_state_cycle[s] + send_lag[s]);
+  endfunction
+
   always @(negedge clk) begin : pls_source
     if (pls_moved && pls_valid) begin
       pls_valid = 1'b0;
@@ -592,7 +598,7 @@ module mbc_tb;
     pls_moved = 1'b0;
     if (!pls_on) begin
       pls_valid = 1'b0;
-    end else if (!pls_valid && pls_send < plan_count && cycle >= pls_hold_until
+    end else if (!pls_valid && pls_send < plan_count && cycle >= pls_hold_until && !lagging(pls_send, pls_position)
                  && (pls_gap == 0 || $urandom_range(99) >= pls_gap)) begin
       int g;
       g = send_chunk[pls_send];
@@ -855,6 +861,7 @@ module mbc_tb;
     send_caller[plan_count] = -1;
     send_records[plan_count] = 0;
     send_epoch[plan_count] = epoch;
+    send_lag[plan_count] = -1;
     send_done[plan_count] = 1'b0;
     send_lost[plan_count] = 1'b0;
     send_header_cycle[plan_count] = -1;
@@ -2029,6 +2036,32 @@ module mbc_tb;
     end_test();
   endtask
 
+  // The engine has the state buffer's port whenever it asks, so a state beat that meets a chunk's load waits in the
+  // caller's link register and holds back the beats behind it. Each caller takes two chunks while idle, the second state
+  // three cycles after the first, and the first pulse lags its state by a different 0 to 7 cycles on each caller, so that
+  // the loads pass both write cycles of the second state. Caller 0, which the caller level watches, lags by two.
+  task automatic proto_state_port();
+    int first;
+    begin_test("proto_state_port");
+    first = plan_count;
+    for (int i = 0; i < CALLERS; i++) begin
+      int loaded;
+      set_run(8'h1 << i);
+      if (i == 0)
+        start_sources(first);
+      loaded = plan_count;
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 2 * i), 2 * i, -1));
+      send_lag[loaded] = (i + 2) % CALLERS;
+      wait (send_state_cycle[loaded] >= 0);
+      wait_clk(3);
+      plan_chunk(renamed_chunk(main_chunk(1, 1'b1, 2 * i + 1), 2 * i + 1, -1));
+      wait (send_state_cycle[loaded + 1] >= 0);
+    end
+    wait_returned(4 * pulse_cycles);
+    expect_callers(first, "0011223344556677");
+    end_test();
+  endtask
+
   function automatic bit protocol_on(string name);
     return phase_on("protocol") || phase_on(name);
   endfunction
@@ -2063,6 +2096,8 @@ module mbc_tb;
       proto_chunks_queued();
     if (protocol_on("proto_credits_all"))
       proto_credits_all();
+    if (protocol_on("proto_state_port"))
+      proto_state_port();
     check_finished();
     check_registers();
     check_dispatch();
@@ -2242,6 +2277,21 @@ module mbc_tb;
       fail("the cfg_ outputs were never seen four cfg_clk edges into cfg_rst_n");
   endtask
 
+  // The configuration side of the first reset runs in processes of its own. Verilator with line coverage splits a fork
+  // in the run block from its join, and the bench then does not compile.
+  initial begin : cfg_start
+    wait (clocks_on);
+    repeat (4) @(negedge cfg_clk);
+    #(cfg_low * 0.4);
+    cfg_rst_n = 1'b1;
+  end
+
+  initial begin : cfg_judge_start
+    wait (clocks_on);
+    wait_cfg(5);
+    cfg_judge = 1'b1;
+  end
+
   initial begin : run
     logic [31:0] value;
     if (!$value$plusargs("test=%s", test))
@@ -2294,25 +2344,13 @@ module mbc_tb;
 
     // both resets from the first edge, each for its minimum length
     clocks_on = 1'b1;
-    fork
-      begin
-        repeat (4) @(negedge cfg_clk);
-        #(cfg_low * 0.4);
-        cfg_rst_n = 1'b1;
-      end
-      begin
-        wait_clk(5);
-        judge = 1'b1;
-        wait_clk(core_reset_cycles - 5);
-        @(negedge clk);
-        #(clk_low * 0.3);
-        rst_n = 1'b1;
-      end
-      begin
-        wait_cfg(5);
-        cfg_judge = 1'b1;
-      end
-    join
+    wait_clk(5);
+    judge = 1'b1;
+    wait_clk(core_reset_cycles - 5);
+    @(negedge clk);
+    #(clk_low * 0.3);
+    rst_n = 1'b1;
+    wait (cfg_rst_n && cfg_judge);
     wait_clk(3);
     start_cycle = cycle;
 

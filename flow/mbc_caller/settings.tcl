@@ -6,6 +6,7 @@ set growth 1.30
 set aspect [expr {158.0 / 170.0}]
 set core_margin 1.08
 set macro_halo 2.0
+set state_gap 2.0
 set weight_channel 8.0
 set fifo_channel 8.0
 set fifo_lift 10.8

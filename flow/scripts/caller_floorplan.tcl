@@ -63,14 +63,15 @@ set right [expr {$core_margin + $core_width}]
 set bottom $core_margin
 set top [expr {$core_margin + $core_height}]
 
-# state buffer stacked on the east edge, pins facing west
+# State buffer stacked on the east edge, pins facing west. Abutted, a wire to the lower macro's top pin was
+# left too close to the upper macro.
 set state [macros_of $block fakeram7_64x256]
 set state_master [[lindex $state 0 1] getMaster]
 set state_width [expr {double([$state_master getWidth]) / $dbu}]
 set state_height [expr {double([$state_master getHeight]) / $dbu}]
-foreach entry $state position {1 2} {
+foreach entry $state position {0 1} {
   place_macro -macro_name [lindex $entry 0] -orientation R0 \
-    -location [list [expr {$right - $state_width}] [below_top $top [expr {$position * $state_height}]]]
+    -location [list [expr {$right - $state_width}] [below_top $top [expr {($position + 1) * $state_height + $position * $state_gap}]]]
 }
 
 # Weight store along the north edge as two face-to-face pairs (MY, then R0), so that the pins of each pair
