@@ -18,6 +18,7 @@ help:
 	@echo "make top-place    the top through global placement"
 	@echo "make early        signoff --early on the placed caller and the top"
 	@echo "make signoff      both levels to GDS, sign-off and the project's own checks"
+	@echo "make coverage     line and branch coverage of both levels"
 	@echo "make vectors      regenerate tests/cases from the model"
 	@echo "make model        the Murphi protocol models (needs rumur)"
 
@@ -48,9 +49,10 @@ ci: model-test vectors-check mutants coverage caller-check early
 signoff: caller-final top-final
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	  signoff run signoff/$$level.toml --record || status=1; \
 	done; \
 	$(MAKE) -k caller-check-final top-check-final checks || status=1; \
+	$(MAKE) check-b0-exposure B0_SPEF=1 || status=1; \
 	exit $$status
 
 clean:

@@ -25,17 +25,21 @@ set repair_options {}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
+# A clock gate whose registers arrive this early, in ps at SS, moves to a later free tree net within reach, in um.
+set gate_balance_threshold 15
+set gate_balance_reach 60
 set clock_cluster_diameter 40
 
 # The SRAM clock pins run ahead of the mean register arrival by the planned skew, in ps at SS, through a buffer
 # of their own on a tree net within reach, in um.
 set macro_clock_skew 80
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_buffer_delay 25
 set macro_clock_reach 150
 
-# hold margin in ps, for the 4 to 6 ps that flat timing loses against the caller alone
-set hold_margin 8
+# Hold margin in ps, for the 4 to 6 ps that flat timing loses against the caller alone and for the extracted
+# tree, which moved hold by up to 12 ps against global route.
+set hold_margin 12
 
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M6 0.25}

@@ -23,11 +23,24 @@ set max_displacement {200 100}
 # scan: clock port, first scan_in bit and number of chains of the top's own flops
 set scan_chains {clk 32 3 cfg_clk 35 1}
 
-# clock tree
+# Clock tree. The builder would balance the callers' pins against their views' insertion delay and put the delay
+# behind the top's clock gates, which then close 350 ps ahead of their registers. The tree is built to the pins
+# instead, and the callers are hung ahead of the registers afterwards.
+set clock_options {-no_insertion_delay}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
+# A clock gate whose registers arrive this early, in ps at SS, moves to a later free tree net within reach, in um.
+set gate_balance_threshold 15
+set gate_balance_reach 60
 set clock_cluster_diameter 60
+
+# A caller whose clock pin is off the top's register arrival less its insertion by more than the threshold, in ps
+# at SS, is hung through its own buffer on a tree net within reach, in um.
+set block_balance_threshold 20
+set block_balance_reach 260
+set block_buffer BUFx16f_ASAP7_75t_L
+set block_buffer_delay 30
 
 # hold margin in ps
 set hold_margin 5

@@ -4,6 +4,7 @@ source $::env(MBC_ROOT)/flow/$level/settings.tcl
 source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 set build $::env(MBC_BUILD)/$level
 open_database_corners $build/4_cts.odb
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(MBC_ROOT)/flow/constraints/$level.flow.sdc
 set_propagated_clock [all_clocks]
