@@ -237,6 +237,13 @@ $(MBC_BUILD)/mbc_top/layout.png: $(TOP)/3_place.def $(CALLER_VIEWS)
 	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< \
 	  -rd lefs="$(IMAGE_LEFS) $(CALLER)/abstract/mbc_caller.lef" -rd image=$@ -rd width=1000
 
+$(MBC_BUILD)/mbc_caller/routed.png: $(CALLER)/6_final.def
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< -rd lefs="$(IMAGE_LEFS)" -rd image=$@ -rd width=800
+
+$(MBC_BUILD)/mbc_top/routed.png: $(TOP)/6_final.def $(CALLER_VIEWS)
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< \
+	  -rd lefs="$(IMAGE_LEFS) $(CALLER)/abstract/mbc_caller.lef" -rd image=$@ -rd width=1000
+
 .PHONY: caller-image top-image
-caller-image: $(MBC_BUILD)/mbc_caller/layout.png
-top-image: $(MBC_BUILD)/mbc_top/layout.png
+caller-image: $(MBC_BUILD)/mbc_caller/layout.png $(MBC_BUILD)/mbc_caller/routed.png
+top-image: $(MBC_BUILD)/mbc_top/layout.png $(MBC_BUILD)/mbc_top/routed.png

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run of the flow that decided something. Slack is at the slow corner with ideal clocks and
-placement parasitics until the clock tree is built. Area is that of the cells and blocks. Hold, overflow and DRC
+placement parasitics until the clock tree is built, then with the built tree, and from detailed route on it is
+sign-off's (``signoff run``), over both corners and both modes. Area is that of the cells and blocks. Hold, overflow and DRC
 are empty until the stages that measure them run.
 
 .. list-table::
@@ -98,3 +99,93 @@ are empty until the stages that measure them run.
      -
      - 262,886
      - ``top_first_placement.rst``
+   * - first caller tree, SRAM clocks on existing nets
+     - ``mbc_caller``
+     - clock tree stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``caller_clock_tree.rst``
+   * - caller tree, SRAM clock buffers
+     - ``mbc_caller``
+     - clock tree
+     - -0.17
+     - -0.0002
+     - +7.6
+     -
+     -
+     -
+     - ``caller_clock_tree.rst``
+   * - caller global route, 0.25 adjustment
+     - ``mbc_caller``
+     - global route
+     - +0.03
+     - 0
+     - +4.5
+     - 0
+     -
+     - 17,009
+     - ``caller_clock_tree.rst``
+   * - caller detailed route, abutted state macros
+     - ``mbc_caller``
+     - detailed route stopped
+     -
+     -
+     -
+     -
+     - 1
+     -
+     - ``caller_first_route.rst``
+   * - first routed caller, sign-off
+     - ``mbc_caller``
+     - GDS
+     - +4.8
+     - 0
+     - -4.3
+     - 0
+     - routing rules failed, patches lost
+     -
+     - ``caller_first_route.rst``
+   * - repair after detailed route
+     - ``mbc_caller``
+     - detailed route, 28 open nets
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``caller_first_route.rst``
+   * - caller with gate balancing, 12 ps hold margin, at global route
+     - ``mbc_caller``
+     - global route
+     - +0.02
+     - 0
+     - +12.0
+     - 0
+     -
+     - 17,157
+     - 
+   * - caller with gate balancing, sign-off
+     - ``mbc_caller``
+     - GDS
+     - see README
+     -
+     - -0.56 (one scan endpoint at FF)
+     - 0
+     - 0
+     -
+     - ``caller_first_route.rst``
+   * - top tree with the builder's insertion delay, trial
+     - ``mbc_top``
+     - clock tree
+     - -229
+     - -4,414
+     - +4.7
+     -
+     -
+     -
+     - ``top_clock_tree.rst``

@@ -38,7 +38,7 @@ set clock_cluster_diameter 60
 # A caller whose clock pin is off the top's register arrival less its insertion by more than the threshold, in ps
 # at SS, is hung through its own buffer on a tree net within reach, in um.
 set block_balance_threshold 20
-set block_balance_reach 260
+set block_balance_reach 700
 set block_buffer BUFx16f_ASAP7_75t_L
 set block_buffer_delay 30
 

@@ -192,8 +192,9 @@ foreach inst [$block getInsts] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $clock_pin connect $output
-  # The buffer stands at the tap, in the band or a channel, and drives the long wire to the caller.
-  $buffer setLocation $tap_x $tap_y
+  # The buffer stands halfway between the tap and the pin and splits the long wire. Legalization moves it into the
+  # band or a channel.
+  $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s from %s (%.1f ps at SS, was %.1f ps, target %.1f ps)" [$inst getName] [$net getName] \
     $arrival $arrival_ps $target_ps]
