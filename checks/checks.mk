@@ -69,13 +69,14 @@ B0_SLEW_LIMIT_PS := 120
 B0_CHANGE_LIMIT_PCT := 4
 B0_THREADS ?= 4
 
-# One session for each mode. The trial repair runs on the flow's constraints, whose free scan_en brings the hold
-# paths of both modes into one repair. B0_SPEF=1 times each level with the parasitics of its own sign-off run.
+# One session for each mode. B0_TRIAL=1 adds a trial repair on the flow's constraints, whose free scan_en brings
+# the hold paths of both modes into one repair. It serves placed databases only, since repair_design stops on a
+# routed one (RSZ-0074). B0_SPEF=1 times each level with the parasitics of its own sign-off run.
 .PHONY: check-b0-exposure
 check-b0-exposure:
 	mkdir -p $(CHECKS_BUILD)/b0_exposure
 	for level in $(CHECK_LEVELS); do \
-	  for mode in func shift flow; do \
+	  for mode in func shift $(if $(B0_TRIAL),flow); do \
 	    log=$(CHECKS_BUILD)/b0_exposure/$${level}_$$mode.log; \
 	    trial=$$([ $$mode = flow ] && echo 1 || echo 0); \
 	    CHECK_DATABASE=$(call check_database,$$level) CHECK_MODE=$$mode CHECK_TRIAL=$$trial \

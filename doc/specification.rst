@@ -66,6 +66,13 @@ The top's tree clocks its band registers at the callers' mean register arrival a
 timing views, because the top times each caller through a view that includes the caller's own insertion delay. The
 port registers stay on the same balanced tree, since port budgets count from the mean register arrival.
 
+The top's tree is built to the pins, with registers, clock gates and caller pins balanced together. Each caller's
+clock pin is then moved through a BUFx16f of its own, placed halfway along, to the free tree net whose arrival plus
+the buffer's delay is nearest the registers' mean arrival less the caller's insertion delay. The insertion delay is
+the view's ``max_clock_tree_path`` at SS (363.6 ps on the routed caller). The builder's own balancing against that
+delay was tried first and put the delay behind the top's clock gates, whose enables then missed by up to 229 ps
+(runs/top_clock_tree.rst).
+
 Resets
 ------
 

@@ -157,3 +157,21 @@ database are untested. The trial repair neither legalizes nor reroutes, and afte
 parasitics. Macro places and the power grid are not compared by ``frozen``, since its ``placement`` item would
 also forbid the moves that legalization needs and its ``layers`` item would freeze the signal wires on the same
 layers.
+
+Exposure of the routed caller
+-----------------------------
+
+``make check-b0-exposure LEVEL=mbc_caller B0_SPEF=1`` on the routed caller, with sign-off's parasitics:
+
+::
+
+   b0_exposure hold FF func before: 1 endpoints fail, 20 pass by less than 5 ps, worst slack -0.6 ps
+   b0_exposure hold FF func before by pin: SI 21
+   b0_exposure slew SS func before: 2 of 51263 data nets between 120 and 150 ps, 0 over, worst 140.3 ps
+   b0_exposure estimate func: 22 changes of 51252 instances, 0.04%, budget 2050 at 4%
+   b0_exposure hold FF shift before: 0 endpoints fail, 1 pass by less than 5 ps, worst slack 4.5 ps
+
+Every exposed hold endpoint is a scan input. The trial repair stopped on the routed database
+(``RSZ-0074 Failed to build tree from global routes``), and before that its A0 pass on placement parasitics added
+1,005 hold buffers that the extracted database does not need, so it now runs only on request (``B0_TRIAL=1``) and
+on placed databases. The estimate of one buffer a hold endpoint and one change a slow net stands in for it.

@@ -22,8 +22,11 @@ The builder balanced the clock gates' clock pins with the caller pins at about 5
 registers with delay buffers behind each gate. A gate's enable is then checked 350 ps before the registers that it
 feeds, and the enables that come from the callers' ready outputs through the pulse router missed by up to 229 ps
 (WNS -229 ps, TNS -4.4 us after repair, 2,689 hold buffers). The same trial showed that the asynchronous reset's bound
-of 900 ps could not hold once the input delay counts from an 850 ps mean arrival (-617 ps on ``rst_n`` into the
-bridge's synchronizer). The bound is now two core cycles.
+of 900 ps cannot hold once its input delay counts from a mean arrival of 850 ps (-617 ps on ``rst_n`` into the
+bridge's synchronizer). A bound of two core cycles was tried, and the early check rejected it, since the
+specification's limits allow no ``set_max_delay`` above 0.9 ns. The bound is back at 900 ps, and the reset ports
+need an input delay that does not count from the mean register arrival, or a mean near 400 ps. The routed top's
+tree and route ran with the 1.8 ns bound, which only changes what repair did to the reset's own wire.
 
 Second build: a tree to the pins, callers hung ahead
 ----------------------------------------------------

@@ -72,10 +72,8 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$config -max 420 [get_ports cfg_rst_n]
 set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 
-# rst_n and cfg_rst_n are asynchronous and reach only two-stage synchronizers, so they keep a bound. Their input
-# delay counts from the mean register arrival, which the callers' insertion puts near 450 ps, so the bound is two
-# core cycles from the port's own edge. A reset lasts at least 64 cycles, and the synchronizers absorb its arrival.
-set_max_delay 1800 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# rst_n and cfg_rst_n are asynchronous and reach only two-stage synchronizers, so they keep a bound.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # A synchronizer input needs no hold check.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

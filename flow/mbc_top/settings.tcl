@@ -45,5 +45,10 @@ set block_buffer_delay 30
 # hold margin in ps
 set hold_margin 5
 
+# The top's setup misses after the tree are the long nets from the upper callers and the callers' ready outputs
+# into the clock gates, hundreds of ps each, which need pipeline stages and not repeaters. Setup repair at global
+# route would only fill the band and channels with buffers, so it is left out until those paths are changed.
+set repair_setup_at_route 0
+
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M7 0.25}

@@ -14,7 +14,6 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 foreach {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route: before repair"
@@ -31,7 +30,9 @@ global_route -end_incremental -congestion_report_file $build/5_1_congestion_desi
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+if {![info exists repair_setup_at_route] || $repair_setup_at_route} {
+  repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 join_fences
 detailed_placement -max_displacement $max_displacement
