@@ -205,6 +205,9 @@ def trace(module, chain_count, blocks):
         if master.startswith("SDFH"):
             scan_flops += 1
             sinks[pins["SI"][0]].append(("flop", name, pins["QN"][0]))
+        elif re.match(r"(BUF|HB|INV)", master) and "Y" not in pins:
+            # the clock tree's dummy loads drive nothing
+            continue
         elif re.match(r"(BUF|HB)", master):
             sinks[pins["A"][0]].append(("buffer", name, pins["Y"][0]))
         elif master.startswith("INV"):

@@ -50,5 +50,12 @@ set hold_margin 5
 # route would only fill the band and channels with buffers, so it is left out until those paths are changed.
 set repair_setup_at_route 0
 
+# Over the callers the top has only M7, which runs north-south, so every east-west net must use the band or the
+# middle channel, and the merges' and fan-outs' buses to eight callers overflow them. Global route did not converge
+# in 25 minutes of overflow passes. This first pass routes the top as it stands, with the congestion left in and
+# a short detailed route, so that sign-off can judge the rest.
+set global_route_options {-congestion_iterations 5 -allow_congestion}
+set detail_route_iterations 3
+
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M7 0.25}
