@@ -46,9 +46,10 @@ set block_buffer_delay 30
 set hold_margin 5
 
 # The top's setup misses after the tree are the long nets from the upper callers and the callers' ready outputs
-# into the clock gates, hundreds of ps each, which need pipeline stages and not repeaters. Setup repair at global
-# route would only fill the band and channels with buffers, so it is left out until those paths are changed.
-set repair_setup_at_route 0
+# into the clock gates, hundreds of ps each, which need pipeline stages and not repeaters. On the congested top
+# every repeater of repair at global route reroutes its neighbourhood (30 minutes without an end in repair_design),
+# so this first pass leaves repair at global route out. Hold was repaired after the tree.
+set repair_at_route 0
 
 # Over the callers the top has only M7, which runs north-south, so every east-west net must use the band or the
 # middle channel, and the merges' and fan-outs' buses to eight callers overflow them. Global route did not converge

@@ -5,7 +5,10 @@ set build $::env(MBC_BUILD)/$level
 open_database $build/5_1_grt.odb
 
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![info exists detail_route_iterations]} {
+  set detail_route_iterations 64
+}
+detailed_route -output_drc $build/5_2_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"

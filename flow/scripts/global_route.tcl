@@ -14,7 +14,10 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 foreach {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $build/5_1_congestion.rpt -verbose
+if {![info exists global_route_options]} {
+  set global_route_options {-congestion_iterations 50}
+}
+global_route {*}$global_route_options -congestion_report_file $build/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts "global route: before repair"
 report_tns
@@ -22,29 +25,24 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global-route parasitics, each change legalized and rerouted
-global_route -start_incremental
-repair_design {*}$repair_options
-join_fences
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+if {![info exists repair_at_route] || $repair_at_route} {
+  global_route -start_incremental
+  repair_design {*}$repair_options
+  join_fences
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {![info exists repair_setup_at_route] || $repair_setup_at_route} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  join_fences
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-join_fences
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 check_placement
 
-# antennas
-repair_antennas -iterations 5 -ratio_margin 20
-check_antennas
-global_connect
-
-# reports
+# reports, ahead of antenna repair, which may drop the global routes that the estimate reads
 estimate_parasitics -global_routing
 report_tns
 report_wns
@@ -53,7 +51,12 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas
+global_connect
 
 write_db $build/5_1_grt.odb

@@ -6,37 +6,72 @@ GRU step and a greedy output layer for every pulse. A shared top (`mbc_top`) han
 has room over 128-bit valid/ready links, and merges the returned hidden states and 64-bit call records onto the
 read-staging block's links. Weights, configuration and status go through a request/acknowledge port on its own clock.
 
-![mbc_top after placement](runs/mbc_top_placed.png)
+![mbc_caller after routing](runs/mbc_caller_routed.png)
 
-The design is not signed off. Both levels are placed at full size; clock trees, routing, GDS and the sign-off runs
-are still to come, so every timing figure below uses ideal clocks and placement parasitics.
+The design is not signed off. The caller (above, after routing) has been taken through clock tree, routing and GDS,
+and its sign-off run passes every check but one scan endpoint's hold at FF, by 0.56 ps. The top has been taken
+through its clock tree and a congested global route, and shows that its links to the callers need a different
+floorplan and pipeline (see RTL freeze). Its detailed route, GDS and sign-off run are still to come. The open items stand in `signoff/pending` and below. The caller's
+figures come from its sign-off run on the database that the flow of commit 74bc977 built (recorded in
+`runs/signoff.csv`), the top's from the runs in `runs/top_clock_tree.rst` and `runs/top_first_route.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller WNS -0.5 ps, top WNS -1.2 ps, both placed with ideal clocks | `runs/table.rst`: clean CI path; top with a fabric register per caller |
-| caller placed timing before the clock tree | WNS no worse than -47 ps | -0.5 ps | as above |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top top WNS -690 ps and TNS -307 us at global route, with estimated parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_first_route.rst` (top) |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller -0.56 ps at one scan endpoint at FF; top top -122.7 ps at global route | as above |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, two between 120 and 150 ps, worst 140.3 ps; top top not measured on a routed database | sign-off `electrical`; `make check-b0-exposure` |
+| port registers within 5% of the period of the mean arrival | 47 ps | caller passes | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
-| caller size | 27,000 cells planned, 54,000 ceiling | 41,276 cells, 7,676 flip-flops after synthesis | `runs/caller_timing_repair.rst` |
-| top size | 14,000 cells planned, 28,000 ceiling | 8,053 cells after synthesis | `runs/top_first_placement.rst` |
-| SLVT share | at most 35% of cells | caller 4.2%, top 0.8% after placement | `make check-slvt` on the placed databases |
-| caller utilization | 54% | 52.5% after placement (cells and macros over the core) | caller floorplan check |
-| top outline | 2:1 rectangle | 790.3 x 395.3 um | top floorplan check |
-| channels between callers | at most 12 um | 12 um | top floorplan check |
-| routing layers | callers M1-M6, top M1-M7 | set in the flow and held by the floorplan check | floorplan check |
-| mutants caught (sign-off `mutants`) | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 | `signoff run --only mutants`, both levels |
-| testbench time | all runs under 40 s | about 28 s for the three runs; the caller-level extra bench 2.2 s | `signoff run --only bench` |
-| hold (5 ps A0, 10 ps B0), transitions (150 ps A0, 120 ps B0), IR drop (3%), DRC, LVS | | not measured yet: no clock tree or routing | |
-| hold buffers | under 10% of cell area after the ECO | not measured yet | |
-| B0 ECO | at most 4% of instances, WNS at or above zero | not started | |
+| caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,723 um2 of cells after routing | caller sign-off |
+| SLVT share | at most 35% of cells | caller 4.6%; top top 6.7% after the tree | `make check-slvt` on the final databases |
+| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top top -122.7 ps at global routeBUF | `make check-hold-buffers` on the final databases |
+| caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
+| top outline and channels | 2:1, channels at most 12 um | 790.3 x 395.3 um, 12 um channels | top floorplan check |
+| routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
+| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top top not run | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | caller passes both (69 of 342 DRC windows drawn); top top not run | sign-off `drc`, `lvs` |
+| line and branch coverage | 90% each | 100% of lines and branches on both levels | `make coverage`, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench, 28 and 18 by the design's bench alone | sign-off `mutants` |
+| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
+| B0 exposure | at most 4% of instances changed | caller: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top top not run | `make check-b0-exposure B0_SPEF=1` |
 
-Eight mutants survive and are listed here until a test catches them. In the caller's own run, a sequencer column
-that runs on while the engine is idle (no effect found at the ports) and a pulse-link skid buffer that takes a beat
-against ready (only reachable in the first cycle after reset, when valids must be low). In the top's run, a bias read
-from the wrong weight macro (not yet explained), an inverted in-flight count in a caller's egress, a write that also
-marks a weight read done, the lost reset of the sequencer's state store, and two that need more pulses on one caller
-than the top's bench can run (pulse FIFO address bit 6 and bit 9 of `PULSES`, both caught by the caller-level bench).
+## RTL freeze
+
+The caller's RTL is frozen at commit c7f60da, the last change to `rtl/caller` and `rtl/lib`. Its sign-off run on
+the routed database passes every check but one scan endpoint's hold at FF (-0.56 ps), which is a layout matter.
+From here on, every change to the caller's RTL needs a reason from a report, a review or a failing test.
+
+The top's RTL is not frozen. Its first route calls for changes to the links between the band and the callers:
+
+- Over the callers the top has only M7, which runs north-south, so every east-west net must use the 30 um band
+  or the middle channel. The state and call merges and the link fan-outs bring the buses of eight callers to the
+  middle of the band, which overflows (global route stopped with the congestion left in). The merges and fan-outs
+  must be split by caller column, or the band widened.
+- The upper callers' outputs reach the band over 450 to 500 um of wire, and the callers' ready outputs reach the
+  top's link clock gates through the pulse router in the same cycle. These paths miss by hundreds of ps and need a
+  register stage in the middle channel and a registered ready.
+
+The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
+into `flow/mbc_top/south_pins.txt`; it stays as it is.
+
+At 54% utilization the caller's outline is 186.1 x 173.1 um (core 183.9 x 170.9 um with a 1.08 um margin), and
+the routed caller fills 54.6% of its core. The top's outline is 790.3 x 395.3 um, a 2:1 rectangle with 12 um
+channels between the callers. A wider band would change the top's outline but not its 2:1 shape.
+
+## Open items
+
+- The caller misses hold by 0.56 ps at one scan endpoint at FF. A scripted hold ECO on the routed database, with
+  an incremental detailed route, was tried twice and broke other nets both times (`runs/caller_first_route.rst`).
+- The top misses setup by hundreds of ps and its global route overflows (`runs/top_first_route.rst`). The RTL and
+  floorplan changes listed above come first.
+- The reset ports' input delay counts from the mean register arrival, so the 900 ps bound on `rst_n` and `cfg_rst_n`
+  (the specification's largest `set_max_delay`) cannot hold once the top's tree is built.
+- The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
+  constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
+- The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file changes, even
+  for a setting that only a later stage reads.
 
 ## Using it
 
@@ -45,17 +80,20 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's self-tests, checks the committed vectors against the model, runs the sign-off command's `lock`,
-`design`, `bench` and `mutants` checks on both levels, takes the caller through synthesis, floorplan and placement,
-holds the placed caller to the floorplan and scan targets, and runs `signoff run --early` on the placed caller and on
-the top's netlist. It takes about 25 minutes on 15 cores.
+`design`, `bench`, `mutants` and `coverage` checks on both levels, takes the caller through synthesis, floorplan and
+placement, holds the placed caller to the floorplan and scan targets, and runs `signoff run --early` on the placed
+caller and on the top's netlist. It takes about 30 minutes on 15 cores.
 
 | target | what it does |
 | --- | --- |
-| `make bench` | the testbench on the RTL through `signoff`, both levels |
-| `make caller-place`, `make top-place` | a level through placement, in `build/flow/` |
-| `make caller-check`, `make top-check` | the floorplan and scan check on a placed level |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the project's own checks; several hours |
+| `make bench`, `make coverage` | the testbench and its coverage on the RTL through `signoff`, both levels |
+| `make caller-place`, `caller-cts`, `caller-grt`, `caller-route`, `caller-final` | the caller through each stage, in `build/flow/mbc_caller/` |
+| `make caller-abstract` | the caller's LEF and one Liberty view a corner, each written in its own session |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
+| `make caller-check`, `top-check`, `caller-check-final`, `top-check-final` | the floorplan and scan check on a placed or final level |
 | `make early` | `signoff run --early` on both levels |
-| `make check-four-state`, `check-scan-shift`, `check-slvt`, `check-hold-buffers`, `check-flat-timing` | the project's own checks |
+| `make check-four-state`, `check-scan-shift`, `check-slvt`, `check-hold-buffers`, `check-flat-timing`, `check-b0-exposure` | the project's own checks |
 | `make vectors`, `make vectors-check`, `make model-test` | the reference model and its vector sets |
 | `make model` | the Murphi protocol models (needs the Debian package `rumur`) |
 
@@ -65,7 +103,7 @@ Stages rebuild when the content of their inputs changes. `build/` may be a link 
 
 The project needs the machine's `signoff` command (the project's sign-off; only `SIGNOFF PASS` is signed off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, Python 3 and Tcl. `make model` also needs `rumur`.
+KLayout, Verilator 5, Icarus Verilog, Python 3 and Tcl. `make model` also needs `rumur`.
 
 ## Contents
 
@@ -75,9 +113,9 @@ Verilator 5, Icarus Verilog, Python 3 and Tcl. `make model` also needs `rumur`.
 | `rtl/` | the SystemVerilog RTL: `caller/`, `top/`, wrappers in `lib/`, simulation models of the macros in `models/` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model, the vector generator and the Murphi protocol models |
-| `tests/` | vector sets (`cases/`) and the developer benches of the engine, shell and top |
+| `tests/` | vector sets (`cases/`), the caller-level extra bench and the developer benches of the engine, shell and top |
 | `flow/` | synthesis settings, constraints by level and mode, and the project's own Tcl stages |
 | `checks/` | the project's own checks that `signoff` does not make |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of A0 and B0, the locked limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, sign-off figures (`signoff.csv`) and layout pictures |
