@@ -172,7 +172,7 @@ are empty until the stages that measure them run.
    * - caller with gate balancing, sign-off
      - ``mbc_caller``
      - GDS
-     - see README
+     - +6.7
      -
      - -0.56 (one scan endpoint at FF)
      - 0
@@ -189,3 +189,23 @@ are empty until the stages that measure them run.
      -
      -
      - ``top_clock_tree.rst``
+   * - top tree to the pins, callers hung on 700 um wires
+     - ``mbc_top``
+     - clock tree
+     - -543
+     - -164,023
+     - +5.0
+     -
+     -
+     -
+     - ``top_first_route.rst``
+   * - top global route, five overflow passes, no repair
+     - ``mbc_top``
+     - global route
+     - -690
+     - -306,557
+     - -122.7
+     - 420,961
+     -
+     -
+     - ``top_first_route.rst``

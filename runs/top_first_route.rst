@@ -66,3 +66,19 @@ What the top needs
   the top's clock gates from a register.
 - The caller clock pins need a buffered trunk of their own, with repeaters in the band and channels, instead of
   one buffer on a 700 um wire.
+
+Detailed route
+--------------
+
+Detailed route stopped in pin access, at the same pin of every caller:
+
+::
+
+   [ERROR DRT-0073] No access point for u_caller0/call_data[0] (mbc_caller).
+   [ERROR DRT-0073] No access point for u_caller4/call_data[0] (mbc_caller).
+   [ERROR DRT-0073] No access point for u_caller5/call_data[0] (mbc_caller).
+
+The pin is an M5 bar of the caller's abstract at x = 31.536 um on its south edge, between ``call_ready`` and
+``call_data[1]``, and is found by no access point in any of the eight instances, in both rows. Its neighbours at the
+same pitch are reached. The cause was not found in this pass, so the top has no routed database and no GDS yet,
+and its sign-off run was not made.

@@ -11,7 +11,7 @@ read-staging block's links. Weights, configuration and status go through a reque
 The design is not signed off. The caller (above, after routing) has been taken through clock tree, routing and GDS,
 and its sign-off run passes every check but one scan endpoint's hold at FF, by 0.56 ps. The top has been taken
 through its clock tree and a congested global route, and shows that its links to the callers need a different
-floorplan and pipeline (see RTL freeze). Its detailed route, GDS and sign-off run are still to come. The open items stand in `signoff/pending` and below. The caller's
+floorplan and pipeline (see RTL freeze). Its detailed route stops in pin access at one caller pin (`call_data[0]`, DRT-0073), so the top has no routed database, GDS or sign-off run yet. The open items stand in `signoff/pending` and below. The caller's
 figures come from its sign-off run on the database that the flow of commit 74bc977 built (recorded in
 `runs/signoff.csv`), the top's from the runs in `runs/top_clock_tree.rst` and `runs/top_first_route.rst`.
 
@@ -66,6 +66,8 @@ channels between the callers. A wider band would change the top's outline but no
   an incremental detailed route, was tried twice and broke other nets both times (`runs/caller_first_route.rst`).
 - The top misses setup by hundreds of ps and its global route overflows (`runs/top_first_route.rst`). The RTL and
   floorplan changes listed above come first.
+- The top's detailed route finds no access point for `call_data[0]` of any caller, so the top has no routed
+  database, GDS or sign-off run. The flat timing check and the scan shift through the top's 36 chains wait for it.
 - The reset ports' input delay counts from the mean register arrival, so the 900 ps bound on `rst_n` and `cfg_rst_n`
   (the specification's largest `set_max_delay`) cannot hold once the top's tree is built.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
