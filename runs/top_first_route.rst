@@ -80,5 +80,7 @@ Detailed route stopped in pin access, at the same pin of every caller:
 
 The pin is an M5 bar of the caller's abstract at x = 31.536 um on its south edge, between ``call_ready`` and
 ``call_data[1]``, and is found by no access point in any of the eight instances, in both rows. Its neighbours at the
-same pitch are reached. The cause was not found in this pass, so the top has no routed database and no GDS yet,
-and its sign-off run was not made.
+same pitch are reached. Its net is an ordinary two-pin net into the call merge, like its neighbours', and within
+2 um of it the top has only the band's rails and an M5 VDD strap 1.3 um to the east, which ends 1.3 um below the
+caller's edge. The cause was not found in this pass, so the top has no routed database and no GDS yet, and its
+sign-off run was not made.
