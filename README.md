@@ -11,31 +11,32 @@ read-staging block's links. Weights, configuration and status go through a reque
 The design is not signed off. The caller (above, after routing) has been taken through clock tree, routing and GDS,
 and its sign-off run passes every check but one scan endpoint's hold at FF, by 0.56 ps. The top has been taken
 through its clock tree and a congested global route, and shows that its links to the callers need a different
-floorplan and pipeline (see RTL freeze). Its detailed route stops in pin access at one caller pin (`call_data[0]`, DRT-0073), so the top has no routed database, GDS or sign-off run yet. The open items stand in `signoff/pending` and below. The caller's
-figures come from its sign-off run on the database that the flow of commit 74bc977 built (recorded in
+floorplan and pipeline (see RTL freeze). Its detailed route stops in pin access at one caller pin (`call_data[0]`,
+DRT-0073), so the top has no routed database, GDS or sign-off run yet. The open items stand in `signoff/pending`
+and below. The caller's figures come from its sign-off run on the database that the flow of commit 74bc977 built (recorded in
 `runs/signoff.csv`), the top's from the runs in `runs/top_clock_tree.rst` and `runs/top_first_route.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top top WNS -690 ps and TNS -307 us at global route, with estimated parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_first_route.rst` (top) |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller -0.56 ps at one scan endpoint at FF; top top -122.7 ps at global route | as above |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, two between 120 and 150 ps, worst 140.3 ps; top top not measured on a routed database | sign-off `electrical`; `make check-b0-exposure` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top WNS -690 ps and TNS -307 us at global route, with estimated parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_first_route.rst` (top) |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller -0.56 ps at one scan endpoint at FF; top -122.7 ps at global route | as above |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, two between 120 and 150 ps, worst 140.3 ps; top not measured on a routed database | sign-off `electrical`; `make check-b0-exposure` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,723 um2 of cells after routing | caller sign-off |
-| SLVT share | at most 35% of cells | caller 4.6%; top top 6.7% after the tree | `make check-slvt` on the final databases |
-| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top top -122.7 ps at global routeBUF | `make check-hold-buffers` on the final databases |
+| SLVT share | at most 35% of cells | caller 4.6%; top 6.7% after the tree | `make check-slvt` on the final databases |
+| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top 9.7% (7,561 buffers) after the tree, with the callers clocked late | `make check-hold-buffers` on the final databases |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 790.3 x 395.3 um, 12 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
-| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top top not run | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | caller passes both (69 of 342 DRC windows drawn); top top not run | sign-off `drc`, `lvs` |
+| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top not run | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | caller passes both (69 of 342 DRC windows drawn); top not run | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | 100% of lines and branches on both levels | `make coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench, 28 and 18 by the design's bench alone | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
-| B0 exposure | at most 4% of instances changed | caller: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top top not run | `make check-b0-exposure B0_SPEF=1` |
+| B0 exposure | at most 4% of instances changed | caller: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top not run | `make check-b0-exposure B0_SPEF=1` |
 
 ## RTL freeze
 
