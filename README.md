@@ -32,7 +32,7 @@ and below. The caller's figures come from its sign-off run on the database that 
 | top outline and channels | 2:1, channels at most 12 um | 790.3 x 395.3 um, 12 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
 | static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top not run | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | caller passes both (69 of 342 DRC windows drawn); top not run | sign-off `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | caller passes both (the deck ran on 69 of 342 windows; with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top not run | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | 100% of lines and branches on both levels | `make coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench, 28 and 18 by the design's bench alone | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
