@@ -217,7 +217,8 @@ def trace(module, chain_count, blocks):
             outputs = pin_bits(module, pins, "scan_out", len(blocks[master]))
             for chain, (net, out_net) in enumerate(zip(inputs, outputs)):
                 sinks[net].append(("block", f"{name} chain {chain}", (out_net, blocks[master][chain])))
-        elif master.startswith(("SDF", "DFF", "DHL", "DLL")) and "sync_stage" not in name:
+        elif master.startswith(("SDF", "DFF", "DHL", "DLL")) and not re.search(r"_sync/sync_(stage\d+|out)", name):
+            # Yosys names a synchronizer's second stage after its output, sync_out
             raise NetlistError(f"{name} ({master}) is a flop that no chain can pass through")
 
     ends = {find(f"scan_out[{bit}]"): bit for bit in range(chain_count)}
