@@ -68,7 +68,7 @@ channels between the callers. A wider band would change the top's outline but no
 - The top misses setup by hundreds of ps and its global route overflows (`runs/top_first_route.rst`). The RTL and
   floorplan changes listed above come first.
 - The top's detailed route finds no access point for `call_data[0]` of any caller, so the top has no routed
-  database, GDS or sign-off run. The flat timing check and the scan shift through the top's 36 chains wait for it.
+  database, GDS or sign-off run. The flat timing check waits for it, and the scan shift through the top's 36 chains (63,494 flip-flops) has passed only on the netlist after the tree.
 - The reset ports' input delay counts from the mean register arrival, so the 900 ps bound on `rst_n` and `cfg_rst_n`
   (the specification's largest `set_max_delay`) cannot hold once the top's tree is built.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
