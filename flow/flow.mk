@@ -99,7 +99,14 @@ $(eval $(call stamp,mbc_caller/route,$(CALLER)/5_1_grt.odb \
 $(CALLER)/5_2_route.odb: $(MBC_BUILD)/stamps/mbc_caller/route.sha256
 	$(call openroad_stage,mbc_caller,detail_route.tcl,$(CALLER)/5_2_route.log)
 
-$(eval $(call stamp,mbc_caller/final,$(CALLER)/5_2_route.odb \
+$(eval $(call stamp,mbc_caller/hold_swap,$(CALLER)/5_2_route.odb \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/hold_swap.tcl mbc_caller/settings.tcl constraints/mbc_caller.flow.sdc \
+	constraints/mbc_caller.func.sdc)))
+
+$(CALLER)/5_3_hold_swaps.txt: $(MBC_BUILD)/stamps/mbc_caller/hold_swap.sha256
+	$(call openroad_stage,mbc_caller,hold_swap.tcl,$(CALLER)/5_3_hold_swap.log)
+
+$(eval $(call stamp,mbc_caller/final,$(CALLER)/5_2_route.odb $(CALLER)/5_3_hold_swaps.txt \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_caller/settings.tcl constraints/mbc_caller.func.sdc)))
 
 $(CALLER)/6_final.odb: $(MBC_BUILD)/stamps/mbc_caller/final.sha256
@@ -116,10 +123,11 @@ $(CALLER)/6_final.gds: $(CALLER)/6_final.def
 caller-check-final: $(CALLER)/6_final.odb
 	$(call openroad_stage,mbc_caller,check_floorplan.tcl,,MBC_DATABASE=$<)
 
-.PHONY: caller-cts caller-grt caller-route caller-final caller-check-final
+.PHONY: caller-cts caller-grt caller-route caller-hold-swap caller-final caller-check-final
 caller-cts: $(CALLER)/4_cts.odb
 caller-grt: $(CALLER)/5_1_grt.odb
 caller-route: $(CALLER)/5_2_route.odb
+caller-hold-swap: $(CALLER)/5_3_hold_swaps.txt
 caller-final: $(CALLER)/6_final.odb $(CALLER)/6_final.gds
 
 caller-check: $(CALLER)/3_place.odb
@@ -196,7 +204,14 @@ $(eval $(call stamp,mbc_top/route,$(TOP)/5_1_grt.odb $(CALLER_VIEWS) \
 $(TOP)/5_2_route.odb: $(MBC_BUILD)/stamps/mbc_top/route.sha256
 	$(call openroad_stage,mbc_top,detail_route.tcl,$(TOP)/5_2_route.log)
 
-$(eval $(call stamp,mbc_top/final,$(TOP)/5_2_route.odb $(CALLER_VIEWS) \
+$(eval $(call stamp,mbc_top/hold_swap,$(TOP)/5_2_route.odb $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/hold_swap.tcl mbc_top/settings.tcl constraints/mbc_top.flow.sdc \
+	constraints/mbc_top.func.sdc)))
+
+$(TOP)/5_3_hold_swaps.txt: $(MBC_BUILD)/stamps/mbc_top/hold_swap.sha256
+	$(call openroad_stage,mbc_top,hold_swap.tcl,$(TOP)/5_3_hold_swap.log)
+
+$(eval $(call stamp,mbc_top/final,$(TOP)/5_2_route.odb $(TOP)/5_3_hold_swaps.txt $(CALLER_VIEWS) \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_top/settings.tcl constraints/mbc_top.func.sdc)))
 
 $(TOP)/6_final.odb: $(MBC_BUILD)/stamps/mbc_top/final.sha256
@@ -214,10 +229,11 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(CALLER)/6_final.gds
 top-check-final: $(TOP)/6_final.odb
 	$(call openroad_stage,mbc_top,check_floorplan.tcl,,MBC_DATABASE=$<)
 
-.PHONY: top-cts top-grt top-route top-final top-check-final
+.PHONY: top-cts top-grt top-route top-hold-swap top-final top-check-final
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
+top-hold-swap: $(TOP)/5_3_hold_swaps.txt
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 top-check: $(TOP)/3_place.odb

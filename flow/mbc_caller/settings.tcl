@@ -43,3 +43,9 @@ set hold_margin 12
 
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M6 0.25}
+
+# Hold on the routed database is fixed by threshold swaps alone, to a target in ps at FF. Sign-off's extraction
+# read up to 3.1 ps less hold slack than the flow's at some endpoints. Setup through a swapped cell keeps the
+# floor, in ps at SS, which is most of the 6.7 ps that the routed caller had.
+set hold_swap_target 4
+set hold_swap_setup_floor 5

@@ -60,3 +60,7 @@ set detail_route_iterations 3
 
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M7 0.25}
+
+# hold fix by threshold swaps on the routed database, target in ps at FF and setup floor in ps at SS
+set hold_swap_target 4
+set hold_swap_setup_floor 0
