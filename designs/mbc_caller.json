@@ -40,6 +40,7 @@
     "top": "mbc_tb",
     "files": [
       "rtl/top/mbc_call_merge.sv",
+      "rtl/top/mbc_caller_port.sv",
       "rtl/top/mbc_cfg_core.sv",
       "rtl/top/mbc_cfg_front.sv",
       "rtl/top/mbc_dispatch.sv",

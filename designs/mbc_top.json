@@ -23,6 +23,7 @@
     "rtl/caller/mbc_weight_aligner.sv",
     "rtl/caller/mbc_weight_store.sv",
     "rtl/top/mbc_call_merge.sv",
+    "rtl/top/mbc_caller_port.sv",
     "rtl/top/mbc_cfg_core.sv",
     "rtl/top/mbc_cfg_front.sv",
     "rtl/top/mbc_dispatch.sv",

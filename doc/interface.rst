@@ -38,8 +38,8 @@ minimum length with both clocks running.
      - what it clears
    * - ``rst_n``
      - 64 ``clk`` cycles and 4 ``cfg_clk`` cycles, whichever is longer
-     - the whole core domain: ports, dispatch, credits, both merges, the register fabric, every caller, ``RUN``, ``SHIFT``,
-       ``WADDR`` and the counters. Weight store contents are kept.
+     - the whole core domain: ports, caller ports, dispatch, credits, both merges, the register fabric, every caller,
+       ``RUN``, ``SHIFT``, ``WADDR`` and the counters. Weight store contents are kept.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - the configuration half of the bridge: ``cfg_ack``, ``cfg_rdata`` and ``cfg_err`` go low

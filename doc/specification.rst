@@ -111,7 +111,11 @@ every macro output goes straight into a register near its pins.
      - bias add, requantize, piecewise-linear function, the r and z products split into sum and carry rows, the
        update, nine stages
    * - top to caller
-     - top register in the band, long net on M7 with repeaters, caller input register
+     - caller port register in the band below the caller, long net on M7 with repeaters, caller input register
+   * - caller to top
+     - caller output register, long net on M7 with repeaters, caller port register
+   * - along the band
+     - caller port register, wire to the middle of the band, fan-out, merge or register fabric logic, register
 
 Caller ports are registered on both sides. Each caller input has 520 ps of input delay, the top's share of the link,
 and each output has 520 ps of output delay. The top's port budgets are the specification's: 380 ps input delay on
@@ -119,14 +123,59 @@ and each output has 520 ps of output delay. The top's port budgets are the speci
 Ready outputs of the input links take the 470 ps output delay and ready inputs of the output links the 420 ps input
 delay. Scan ports in ``shift`` take 3 ns each way.
 
+Caller ports
+------------
+
+Each caller is reached through a register stage of its own in the top, ``u_port0`` to ``u_port7``
+(``mbc_caller_port``), which is placed in the band directly below the caller's column. The dispatch, the pulse router,
+both merges and the register fabric stay in the middle of the band and see only the ports. Every long net, up a column
+to a caller or along the band to the middle, therefore runs from a register to a register with a whole cycle. Every
+output of a port toward its caller is a register output, and every input from the caller reaches a port register
+through a few gates at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - stage in the port
+   * - ``sti_``, ``pls_``
+     - two entries (head and spare) toward the caller at full throughput, with a registered ready toward the dispatch
+       and the pulse router
+   * - ``sto_``, ``call_``
+     - two entries from the caller at full throughput, with a registered ready toward the caller. The ``call_`` stage
+       holds 57 bits, leaving out the zero bits (31, 27, 23:22) and the instance field that the merge fills in.
+   * - ``crd_pulse``, ``crd_well``
+     - one register, the only one between the caller and the credit counters
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - one register toward the caller
+   * - ``reg_ack``, ``reg_rdata``, ``reg_err``, ``reg_idle``
+     - one register from the caller
+
+A beat takes one cycle through a port when the far side is ready. A returned credit can be used by a dispatch decision
+from the second cycle after the caller raises ``crd_pulse`` or ``crd_well``, because the port registers it and the
+decision reads the registered counters. The register fabric has four stages in each direction, within the depth of
+eight that the minimum reset length allows. Toward a caller they are the bridge's issue register, the fabric's request
+register, the port and the caller's capture register. Back from it they are the caller's acknowledge, the port, the
+fabric's response register and the bridge's acknowledge.
+
+A call record held in a port counts as a record of its caller still in the top. The head of the port's ``call_``
+stage is valid whenever the stage holds a record, so the state merge starts a caller's state only while that head is
+empty and no record taken from the caller is left in the merge's output. A record is counted from the cycle after it
+moves on the caller's ``call_`` link, which is as early as the caller's order rule needs.
+
+The ``sto_`` stage must stay shorter than a state transfer. It holds at most two of the five beats, so the caller's
+last beat, and the well credit that follows it, leave the caller only after the state merge has taken the header.
+Every record of the caller has then left ``call_``, which is what ``IDLE`` promises.
+
 Floorplan
 ---------
 
 The top is a 2:1 rectangle of 790.3 x 395.3 um. The eight callers stand in two rows of four, all in R0, with 12 um
 channels between them, so four callers of 184 um and three channels take 772 um of the width. A south band of about 30 um holds
-the port registers, dispatch, both merges and the clock entry, with the configuration bridge at its east end. The
-staging block abuts the whole south edge, so ``pls_``, ``sti_``, ``sto_`` and ``call_`` pins lie there in the staging
-block's order (doc/integration.rst). ``cfg_`` and ``scan_`` pins are on the east edge.
+the port registers, the caller ports below their columns, dispatch, both merges and the clock entry, with the
+configuration bridge at its east end. The staging block abuts the whole south edge, so ``pls_``, ``sti_``, ``sto_``
+and ``call_`` pins lie there in the staging block's order (doc/integration.rst). ``cfg_`` and ``scan_`` pins are on
+the east edge.
 
 Each caller is 183.9 x 170.9 um, so that its cells and macros fill 54% of the core. The caller synthesizes to
 about 41,300 cells and 5,350 um2 of standard cells at 16 lanes, well above the 27,000 cells first estimated, because

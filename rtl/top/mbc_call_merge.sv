@@ -85,9 +85,11 @@ module mbc_call_merge (
     end
   end
 
+  // A record in the caller's port stage counts as well. The stage's head is valid whenever it holds a record, so
+  // caller_valid covers both of its entries.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      record_pending[i] = pending_count[i] != 2'd0;
+      record_pending[i] = caller_valid[i] || (pending_count[i] != 2'd0);
     end
   end
 

@@ -6,8 +6,8 @@ module mbc_dispatch (
   input  logic [128:0] head_data,
   output logic         head_take,
   input  logic [7:0]   run,
-  input  logic [7:0]   crd_pulse,
-  input  logic [7:0]   crd_well,
+  input  logic [7:0]   pulse_returned,
+  input  logic [7:0]   well_returned,
   output logic         order_valid,
   output logic [2:0]   order_caller,
   input  logic         order_pop,
@@ -19,8 +19,6 @@ module mbc_dispatch (
   output logic         sti_last
 );
 
-  logic [7:0]       pulse_returned;
-  logic [7:0]       well_returned;
   logic [7:0][7:0]  pulse_credit;
   logic [7:0][6:0]  well_credit;
   logic [7:0][7:0]  pulse_kept;
@@ -38,17 +36,6 @@ module mbc_dispatch (
   logic [1:0]       order_read;
   logic [2:0]       order_count;
   logic             order_full;
-
-  // credit returns
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pulse_returned <= '0;
-      well_returned <= '0;
-    end else begin
-      pulse_returned <= crd_pulse;
-      well_returned <= crd_well;
-    end
-  end
 
   // choice for the header at the head
   always_comb begin

@@ -31,8 +31,7 @@ module mbc_reg_fabric (
     end
   end
 
-  // One request register for each caller, loaded only for its target, because a single register could not reach
-  // the far upper caller within its share of the link.
+  // one request register for each caller port, loaded only for its target
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (issue && target[i]) begin

@@ -363,15 +363,26 @@ module mbc_top_tb;
 
   // coverage of the ordering cases
   int cover_state_held = 0;
+  int cover_state_held_by_port = 0;
   int cover_order_full = 0;
   int cover_no_room = 0;
   int cover_return_at_decision = 0;
   int cover_call_merge_busy = 0;
 
+  // callers with no record in the call merge's output
+  function automatic logic [7:0] merge_clear();
+    for (int i = 0; i < 8; i++) begin
+      merge_clear[i] = dut.u_call_merge.pending_count[i] == 2'd0;
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (dut.core_reset_n) begin
       if ((dut.u_state_merge.waiting & dut.record_pending) != 0 && dut.u_state_merge.grant == 0) begin
         cover_state_held++;
+      end
+      if ((dut.u_state_merge.waiting & dut.port_call_valid & merge_clear()) != 0 && dut.u_state_merge.grant == 0) begin
+        cover_state_held_by_port++;
       end
       if (dut.u_dispatch.order_full && dut.u_dispatch.head_valid && !dut.u_dispatch.decided) begin
         cover_order_full++;
@@ -441,6 +452,7 @@ module mbc_top_tb;
 
   // resets
   int ports_checked_in_reset = 0;
+  logic [7:0] idle_reported;
 
   task automatic core_reset(input int cycles);
     traffic_stopped = 1;
@@ -575,6 +587,16 @@ module mbc_top_tb;
     cfg_read(16'h9000, value, 1);
     cfg_write(16'hE001, 1, 1);
     cfg_read(16'h8000, value, 1);
+
+    // a stopped caller with all its credits back is idle only once it reports so
+    idle_reported = 8'hFF;
+    force dut.caller_reg_idle = idle_reported;
+    for (int i = 0; i < 8; i++) begin
+      idle_reported = ~(8'd1 << i);
+      cfg_check(16'hF002, 32'(idle_reported));
+    end
+    release dut.caller_reg_idle;
+    cfg_check(16'hF002, 32'hFF);
 
     // caller registers and broadcast
     $display("%t phase: caller registers and broadcast", $time);
@@ -747,12 +769,14 @@ module mbc_top_tb;
     $display("rst_n 0 to 109 cycles into an access (e refused, . done): %s", reset_outcome);
     $display("%0d chunks sent, %0d returned", chunks_made, chunks_done);
     $display("cycles with a state held back by its records: %0d", cover_state_held);
+    $display("cycles with a state held back only by a record in its caller's port: %0d", cover_state_held_by_port);
     $display("cycles with the chunk order queue full: %0d", cover_order_full);
     $display("cycles with a header and no caller with room: %0d", cover_no_room);
     $display("decisions for a caller whose credit returned in that cycle: %0d", cover_return_at_decision);
     $display("cycles with several callers waiting on call_: %0d", cover_call_merge_busy);
     checks++;
-    if (cover_state_held == 0 || cover_order_full == 0 || cover_no_room == 0 || cover_return_at_decision == 0) begin
+    if (cover_state_held == 0 || cover_state_held_by_port == 0 || cover_order_full == 0 || cover_no_room == 0
+        || cover_return_at_decision == 0) begin
       fail("an ordering case was not reached");
     end
     $display("%0d passed, %0d failed", checks - errors, errors);
