@@ -43,10 +43,12 @@ set_output_delay {*}$config -max 3000 $config_outputs
 set_output_delay {*}$config -min 0 $config_outputs
 
 # resets, each against its own clock
-set_input_delay {*}$core -max 420 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$config -max 420 [get_ports cfg_rst_n]
-set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
+# The resets count from the clock's edge at the port and not from a reference register. Their only check is the
+# bound below, which the tree's insertion delay would otherwise fill, and they are held to no port budget.
+set_input_delay -clock clk -max 420 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock cfg_clk -max 420 [get_ports cfg_rst_n]
+set_input_delay -clock cfg_clk -min 0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous and reach only two-stage synchronizers, so they keep a bound.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
