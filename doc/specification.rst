@@ -66,12 +66,16 @@ The top's tree clocks its band registers at the callers' mean register arrival a
 timing views, because the top times each caller through a view that includes the caller's own insertion delay. The
 port registers stay on the same balanced tree, since port budgets count from the mean register arrival.
 
-The top's tree is built to the pins, with registers, clock gates and caller pins balanced together. Each caller's
-clock pin is then moved through a BUFx16f of its own, placed halfway along, to the free tree net whose arrival plus
-the buffer's delay is nearest the registers' mean arrival less the caller's insertion delay. The insertion delay is
-the view's ``max_clock_tree_path`` at SS (363.6 ps on the routed caller). The builder's own balancing against that
-delay was tried first and put the delay behind the top's clock gates, whose enables then missed by up to 229 ps
-(runs/top_clock_tree.rst).
+The callers' clock pins are taken off ``clk`` before the top's tree is built, so the builder balances only the top's
+own registers and clock gates. Each caller then gets a trunk of its own from a BUFx16f at the clock port: BUFx16f
+buffers at most 120 um apart along the middle of the band, one under the caller's clock pin and, for the upper row,
+one more in the channel just below its pin, which the trunk reaches over the lower caller on M7. The trunks are
+padded at their start until the eight pins arrive within a few ps of the latest at SS. The root of the registers' tree
+is then padded until the registers arrive one caller insertion delay (the view's ``max_clock_tree_path`` at SS, 363.6
+ps) after the callers' pins. The builder's own balancing against that delay was tried first and put it behind the
+top's clock gates, whose enables then missed by up to 229 ps (runs/top_clock_tree.rst). One buffer for each caller
+on the tree, halfway along a wire of up to 700 um, left the callers 297 ps late with a 297 ps slew at the pin
+(runs/top_first_route.rst).
 
 Resets
 ------
@@ -170,12 +174,18 @@ Every record of the caller has then left ``call_``, which is what ``IDLE`` promi
 Floorplan
 ---------
 
-The top is a 2:1 rectangle of 790.3 x 395.3 um. The eight callers stand in two rows of four, all in R0, with 12 um
-channels between them, so four callers of 184 um and three channels take 772 um of the width. A south band of about 30 um holds
-the port registers, the caller ports below their columns, dispatch, both merges and the clock entry, with the
-configuration bridge at its east end. The staging block abuts the whole south edge, so ``pls_``, ``sti_``, ``sto_``
-and ``call_`` pins lie there in the staging block's order (doc/integration.rst). ``cfg_`` and ``scan_`` pins are on
-the east edge.
+The top is a 2:1 rectangle of 826.7 x 413.4 um. The eight callers stand in two rows of four, all in R0, with
+channels of 11.8 um between them, so four callers of 186.1 um and three channels take 779.7 um of the width. Each
+caller stands on a multiple of 0.432 um, the least common multiple of the M5 pitch and the site width, so that its M5
+pins lie on the top's tracks. A south band of 45.1 um holds the port registers, the caller ports below their columns,
+dispatch, both merges and the clock entry, with the configuration bridge at its east end. The band's height sets the
+die, and the width that the 2:1 outline then leaves goes to margins of 23.5 um beside the callers. A band of 27 um
+overflowed by 420,961 at global route, because over the callers the top has only M7, which runs north-south, so
+every east-west bus uses the band or the channel between the rows (runs/top_first_route.rst). The caller ports stand
+in the top 14 um of the band, each column's two below it, and the rest of the top's cells fill the band below and
+between them. Repeaters and clock buffers go to the channels. The staging block abuts the whole south edge, so
+``pls_``, ``sti_``, ``sto_`` and ``call_`` pins lie there in the staging block's order (doc/integration.rst). ``cfg_``
+and ``scan_`` pins are on the east edge.
 
 Each caller is 183.9 x 170.9 um, so that its cells and macros fill 54% of the core. The caller synthesizes to
 about 41,300 cells and 5,350 um2 of standard cells at 16 lanes, well above the 27,000 cells first estimated, because

@@ -1,7 +1,10 @@
 # floorplan
 set caller_channel 12.0
 set edge_margin 5.0
-set band_minimum 24.0
+# The band carries every east-west bus between the callers' columns and the centre, since over the callers the top
+# has only M7, which runs north-south. At 27 um it overflowed by 420,961 at global route.
+set band_height 45.0
+set port_height 14.0
 set macro_halo 1.0
 set bridge_width 40.0
 set bridge_cells u_cfg_*
@@ -24,9 +27,10 @@ set max_displacement {200 100}
 set scan_chains {clk 32 3 cfg_clk 35 1}
 
 # Clock tree. The builder would balance the callers' pins against their views' insertion delay and put the delay
-# behind the top's clock gates, which then close 350 ps ahead of their registers. The tree is built to the pins
-# instead, and the callers are hung ahead of the registers afterwards.
-set clock_options {-no_insertion_delay}
+# behind the top's clock gates, which then close 350 ps ahead of their registers. The tree is built for the top's
+# own registers, and the callers get trunks of their own afterwards. Without the insertion delay of the clock gates'
+# subtrees and level balancing, the gated registers came out up to 450 ps after the free ones.
+set clock_options {-balance_levels}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
@@ -35,28 +39,25 @@ set gate_balance_threshold 15
 set gate_balance_reach 60
 set clock_cluster_diameter 60
 
-# A caller whose clock pin is off the top's register arrival less its insertion by more than the threshold, in ps
-# at SS, is hung through its own buffer on a tree net within reach, in um.
-set block_balance_threshold 20
-set block_balance_reach 700
-set block_buffer BUFx16f_ASAP7_75t_L
-set block_buffer_delay 30
+# Free leaves whose registers arrive more than the threshold, in ps at SS, before the given percentile of all
+# registers get pads in front of them.
+set leaf_balance_threshold 15
+set leaf_balance_percentile 75
+set leaf_pad_buffer BUFx4_ASAP7_75t_L
+
+# Callers' clock trunks: one buffer every spacing in um along each chain, pads tried largest first, and the
+# tolerance in ps at SS to which the chains and the registers' root are padded.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_spacing 120
+set trunk_pad_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set trunk_tolerance 6
 
 # hold margin in ps
 set hold_margin 5
 
-# The top's setup misses after the tree are the long nets from the upper callers and the callers' ready outputs
-# into the clock gates, hundreds of ps each, which need pipeline stages and not repeaters. On the congested top
-# every repeater of repair at global route reroutes its neighbourhood (30 minutes without an end in repair_design),
-# so this first pass leaves repair at global route out. Hold was repaired after the tree.
-set repair_at_route 0
-
-# Over the callers the top has only M7, which runs north-south, so every east-west net must use the band or the
-# middle channel, and the merges' and fan-outs' buses to eight callers overflow them. Global route did not converge
-# in 25 minutes of overflow passes. This first pass routes the top as it stands, with the congestion left in and
-# a short detailed route, so that sign-off can judge the rest.
-set global_route_options {-congestion_iterations 5 -allow_congestion}
-set detail_route_iterations 3
+# Global route stops after a bounded number of overflow passes and keeps what is left, so that the congestion map
+# can be read. Detailed routing starts only from a database without overflow.
+set global_route_options {-congestion_iterations 30 -allow_congestion}
 
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M7 0.25}

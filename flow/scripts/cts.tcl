@@ -31,6 +31,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree"
 
+# The callers' clock pins come off too. Each caller gets a buffered trunk of its own after the tree is built.
+set caller_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mbc_caller"} {
+    set iterm [$inst findITerm clk]
+    lappend caller_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # tree
 repair_clock_inverters
 if {![info exists clock_options]} {
@@ -46,6 +56,7 @@ estimate_parasitics -placement
 # the planned skew, among the nets within reach. The skew is the macros' input hold at both corners, so the paths
 # into the macros need no delay cells.
 proc clock_arrival_ps {pin_name} {
+  sta::find_timing
   set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times clk SS] * 1e12}]
@@ -76,6 +87,9 @@ proc free_taps {} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [regexp {_trunk_|_pad_|^caller_trunk_root$} [$inst getName]]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     lappend taps [list [$inst getName] $net [clock_arrival_ps [$inst getName]/Y] $x $y]
   }
@@ -134,8 +148,10 @@ if {[llength $macro_clock_pins]} {
 }
 
 # Each caller's view holds its own insertion delay (max_clock_tree_path at SS), so its clock pin must arrive that
-# much ahead of the top's registers. A caller that the builder left off that mark by more than the threshold is
-# hung through a buffer of its own on the free tree net whose arrival makes up the difference.
+# much ahead of the top's registers. Every caller gets a chain of buffers from the clock port, along the middle
+# of the band and, for the upper row, up the channel west of its column and along the channel between the rows.
+# The chains are then padded at their start to arrive together, and the registers' tree is delayed at its root
+# until it stands one insertion delay after them.
 proc view_insertion_ps {master_name} {
   set file [open $::env(MBC_BUILD)/mbc_caller/abstract/${master_name}_SS.lib]
   set text [read $file]
@@ -146,62 +162,279 @@ proc view_insertion_ps {master_name} {
   return $value
 }
 
-set block_count 0
-set insertion_ps ""
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] ne "mbc_caller"} {
-    continue
-  }
-  if {$insertion_ps eq ""} {
-    set mean_ps [mean_clock_arrival clk SS]
-    set taps [free_taps]
-    set insertion_ps [view_insertion_ps [$master getName]]
-    puts [format "cts: top registers at %.1f ps at SS, callers' insertion %.1f ps" $mean_ps $insertion_ps]
-  }
-  set clock_pin [$inst findITerm clk]
-  set arrival_ps [clock_arrival_ps [$inst getName]/clk]
-  set target_ps [expr {$mean_ps - $insertion_ps}]
-  if {abs($arrival_ps - $target_ps) <= $block_balance_threshold} {
-    puts [format "cts: %s stays at %.1f ps" [$inst getName] $arrival_ps]
-    continue
-  }
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach tap $taps {
-    lassign $tap name net arrival x y
-    set distance_um [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    if {$distance_um > $block_balance_reach} {
-      continue
-    }
-    set cost [expr {abs($arrival + $block_buffer_delay - $target_ps) + 0.05 * $distance_um}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $name $net $arrival $x $y]
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no tree net within $block_balance_reach um of [$inst getName]/clk"
-  }
-  lassign $best cost name net arrival tap_x tap_y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $block_buffer] block_clock_buffer_$block_count]
-  set output [odb::dbNet_create $block block_clock_$block_count]
+# a buffer of the given master in front of a pin, placed at x y in um
+proc buffer_before {iterm master name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
-  $clock_pin disconnect
+  $iterm disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $clock_pin connect $output
-  # The buffer stands halfway between the tap and the pin and splits the long wire. Legalization moves it into the
-  # band or a channel.
-  $buffer setLocation [expr {($tap_x + $pin_x) / 2}] [expr {($tap_y + $pin_y) / 2}]
+  $iterm connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s from %s (%.1f ps at SS, was %.1f ps, target %.1f ps)" [$inst getName] [$net getName] \
-    $arrival $arrival_ps $target_ps]
-  incr block_count
+  return $buffer
 }
-if {$block_count} {
+
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc pin_center_um {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Delay in front of a pin until it arrives within the tolerance of the wanted time, one buffer at a time. A
+# buffer that overshoots by more than it helps is taken out again, and a smaller one is tried.
+proc pad_pin {iterm measure wanted_ps prefix} {
+  global trunk_pad_buffers trunk_tolerance
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set masters $trunk_pad_buffers
+  set before [expr {$wanted_ps - [{*}$measure]}]
+  while {[llength $masters] && $count < 24} {
+    if {$before <= $trunk_tolerance} {
+      break
+    }
+    set buffer [buffer_before $iterm [lindex $masters 0] ${prefix}_$count [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
+    incr count
+    estimate_parasitics -placement
+    set after [expr {$wanted_ps - [{*}$measure]}]
+    if {abs($after) >= abs($before)} {
+      remove_buffer $buffer
+      incr count -1
+      estimate_parasitics -placement
+      set masters [lrange $masters 1 end]
+      continue
+    }
+    set iterm [$buffer findITerm A]
+
+    # Further pads of the same size, as many as the first one's delay says still fit, go in together, so that
+    # the parasitics are estimated once for them all.
+    set step [expr {$before - $after}]
+    set more [expr {min(int(floor(($after - $trunk_tolerance) / $step)), 24 - $count)}]
+    for {set index 0} {$index < $more} {incr index} {
+      set buffer [buffer_before $iterm [lindex $masters 0] ${prefix}_$count [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+      set iterm [$buffer findITerm A]
+      incr count
+    }
+    if {$more > 0} {
+      estimate_parasitics -placement
+      set after [expr {$wanted_ps - [{*}$measure]}]
+    }
+    set before $after
+    set masters [lrange $masters 1 end]
+  }
+  return $before
+}
+
+# The builder balances gated branches against free ones only coarsely: at the top the registers behind no clock gate
+# came out about 170 ps before the gated ones, which cost 12,756 hold buffers and 171 ps of setup. Each free leaf
+# buffer whose registers arrive early against the given percentile of all registers gets pads in front of it. One
+# pad is measured first, and the rest go in by that measure, so that the parasitics are estimated twice in all.
+proc leaf_arrivals {} {
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [$iterm getInst] [expr {[dict get $corners SS] * 1e12}]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc leaf_pad {inst name} {
+  global leaf_pad_buffer
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  buffer_before [$inst findITerm A] $leaf_pad_buffer $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+if {[info exists leaf_balance_threshold]} {
+  set leaves [leaf_arrivals]
+  set all [lsort -real [concat {*}[dict values $leaves]]]
+  set target [lindex $all [expr {int([llength $all] * $leaf_balance_percentile / 100)}]]
+  set wanted {}
+  dict for {inst arrivals} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {[string match BUF* [[$inst getMaster] getName]] && $target - $mean > $leaf_balance_threshold} {
+      dict set wanted $inst [expr {$target - $mean}]
+    }
+  }
+  puts [format "cts: %d of %d leaves more than %.0f ps before %.1f ps, the registers' %d%% point at SS" \
+    [dict size $wanted] [dict size $leaves] $leaf_balance_threshold $target $leaf_balance_percentile]
+
+  if {[dict size $wanted]} {
+    # one pad on the earliest leaf gives the step
+    set first [lindex [lsort -stride 2 -index 1 -real -decreasing $wanted] 0]
+    set first_name [$first getName]
+    set before [clock_arrival_ps $first_name/Y]
+    leaf_pad $first leaf_pad_0
+    estimate_parasitics -placement
+    set step [expr {[clock_arrival_ps $first_name/Y] - $before}]
+    dict set wanted $first [expr {[dict get $wanted $first] - $step}]
+    puts [format "cts: one %s in front of a leaf adds %.1f ps at SS" $leaf_pad_buffer $step]
+    if {$step <= 1} {
+      error "cts: a leaf pad adds only $step ps"
+    }
+
+    set count 1
+    dict for {inst delay} $wanted {
+      for {set index 0} {$index < round($delay / $step)} {incr index} {
+        leaf_pad $inst leaf_pad_$count
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals]
+    set all [lsort -real [concat {*}[dict values $leaves]]]
+    puts [format "cts: %d leaf pads, registers from %.1f to %.1f ps at SS, %d%% point %.1f ps" $count \
+      [lindex $all 0] [lindex $all end] $leaf_balance_percentile \
+      [lindex $all [expr {int([llength $all] * $leaf_balance_percentile / 100)}]]]
+  }
+}
+
+if {[llength $caller_clock_pins]} {
+  set clock_port [$block findBTerm clk]
+  set port_box [$clock_port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set port_net [$clock_port getNet]
+  set core [$block getCoreArea]
+  set core_left_um [expr {[$core xMin] / double($dbu)}]
+  set band_bottom_um [expr {[$core yMin] / double($dbu)}]
+  set band_top_um ""
+  foreach iterm $caller_clock_pins {
+    set bottom [expr {[[[$iterm getInst] getBBox] yMin] / double($dbu)}]
+    if {$band_top_um eq "" || $bottom < $band_top_um} {
+      set band_top_um $bottom
+    }
+  }
+  set trunk_y [expr {($band_bottom_um + $band_top_um) / 2}]
+
+  # one root buffer at the port for all the chains, so that the port drives two loads
+  set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] caller_trunk_root]
+  set trunk_net [odb::dbNet_create $block caller_trunk_root_clk]
+  $trunk_net setSigType CLOCK
+  [$trunk_root findITerm A] connect $port_net
+  [$trunk_root findITerm Y] connect $trunk_net
+  $trunk_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 1) * $dbu)}]
+  $trunk_root setPlacementStatus PLACED
+
+  # Buffers along the middle of the band at equal spacing, the last one under the caller's clock pin. An upper
+  # caller's chain then crosses the lower caller on M7 to one more buffer in the channel just below its pin.
+  set chain_starts {}
+  foreach iterm $caller_clock_pins {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lassign [pin_center_um $iterm] pin_x pin_y
+    set band_end [expr {$band_top_um - 2}]
+    set length [expr {abs($pin_x - $port_x) + abs($band_end - $trunk_y)}]
+    set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set step [expr {$length / $count}]
+    set places {}
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [expr {$index * $step}]
+      set along [expr {min($distance, abs($pin_x - $port_x))}]
+      set x [expr {$port_x + ($pin_x > $port_x ? $along : -$along)}]
+      set y [expr {$trunk_y + ($distance - $along)}]
+      lappend places $x $y
+    }
+    lappend places $pin_x $band_end
+    if {$pin_y > $band_top_um + 1} {
+      lappend places $pin_x [expr {$pin_y - 3}]
+    }
+
+    $iterm connect $trunk_net
+    set sink $iterm
+    set index [expr {[llength $places] / 2}]
+    foreach {y x} [lreverse $places] {
+      incr index -1
+      set buffer [buffer_before $sink $trunk_buffer ${name}_trunk_$index $x $y]
+      set sink [$buffer findITerm A]
+    }
+    dict set chain_starts $name $sink
+    puts [format "cts: %s trunk of %d buffers over %.0f um" $name [expr {[llength $places] / 2}] \
+      [expr {$length + abs($pin_y - $band_end)}]]
+  }
   estimate_parasitics -placement
+
+  # pad the early chains to the latest
+  set latest 0
+  foreach iterm $caller_clock_pins {
+    set latest [expr {max($latest, [clock_arrival_ps [[$iterm getInst] getName]/clk])}]
+  }
+  foreach iterm $caller_clock_pins {
+    set name [[$iterm getInst] getName]
+    set miss [pad_pin [dict get $chain_starts $name] [list clock_arrival_ps $name/clk] $latest ${name}_pad]
+    puts [format "cts: %s clock pin at %.1f ps at SS, %.1f ps before the latest" $name \
+      [clock_arrival_ps $name/clk] $miss]
+  }
+
+  set insertion_ps [view_insertion_ps mbc_caller]
+  set callers_ps 0
+  foreach iterm $caller_clock_pins {
+    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
+  }
+  set registers_ps [mean_clock_arrival clk SS]
+  puts [format "cts: callers at %.1f ps, insertion %.1f ps, top registers at %.1f ps at SS" $callers_ps \
+    $insertion_ps $registers_ps]
+
+  # the registers' tree root, the one sink of the port net that is no trunk
+  set tree_root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "caller_trunk_root"} {
+      set tree_root $iterm
+    }
+  }
+  if {$tree_root eq ""} {
+    error "cts: the registers' tree has no root on the clock port"
+  }
+  set early [expr {$callers_ps + $insertion_ps - $registers_ps}]
+  if {$early > $trunk_tolerance} {
+    # one register near the mean stands for all, since a pad at the root moves every register alike
+    set probe ""
+    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+      set offset [expr {abs([dict get $corners SS] * 1e12 - $registers_ps)}]
+      if {$probe eq "" || $offset < [lindex $probe 0]} {
+        set probe [list $offset [sta::get_full_name $pin]]
+      }
+    }
+    set probe_name [lindex $probe 1]
+    pad_pin $tree_root [list clock_arrival_ps $probe_name] [expr {[clock_arrival_ps $probe_name] + $early}] tree_pad
+  } elseif {$early < -$trunk_tolerance} {
+    foreach iterm $caller_clock_pins {
+      set name [[$iterm getInst] getName]
+      set wanted [expr {[clock_arrival_ps $name/clk] - $early}]
+      pad_pin [dict get $chain_starts $name] [list clock_arrival_ps $name/clk] $wanted ${name}_late
+    }
+  }
+  estimate_parasitics -placement
+  set callers_ps 0
+  foreach iterm $caller_clock_pins {
+    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
+  }
+  puts [format "cts: callers at %.1f ps, top registers at %.1f ps at SS, %.1f ps apart" $callers_ps \
+    [mean_clock_arrival clk SS] [expr {[mean_clock_arrival clk SS] - $callers_ps}]]
 }
 
 # The builder balances gated branches against free ones only coarsely, and the port registers sit behind gates

@@ -17,23 +17,27 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(MBC_ROOT)/flow/scripts/scan_swap.tcl
 
-# Outline from the caller's size: four callers and three channels across, two rows and a channel up, the band
-# below. The die is twice as wide as it is tall, so the band takes what the rows leave. Pitches are rounded down
-# to the site and row grid, so that no channel grows past its width.
+# Outline from the caller's size and the band: two rows of callers and a channel up, the band below. The die is
+# twice as wide as it is tall, and the width that four columns leave goes to the margins beside them. Each caller
+# stands on a multiple of the M5 pitch and the site, so that its M5 pins lie on the top's tracks.
 set caller_master [[ord::get_db] findMaster mbc_caller]
 set caller_width [expr {double([$caller_master getWidth]) / $dbu}]
 set caller_height [expr {double([$caller_master getHeight]) / $dbu}]
-set column_pitch [expr {floor(($caller_width + $caller_channel) / 0.054) * 0.054}]
+set caller_grid 0.432
+set column_pitch [expr {floor(($caller_width + $caller_channel) / $caller_grid) * $caller_grid}]
 set row_pitch [expr {floor(($caller_height + $caller_channel) / 0.27) * 0.27}]
-set core_left [expr {ceil($edge_margin / 0.054) * 0.054}]
 set core_bottom [expr {ceil($edge_margin / 0.27) * 0.27}]
-set die_width [expr {ceil(($core_left + 3 * $column_pitch + $caller_width + $edge_margin) / 0.054) * 0.054}]
-set die_height [expr {round($die_width / 2 / 0.27) * 0.27}]
-set band [expr {floor(($die_height - $edge_margin - $core_bottom - $row_pitch - $caller_height) / 0.27) * 0.27}]
-if {$band < $band_minimum} {
-  error [format "band of %.1f um is below %.1f um" $band $band_minimum]
+set band [expr {ceil($band_height / 0.27) * 0.27}]
+set die_height [expr {$core_bottom + $band + $row_pitch + $caller_height + $edge_margin}]
+set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+set die_width [expr {2 * $die_height}]
+set core_left [expr {ceil($edge_margin / 0.054) * 0.054}]
+set caller_left [expr {round(($die_width - 3 * $column_pitch - $caller_width) / 2 / $caller_grid) * $caller_grid}]
+if {$caller_left < $core_left} {
+  error [format "callers start at %.1f um, inside the %.1f um edge margin" $caller_left $core_left]
 }
-puts [format "floorplan: die %.3f x %.3f um, band %.2f um" $die_width $die_height $band]
+puts [format "floorplan: die %.3f x %.3f um, band %.2f um, callers from x %.3f um" $die_width $die_height $band \
+  $caller_left]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
@@ -41,7 +45,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # callers 0 to 3 west to east above the band, 4 to 7 above them, all R0
 for {set index 0} {$index < 8} {incr index} {
-  set x [expr {$core_left + ($index % 4) * $column_pitch}]
+  set x [expr {$caller_left + ($index % 4) * $column_pitch}]
   set y [expr {$core_bottom + $band + ($index / 4) * $row_pitch}]
   place_macro -macro_name u_caller$index -orientation R0 -location [list $x $y] -exact
   [$block findInst u_caller$index] setPlacementStatus FIRM
@@ -96,40 +100,77 @@ if {[llength $south] + [llength $beside_band] + [llength $beside_channel] != [ll
   error "pins left without a side"
 }
 
-# The band holds all of the top's own cells, with the configuration bridge at its east end, and the channel
-# between the rows takes repeaters. Without the fences the placer leaves cells over the callers, where there
+# Fences. Each column's two port stages stand in the top of the band below it, so that every net to a caller
+# starts and ends at a register within reach. The rest of the top's cells fill the band below and between them, with
+# the configuration bridge at its east end. Repeaters and clock buffers go to the channels, which are every part of
+# the core that is neither band nor caller. Without the fences the placer leaves cells over the callers, where there
 # are no rows.
-set west [expr {round($core_left * $dbu)}]
-set east [expr {round(($die_width - $edge_margin) * $dbu)}]
-set bridge_west [expr {round(($die_width - $edge_margin - $bridge_width) * $dbu)}]
-set band_bottom [expr {round($core_bottom * $dbu)}]
-set band_top [expr {round(($core_bottom + $band) * $dbu)}]
-set channel_bottom [expr {round($channel_bottom * $dbu)}]
-set channel_top [expr {round($channel_top * $dbu)}]
-set fences [list \
-  band $west $band_bottom $bridge_west $band_top \
-  bridge $bridge_west $band_bottom $east $band_top \
-  channel $west $channel_bottom $east $channel_top]
-foreach {name x0 y0 x1 y1} $fences {
+proc um_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set west $core_left
+set east [expr {$die_width - $edge_margin}]
+set band_bottom $core_bottom
+set band_top [expr {$core_bottom + $band}]
+set port_bottom [expr {$band_top - $port_height}]
+set bridge_west [expr {$east - $bridge_width}]
+set upper_bottom [expr {$band_top + $row_pitch}]
+set core_top [expr {$die_height - $edge_margin}]
+set column_edges {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$caller_left + $column * $column_pitch}]
+  lappend column_edges $x [expr {$x + $caller_width}]
+}
+
+dict set boxes band [list $west $band_bottom $bridge_west $port_bottom]
+dict set boxes bridge [list $bridge_west $band_bottom $east $port_bottom]
+set previous $west
+foreach {x0 x1} $column_edges {
+  dict lappend boxes band $previous $port_bottom $x0 $band_top
+  dict lappend boxes channel $previous $band_top $x0 $core_top
+  set previous $x1
+}
+dict lappend boxes band $previous $port_bottom $east $band_top
+dict lappend boxes channel $previous $band_top $east $core_top
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lrange $column_edges [expr {2 * $column}] [expr {2 * $column + 1}]] x0 x1
+  dict set boxes port$column [list $x0 $port_bottom $x1 $band_top]
+  dict lappend boxes channel $x0 [expr {$band_top + $caller_height}] $x1 $upper_bottom
+}
+
+dict for {name coordinates} $boxes {
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach {x0 y0 x1 y1} $coordinates {
+    odb::dbBox_create $region [um_to_dbu $x0] [um_to_dbu $y0] [um_to_dbu $x1] [um_to_dbu $y1]
+  }
   $region setRegionType INCLUSIVE
   dict set regions $name $region
 }
 
 # The channel's group is made when its first repeater appears, since the placer cannot take an empty one.
-foreach name {band bridge} {
-  dict set groups $name [odb::dbGroup_create [dict get $regions $name] $name]
+dict for {name region} $regions {
+  if {$name ne "channel"} {
+    dict set groups $name [odb::dbGroup_create $region $name]
+  }
 }
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
-  set name [expr {[string match $bridge_cells [$inst getName]] ? "bridge" : "band"}]
-  [dict get $groups $name] addInst $inst
+  set name [$inst getName]
+  if {[string match $bridge_cells $name]} {
+    set fence bridge
+  } elseif {[regexp {^u_port(\d)/} $name -> caller]} {
+    set fence port[expr {$caller % 4}]
+  } else {
+    set fence band
+  }
+  [dict get $groups $fence] addInst $inst
 }
-if {![llength [[dict get $groups bridge] getInsts]]} {
-  error "no cell matches $bridge_cells"
+dict for {name group} $groups {
+  if {![llength [$group getInsts]]} {
+    error "no cell in the $name fence"
+  }
 }
 
 # taps in every row, rows cut around the callers
