@@ -70,8 +70,11 @@ The callers' clock pins are taken off ``clk`` before the top's tree is built, so
 own registers and clock gates. Each caller then gets a trunk of its own from a BUFx16f at the clock port: BUFx16f
 buffers at most 120 um apart along the middle of the band, one under the caller's clock pin and, for the upper row,
 one more in the channel just below its pin, which the trunk reaches over the lower caller on M7. The trunks are
-padded at their start until the eight pins arrive within a few ps of the latest at SS. The root of the registers' tree
-is then padded until the registers arrive one caller insertion delay (the view's ``max_clock_tree_path`` at SS, 363.6
+padded at their start until the eight pins arrive within about 10 ps of the latest at SS. The builder's registers
+behind no clock gate come out well before the gated ones, so each such leaf buffer whose registers arrive more than
+15 ps before the registers' 75% point gets BUFx4 pads in front of it. The builder also hangs two roots on the port,
+one for the registers and one for the clock gates, so a BUFx16f is put in front of both, and pads go in front of it
+until the registers' mean arrival stands one caller insertion delay (the view's ``max_clock_tree_path`` at SS, 363.6
 ps) after the callers' pins. The builder's own balancing against that delay was tried first and put it behind the
 top's clock gates, whose enables then missed by up to 229 ps (runs/top_clock_tree.rst). One buffer for each caller
 on the tree, halfway along a wire of up to 700 um, left the callers 297 ps late with a 297 ps slew at the pin

@@ -399,16 +399,38 @@ if {[llength $caller_clock_pins]} {
   puts [format "cts: callers at %.1f ps, insertion %.1f ps, top registers at %.1f ps at SS" $callers_ps \
     $insertion_ps $registers_ps]
 
-  # the registers' tree root, the one sink of the port net that is no trunk
-  set tree_root ""
+  # The builder hangs the registers' own tree and the clock gates' tree on the port side by side, so one buffer is
+  # put in front of every sink of the port that is no trunk, and the pads go in front of that buffer.
+  set tree_sinks {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "caller_trunk_root"} {
-      set tree_root $iterm
+      lappend tree_sinks $iterm
     }
   }
-  if {$tree_root eq ""} {
+  if {![llength $tree_sinks]} {
     error "cts: the registers' tree has no root on the clock port"
   }
+  set tree_head [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] tree_root_buffer]
+  set tree_net [odb::dbNet_create $block tree_root_clk]
+  $tree_net setSigType CLOCK
+  [$tree_head findITerm A] connect $port_net
+  [$tree_head findITerm Y] connect $tree_net
+  foreach iterm $tree_sinks {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  $tree_head setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 2) * $dbu)}]
+  $tree_head setPlacementStatus PLACED
+  set tree_root [$tree_head findITerm A]
+  estimate_parasitics -placement
+  set registers_ps [mean_clock_arrival clk SS]
+  set callers_ps 0
+  foreach iterm $caller_clock_pins {
+    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
+  }
+  puts [format "cts: %d tree roots behind one buffer, callers at %.1f ps, top registers at %.1f ps at SS" \
+    [llength $tree_sinks] $callers_ps $registers_ps]
+
   set early [expr {$callers_ps + $insertion_ps - $registers_ps}]
   if {$early > $trunk_tolerance} {
     # one register near the mean stands for all, since a pad at the root moves every register alike

@@ -1,0 +1,108 @@
+Second top pass
+===============
+
+The first top layout (``top_first_route.rst``) missed setup by 690 ps, overflowed global route by 420,961 and
+stopped detailed route in pin access at ``call_data[0]`` of every caller. This pass changed the RTL, the floorplan
+and the clock structure of the top, and took it again through placement, the clock tree and global route.
+
+Changes
+-------
+
+RTL. Each caller is reached through a port of its own (``u_port0`` to ``u_port7``, ``mbc_caller_port``) with a
+two-entry stage on every link, registered credit returns and one register each way on the register fabric. The
+top synthesizes to 29,879 cells (9,458 before), within sign-off's size check. The top's bench passes at 8,692
+pulses a ms, with 100% line and 99.7% branch coverage and 27 of 30 mutants caught.
+
+Pin access. Every caller pin stood 30 nm off the top's M5 tracks, since the callers were placed at x = 5.022 um
+and the tracks start at 0.012 um on a 0.048 um pitch:
+
+::
+
+   caller pin centre 5.022 + 31.548 = 36.570 um, (36.570 - 0.012) / 0.048 = 761.625 tracks
+
+The callers now stand on multiples of 0.432 um, the least common multiple of the M5 pitch and the site width. The
+detailed router's failure at ``call_data[0]`` is most likely this offset, but detailed route has not been run again.
+
+Floorplan. The band grows from 27 to 45.1 um, and the die, still 2:1, to 826.7 x 413.4 um, with 11.8 um channels
+and 23.5 um margins beside the callers. The caller ports are fenced in the top 14 um of the band below their
+columns.
+
+Clock. The callers' clock pins come off the tree before it is built and get BUFx16f trunks of their own from the
+clock port, padded to arrive together. The registers' tree is then padded at its root to stand one caller insertion
+delay (363.6 ps at SS) after the callers' pins.
+
+Clock tree trials
+-----------------
+
+With the trunks in place, the tree's own balance decided hold and setup. The free registers (merges' counters,
+dispatch, register fabric) came out well before the gated ones (ports, link stages), which cost hold buffers on
+every path from a free register into a port and setup on the paths the other way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - mean arrival of each unit's registers at SS, free and gated
+     - hold buffers
+     - WNS after the tree
+   * - builder with ``-no_insertion_delay``
+     - 601 to 750 ps, 747 to 1,041 ps
+     - 14,112
+     - -178 ps
+   * - builder with ``-balance_levels``
+     - 593 to 689 ps, 740 to 802 ps
+     - 12,756
+     - -171 ps
+   * - free leaves padded (489 BUFx4, 24.8 ps each), root pad on one of two roots
+     - 607 to 683 ps, 740 to 806 ps
+     - 11,074
+     - -138 ps
+
+The third trial showed the cause of what was left: the builder hangs the registers' own tree
+(``clkbuf_regs_0_clk``, behind a chain of its own delay buffers) and the clock gates' tree
+(``clkbuf_0_clk``) on the port side by side, and the root pad went in front of the second alone:
+
+::
+
+   u_dispatch/last_chosen[0]   clk (in) -> delaybuf_74..86 -> clkbuf_regs_0_clk -> ... -> CLK   572 ps
+   u_sti_in/head_data[15]      clk (in) -> tree_pad_6..0 -> clkbuf_0_clk -> ... -> ICG -> CLK   797 ps
+
+The flow now puts one buffer in front of every tree root on the port and pads in front of that buffer.
+
+With that buffer the registers' mean arrival stands 362.4 ps after the callers' pins (346.0 ps at SS), against the
+caller's insertion of 363.6 ps, and the tree comes out as follows after repair:
+
+::
+
+   cts: 440 of 1150 leaves more than 15 ps before 567.9 ps, the registers' 75% point at SS
+   cts: 489 leaf pads, registers from 547.0 to 723.9 ps at SS, 75% point 572.0 ps
+   cts: 2 tree roots behind one buffer, callers at 348.8 ps, top registers at 576.9 ps at SS
+   cts: callers at 346.0 ps, top registers at 708.4 ps at SS, 362.4 ps apart
+   [INFO RSZ-0032] Inserted 6755 hold buffers.
+   worst slack max -52.87
+   worst slack min 3.17
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - before this pass
+     - this pass
+   * - WNS, TNS
+     - -543 ps, -164 us
+     - -52.9 ps, -0.14 ns
+   * - hold buffers, share of cell area
+     - 7,561, 9.7%
+     - 6,755, 4.7%
+   * - SLVT share of cells
+     - 6.7%
+     - 1.6%
+
+The worst path left is ``call_ready``, an input with 420 ps of budget, into the call merge's output stage, whose
+clock gate is clocked 155 ps before its registers. The stage loads its head register whenever the head is free,
+which depends on the ready input in the same cycle, so the gate's enable carries the port's budget. The same holds
+for ``sto_ready`` into the state merge's output stage. Either the output stages' head registers drop their clock
+gates, or the gates move later on the tree; neither has been tried.
+
+The tree of this pass was built by the flow's ``cts.tcl`` in a scratch folder at eight threads, from the placed
+database that the flow wrote.

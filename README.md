@@ -8,73 +8,63 @@ read-staging block's links. Weights, configuration and status go through a reque
 
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
-The design is not signed off. The caller (above, after routing) has been taken through clock tree, routing and GDS,
-and its sign-off run passes every check but one scan endpoint's hold at FF, by 0.56 ps. The top has been taken
-through its clock tree and a congested global route, and shows that its links to the callers need a different
-floorplan and pipeline (see RTL freeze). Its detailed route stops in pin access at one caller pin (`call_data[0]`,
-DRT-0073), so the top has no routed database, GDS or sign-off run yet. The open items stand in `signoff/pending`
-and below. The caller's figures come from its sign-off run on the database that the flow of commit 74bc977 built (recorded in
-`runs/signoff.csv`), the top's from the runs in `runs/top_clock_tree.rst` and `runs/top_first_route.rst`.
+The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
+all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 06fdf39 built (figures
+in `runs/signoff.csv`). The top has been taken through placement, its clock tree and global route a second time,
+with a register stage for each caller, a wider band and clock trunks of its own for the callers
+(`runs/top_second_pass.rst`). It is not yet routed in detail, so it has no GDS or sign-off run. The open items stand
+in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top WNS -690 ps and TNS -307 us at global route, with estimated parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_first_route.rst` (top) |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller -0.56 ps at one scan endpoint at FF; top -122.7 ps at global route | as above |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, two between 120 and 150 ps, worst 140.3 ps; top not measured on a routed database | sign-off `electrical`; `make check-b0-exposure` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top WNS -52.9 ps (TNS -0.14 ns) after its clock tree, with placement parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_second_pass.rst` (top) |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +3.6 ps at FF; top repaired after its tree, not yet measured on a routed database | as above |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top not measured on a routed database | sign-off `electrical` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,723 um2 of cells after routing | caller sign-off |
-| SLVT share | at most 35% of cells | caller 4.6%; top 6.7% after the tree | `make check-slvt` on the final databases |
-| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top 9.7% (7,561 buffers) after the tree, with the callers clocked late | `make check-hold-buffers` on the final databases |
+| top size | 14,000 cells planned, 28,000 ceiling | 29,879 cells after synthesis, within sign-off's `size` check | `signoff run --only size` |
+| SLVT share | at most 35% of cells | caller 4.6%; top 1.6% after the tree | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top 4.7% (6,755 buffers) after the tree | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
-| top outline and channels | 2:1, channels at most 12 um | 790.3 x 395.3 um, 12 um channels | top floorplan check |
+| top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
 | static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top not run | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | caller passes both (the deck ran on 69 of 342 windows; with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top not run | sign-off `drc`, `lvs` |
-| line and branch coverage | 90% each | 100% of lines and branches on both levels | `make coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench, 28 and 18 by the design's bench alone | sign-off `mutants` |
+| DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top not run | sign-off `drc`, `lvs` |
+| line and branch coverage | 90% each | caller 100% of lines and branches; top 100% of lines and 99.7% of branches | `make coverage`, in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
-| B0 exposure | at most 4% of instances changed | caller: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top not run | `make check-b0-exposure B0_SPEF=1` |
+| B0 exposure | at most 4% of instances changed | caller, before the hold swaps: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top not run | `make check-b0-exposure B0_SPEF=1` |
 
 ## RTL freeze
 
-The caller's RTL is frozen at commit c7f60da, the last change to `rtl/caller` and `rtl/lib`. Its sign-off run on
-the routed database passes every check but one scan endpoint's hold at FF (-0.56 ps), which is a layout matter.
-From here on, every change to the caller's RTL needs a reason from a report, a review or a failing test.
+The caller's RTL is frozen at commit c7f60da, the last change to `rtl/caller` and `rtl/lib`, and the caller is
+signed off on it. Its outline at 54% utilization is 186.1 x 173.1 um (core 183.9 x 170.9 um), and the routed
+caller fills 54.6% of its core. From here on, every change to the caller's RTL needs a reason from a report, a
+review or a failing test.
 
-The top's RTL is not frozen. Its first route calls for changes to the links between the band and the callers:
-
-- Over the callers the top has only M7, which runs north-south, so every east-west net must use the 30 um band
-  or the middle channel. The state and call merges and the link fan-outs bring the buses of eight callers to the
-  middle of the band, which overflows (global route stopped with the congestion left in). The merges and fan-outs
-  must be split by caller column, or the band widened.
-- The upper callers' outputs reach the band over 450 to 500 um of wire, and the callers' ready outputs reach the
-  top's link clock gates through the pulse router in the same cycle. These paths miss by hundreds of ps and need a
-  register stage in the middle channel and a registered ready.
+The top's RTL is not frozen. The register stage for each caller (commit 0007b1c) answered the first route's report,
+and the top is not yet routed, so the report that would freeze it has not been read. The top's outline is 826.7 x
+413.4 um, a 2:1 rectangle with 11.8 um channels between the callers.
 
 The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
 into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
-At 54% utilization the caller's outline is 186.1 x 173.1 um (core 183.9 x 170.9 um with a 1.08 um margin), and
-the routed caller fills 54.6% of its core. The top's outline is 790.3 x 395.3 um, a 2:1 rectangle with 12 um
-channels between the callers. A wider band would change the top's outline but not its 2:1 shape.
-
 ## Open items
 
-- The caller misses hold by 0.56 ps at one scan endpoint at FF. A scripted hold ECO on the routed database, with
-  an incremental detailed route, was tried twice and broke other nets both times (`runs/caller_first_route.rst`).
-- The top misses setup by hundreds of ps and its global route overflows (`runs/top_first_route.rst`). The RTL and
-  floorplan changes listed above come first.
-- The top's detailed route finds no access point for `call_data[0]` of any caller, so the top has no routed
-  database, GDS or sign-off run. The flat timing check waits for it, and the scan shift through the top's 36 chains (63,494 flip-flops) has passed only on the netlist after the tree.
-- The reset ports' input delay counts from the mean register arrival, so the 900 ps bound on `rst_n` and `cfg_rst_n`
-  (the specification's largest `set_max_delay`) cannot hold once the top's tree is built.
+- The top's clock tree misses setup by 52.9 ps after repair (TNS -0.14 ns), on `call_ready` and `sto_ready` into
+  the merges' output stages, whose clock gates are clocked 155 ps before their registers and take the ready input's
+  420 ps budget in their enable (`runs/top_second_pass.rst`).
+- The top's global route is in `runs/top_second_pass.rst`. Detailed route has not been run on the new floorplan,
+  so the fix for the pin-access failure at `call_data[0]` (callers on the M5 track grid) is not yet shown.
+- The top has no routed database, GDS or sign-off run. The flat timing check waits for it, and the scan shift
+  through the top's chains has passed only on an earlier netlist after the tree.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
-- The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file changes, even
-  for a setting that only a later stage reads.
+- The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
+  script changes, even for a setting or a branch that only the other level or a later stage reads.
 
 ## Using it
 
