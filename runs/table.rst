@@ -209,3 +209,53 @@ are empty until the stages that measure them run.
      -
      -
      - ``top_first_route.rst``
+   * - top with caller ports and a 45 um band
+     - ``mbc_top``
+     - global placement
+     - +0.5
+     - 0
+     -
+     -
+     -
+     - 267,543
+     - ``top_second_pass.rst``
+   * - top tree, builder without insertion delay, caller trunks
+     - ``mbc_top``
+     - clock tree
+     - -178
+     - -9.0
+     - -3.7
+     -
+     -
+     -
+     - ``top_second_pass.rst``
+   * - top tree with level balancing
+     - ``mbc_top``
+     - clock tree
+     - -171
+     - -6.9
+     - -1.9
+     -
+     -
+     -
+     - ``top_second_pass.rst``
+   * - top tree with free leaves padded, root pad on one root
+     - ``mbc_top``
+     - clock tree
+     - -138
+     - -7.5
+     - -0.3
+     -
+     -
+     -
+     - ``top_second_pass.rst``
+   * - top tree with one buffer ahead of both roots
+     - ``mbc_top``
+     - clock tree
+     - -52.9
+     - -0.14
+     - +3.2
+     -
+     -
+     - 268,618
+     - ``top_second_pass.rst``
