@@ -7,7 +7,7 @@ The chip sees only ``mbc_top``. The read-staging block abuts its whole south edg
 Outline and pins
 ----------------
 
-The die is a 2:1 rectangle of 790.3 x 395.3 um. Signals route on M1 to M7, and the power grid adds M7 and M8 straps over the
+The die is a 2:1 rectangle of 826.7 x 413.4 um. Signals route on M1 to M7, and the power grid adds M7 and M8 straps over the
 whole die.
 
 .. list-table::
@@ -74,7 +74,8 @@ registers.
 
 Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 4 fF. ``rst_n`` and ``cfg_rst_n`` are asynchronous and go
 through two-stage synchronizers, so they need no timing at the boundary beyond their minimum lengths
-(doc/interface.rst).
+(doc/interface.rst). Inside the block they are bounded to 900 ps from the port, counted from the clock's edge at the
+port with 420 ps allowed outside.
 
 Test
 ----
