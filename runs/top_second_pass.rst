@@ -21,7 +21,15 @@ and the tracks start at 0.012 um on a 0.048 um pitch:
    caller pin centre 5.022 + 31.548 = 36.570 um, (36.570 - 0.012) / 0.048 = 761.625 tracks
 
 The callers now stand on multiples of 0.432 um, the least common multiple of the M5 pitch and the site width. The
-detailed router's failure at ``call_data[0]`` is most likely this offset, but detailed route has not been run again.
+detailed router's pin access, run alone (``pin_access`` on M2 to M7), shows the offset was the cause. On the first
+floorplan's routed database it stops as the detailed route did, and on this pass's database after the tree it
+completes for every pin:
+
+::
+
+   first floorplan:   [ERROR DRT-0073] No access point for u_caller0/call_data[0] (mbc_caller).   (every caller)
+   second floorplan:  [INFO DRT-0078]   Complete 4042 pins.
+                      [INFO DRT-0166] Complete pin access.
 
 Floorplan. The band grows from 27 to 45.1 um, and the die, still 2:1, to 826.7 x 413.4 um, with 11.8 um channels
 and 23.5 um margins beside the callers. The caller ports are fenced in the top 14 um of the band below their

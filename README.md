@@ -57,8 +57,9 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 - The top's clock tree misses setup by 52.9 ps after repair (TNS -0.14 ns), on `call_ready` and `sto_ready` into
   the merges' output stages, whose clock gates are clocked 155 ps before their registers and take the ready input's
   420 ps budget in their enable (`runs/top_second_pass.rst`).
-- The top's global route is in `runs/top_second_pass.rst`. Detailed route has not been run on the new floorplan,
-  so the fix for the pin-access failure at `call_data[0]` (callers on the M5 track grid) is not yet shown.
+- Global and detailed route have not finished on the new floorplan. The detailed router's pin access, run alone,
+  now completes for every caller pin; on the first floorplan it failed at `call_data[0]` of every caller, whose
+  pins stood 30 nm off the top's M5 tracks (`runs/top_second_pass.rst`).
 - The top has no routed database, GDS or sign-off run. The flat timing check waits for it, and the scan shift
   through the top's chains has passed only on an earlier netlist after the tree.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
