@@ -114,3 +114,6 @@ gates, or the gates move later on the tree; neither has been tried.
 
 The tree of this pass was built by the flow's ``cts.tcl`` in a scratch folder at eight threads, from the placed
 database that the flow wrote.
+
+The scan shift check (``checks/scan_shift.py``) passes through all 36 of the top's chains on the netlist after this
+tree, with the routed caller's netlist linked in: 71,342 flip-flops, 7,848 more than before, which are the ports'.

@@ -60,8 +60,9 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 - Global and detailed route have not finished on the new floorplan. The detailed router's pin access, run alone,
   now completes for every caller pin; on the first floorplan it failed at `call_data[0]` of every caller, whose
   pins stood 30 nm off the top's M5 tracks (`runs/top_second_pass.rst`).
-- The top has no routed database, GDS or sign-off run. The flat timing check waits for it, and the scan shift
-  through the top's chains has passed only on an earlier netlist after the tree.
+- The top has no routed database, GDS or sign-off run. The flat timing check waits for it. The scan shift through
+  the top's 36 chains (71,342 flip-flops) passes on the netlist after the second pass's tree, not yet on a final
+  one.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
