@@ -259,3 +259,13 @@ are empty until the stages that measure them run.
      -
      - 268,618
      - ``top_second_pass.rst``
+   * - top global route with no overflow pass, second floorplan
+     - ``mbc_top``
+     - global route
+     -
+     -
+     -
+     - 353,511
+     -
+     -
+     - ``top_second_pass.rst``

@@ -117,3 +117,32 @@ database that the flow wrote.
 
 The scan shift check (``checks/scan_shift.py``) passes through all 36 of the top's chains on the netlist after this
 tree, with the routed caller's netlist linked in: 71,342 flip-flops, 7,848 more than before, which are the ports'.
+
+Global route
+------------
+
+Global route with the flow's settings (30 overflow passes) was still in its passes when this record was written,
+at about five minutes a pass. The same route with no overflow pass, on the same database, shows where the demand
+lies:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2315046        614936           26.56%            40 /  1 / 95893
+   M3             2910100        791454           27.20%             1 /  6 / 129495
+   M4             2218437        616962           27.81%            25 /  1 / 73659
+   M5             2139774        436271           20.39%             1 /  6 / 23801
+   M6             1378240        369491           26.81%            12 /  0 / 28191
+   M7             1365402        116675            8.55%             0 /  4 / 2472
+   Total         12326999       2945789           23.90%            79 / 18 / 353511
+
+Horizontal overflow lies in the band between x = 250 and 600 um, around the state and call merges and the
+register fabric, which draw the buses of all eight ports to the middle. Vertical overflow lies over the lower
+callers, at 26 to 78 um into each column, under the upper callers' ``call_``, ``reg_`` and first ``sto_`` pins,
+while M7 carries only 8.6% of its capacity. Two changes follow from it and have not been tried:
+
+- The merges and the register fabric's response must be split by column, so that each column's two ports are
+  merged below it and only merged words run along the band.
+- The upper callers' nets must be held to M7 over the lower callers, or their pins spread along the edge, since
+  the router puts their vertical runs on M3 and M5 over the lower caller, where the caller's obstruction leaves no
+  capacity.

@@ -57,9 +57,11 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 - The top's clock tree misses setup by 52.9 ps after repair (TNS -0.14 ns), on `call_ready` and `sto_ready` into
   the merges' output stages, whose clock gates are clocked 155 ps before their registers and take the ready input's
   420 ps budget in their enable (`runs/top_second_pass.rst`).
-- Global and detailed route have not finished on the new floorplan. The detailed router's pin access, run alone,
-  now completes for every caller pin; on the first floorplan it failed at `call_data[0]` of every caller, whose
-  pins stood 30 nm off the top's M5 tracks (`runs/top_second_pass.rst`).
+- Global route on the new floorplan overflows by 353,511 before its overflow passes, in the band's middle around
+  the merges and over the lower callers under the upper callers' first pins; the merges must be split by column
+  and the upper callers' nets held to M7 (`runs/top_second_pass.rst`). Detailed route has not run on it. The
+  detailed router's pin access, run alone, now completes for every caller pin; on the first floorplan it failed at
+  `call_data[0]` of every caller, whose pins stood 30 nm off the top's M5 tracks.
 - The top has no routed database, GDS or sign-off run. The flat timing check waits for it. The scan shift through
   the top's 36 chains (71,342 flip-flops) passes on the netlist after the second pass's tree, not yet on a final
   one.
