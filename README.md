@@ -9,10 +9,11 @@ read-staging block's links. Weights, configuration and status go through a reque
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
 The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
-all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 06fdf39 built (figures
-in `runs/signoff.csv`). The top has been taken through placement, its clock tree and global route a second time,
-with a register stage for each caller, a wider band and clock trunks of its own for the callers
-(`runs/top_second_pass.rst`). It is not yet routed in detail, so it has no GDS or sign-off run. The open items stand
+all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 74bc977 routed and the
+hold-swap and final stages of commit 06fdf39 finished (figures in `runs/signoff.csv`). The top has been taken through
+placement and its clock tree a second time, with a register stage for each caller, a wider band and clock trunks of
+its own for the callers, and its global route demand has been measured (`runs/top_second_pass.rst`). It is not yet
+routed, so it has no GDS or sign-off run. The open items stand
 in `signoff/pending` and below.
 
 ## Targets and results
@@ -85,7 +86,7 @@ caller and on the top's netlist. It takes about 30 minutes on 15 cores.
 | --- | --- |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the project's own checks; several hours |
 | `make bench`, `make coverage` | the testbench and its coverage on the RTL through `signoff`, both levels |
-| `make caller-place`, `caller-cts`, `caller-grt`, `caller-route`, `caller-final` | the caller through each stage, in `build/flow/mbc_caller/` |
+| `make caller-place`, `caller-cts`, `caller-grt`, `caller-route`, `caller-hold-swap`, `caller-final` | the caller through each stage, in `build/flow/mbc_caller/` |
 | `make caller-abstract` | the caller's LEF and one Liberty view a corner, each written in its own session |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
 | `make caller-check`, `top-check`, `caller-check-final`, `top-check-final` | the floorplan and scan check on a placed or final level |
