@@ -39,6 +39,10 @@ Clock. The callers' clock pins come off the tree before it is built and get BUFx
 clock port, padded to arrive together. The registers' tree is then padded at its root to stand one caller insertion
 delay (363.6 ps at SS) after the callers' pins.
 
+``runs/mbc_top_placed.png`` is the placed top of this pass, drawn by ``flow/scripts/layout_image.py`` as ``make
+top-image`` does: the band along the south edge, the channel between the rows and the channels between the columns
+hold the rows, and the callers stand as blocks.
+
 Clock tree trials
 -----------------
 
