@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the level boundary and the corners, the clock and power plans, and the design's own
-hazards. Each finding below was fixed in the plan before design work, and each names the test or run that covers it.
+hazards. The R findings were fixed in the plan before design work, and the C findings come from the same kind of
+review of later changes. Each names the test or run that covers it, and one that is not yet fixed says so.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,16 @@ hazards. Each finding below was fixed in the plan before design work, and each n
      - medium
      - Each caller has its own request register, loaded only when the request is for it.
      - top placement run (``runs/top_first_placement.rst``)
+   * - C7
+     - The caller ports and clock trunks of the top's second floorplan were reviewed in the same way. After trunk
+       padding the callers' clock pins arrive from 363.6 ps (``u_caller6``) to 383.2 ps (``u_caller2``) at SS, a
+       19.6 ps spread against the 6 ps tolerance, since each pad loads the shared trunk root and moves the pins padded
+       before it. The pins are not measured again after the buffer ahead of the registers' roots. The registers are
+       aligned to the view's ``max_clock_tree_path`` (363.6 ps) rather than the callers' mean register arrival
+       (349.4 ps), so ``u_caller6``'s port registers stand about 23 ps after that caller's registers, which costs hold
+       on every path from the caller into its port.
+     - medium
+     - Not yet fixed. The padding is to be repeated against the latest pin until the spread is within the tolerance,
+       with every pin measured after the last step, and the registers aligned to the callers' mean register arrival
+       at each corner. The clock tree stage is to fail when the final spread is over the tolerance.
+     - top clock tree log, one line for each caller after the last step; ``make check-flat-timing`` at SS and FF

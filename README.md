@@ -66,6 +66,9 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 - The top has no routed database, GDS or sign-off run. The flat timing check waits for it. The scan shift through
   the top's 36 chains (71,342 flip-flops) passes on the netlist after the second pass's tree, not yet on a final
   one.
+- The review of the second top pass found the callers' clock pins 19.6 ps apart at SS after padding, against a
+  6 ps tolerance, and the registers aligned to the callers' `max_clock_tree_path` rather than their mean register
+  arrival (`doc/design_review.rst`, C7). Not yet fixed.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
