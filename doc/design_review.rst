@@ -141,7 +141,9 @@ review of later changes. Each names the test or run that covers it, and one that
        (349.4 ps), so ``u_caller6``'s port registers stand about 23 ps after that caller's registers, which costs hold
        on every path from the caller into its port.
      - medium
-     - Not yet fixed. The padding is to be repeated against the latest pin until the spread is within the tolerance,
-       with every pin measured after the last step, and the registers aligned to the callers' mean register arrival
-       at each corner. The clock tree stage is to fail when the final spread is over the tolerance.
+     - Not yet fixed. Repeating the padding against the latest pin for three rounds was tried and ended at 19.7 ps
+       (353.5 to 373.2 ps) after the buffer ahead of the registers' roots, since every round moved the latest pin
+       again, so it was not kept. The pins need pads that do not load the shared trunk root, and the registers need
+       aligning to the callers' mean register arrival at each corner. The clock tree stage is to fail when the final
+       spread is over the tolerance.
      - top clock tree log, one line for each caller after the last step; ``make check-flat-timing`` at SS and FF
