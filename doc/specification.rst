@@ -69,13 +69,17 @@ port registers stay on the same balanced tree, since port budgets count from the
 The callers' clock pins are taken off ``clk`` before the top's tree is built, so the builder balances only the top's
 own registers and clock gates. Each caller then gets a trunk of its own from a BUFx16f at the clock port: BUFx16f
 buffers at most 120 um apart along the middle of the band, one under the caller's clock pin and, for the upper row,
-one more in the channel just below its pin, which the trunk reaches over the lower caller on M7. The trunks are
-padded at their start until the eight pins arrive within about 10 ps of the latest at SS. The builder's registers
-behind no clock gate come out well before the gated ones, so each such leaf buffer whose registers arrive more than
-15 ps before the registers' 75% point gets BUFx4 pads in front of it. The builder also hangs two roots on the port,
-one for the registers and one for the clock gates, so a BUFx16f is put in front of both, and pads go in front of it
-until the registers' mean arrival stands one caller insertion delay (the view's ``max_clock_tree_path`` at SS, 363.6
-ps) after the callers' pins. The builder's own balancing against that delay was tried first and put it behind the
+one more in the channel just below its pin, which the trunk reaches over the lower caller on M7. The builder's
+registers behind no clock gate come out well before the gated ones, so each such leaf buffer whose registers arrive
+more than 15 ps before the registers' 75% point gets BUFx4 pads in front of it. The builder also hangs two roots on
+the port, one for the registers and one for the clock gates, so a BUFx16f is put in front of both. The trunks are
+then padded at their ends, in front of their last buffer, until the eight pins arrive within 6 ps of the latest at
+SS. A pad there loads only its own trunk, whereas pads at the shared start moved the pins padded before them and left
+a 19.6 ps spread. Pads in front of the registers' root buffer, or at the trunks' ends if the registers are late,
+then bring the registers' mean arrival to the callers' mean register arrival after the callers' pins, within 6 ps.
+The caller's abstract stage writes that mean beside each timing view, because the view carries only the longest
+clock path (``max_clock_tree_path``), which stood 14 ps above the mean. The clock tree stage fails if either spread
+is over 6 ps. The builder's own balancing against the views' insertion delay was tried first and put it behind the
 top's clock gates, whose enables then missed by up to 229 ps (runs/top_clock_tree.rst). One buffer for each caller
 on the tree, halfway along a wire of up to 700 um, left the callers 297 ps late with a 297 ps slew at the pin
 (runs/top_first_route.rst).
@@ -122,7 +126,8 @@ every macro output goes straight into a register near its pins.
    * - caller to top
      - caller output register, long net on M7 with repeaters, caller port register
    * - along the band
-     - caller port register, wire to the middle of the band, fan-out, merge or register fabric logic, register
+     - caller port register, the chain of ports' OR gates or a wire to the middle of the band, merge or register
+       fabric logic, register
 
 Caller ports are registered on both sides. Each caller input has 520 ps of input delay, the top's share of the link,
 and each output has 520 ps of output delay. The top's port budgets are the specification's: 380 ps input delay on
@@ -136,7 +141,13 @@ Caller ports
 Each caller is reached through a register stage of its own in the top, ``u_port0`` to ``u_port7``
 (``mbc_caller_port``), which is placed in the band directly below the caller's column. The dispatch, the pulse router,
 both merges and the register fabric stay in the middle of the band and see only the ports. Every long net, up a column
-to a caller or along the band to the middle, therefore runs from a register to a register with a whole cycle. Every
+to a caller or along the band to the middle, therefore runs from a register to a register with a whole cycle.
+Returned words reach the middle on two chains, one for each half of the band (ports 0, 4, 1 and 5 from the west,
+3, 7, 2 and 6 from the east). Each port masks its ``sto_`` word with the state merge's grant, its ``call_`` record
+with the call merge's ready and its ``reg_`` response with its acknowledge, and ORs the result into the chain. Two
+words of each kind then run to the middle in place of eight, which the first global route of the ports called for.
+The register fabric's request register is shared by every port, since a port loads it only in the cycle of its own
+``reg_req``. Every
 output of a port toward its caller is a register output, and every input from the caller reaches a port register
 through a few gates at most.
 
@@ -157,6 +168,10 @@ through a few gates at most.
      - one register toward the caller
    * - ``reg_ack``, ``reg_rdata``, ``reg_err``, ``reg_idle``
      - one register from the caller
+
+The merges' output stages toward the staging block load on ``sto_ready`` and ``call_ready`` in the same cycle, so
+they have no clock gates. A gate's enable would have to settle ahead of the gate's clock, which comes a subtree's
+delay (155 ps at SS) before its registers, and the ready inputs' 420 ps budget left too little for that.
 
 A beat takes one cycle through a port when the far side is ready. A returned credit can be used by a dispatch decision
 from the second cycle after the caller raises ``crd_pulse`` or ``crd_well``, because the port registers it and the

@@ -1,10 +1,10 @@
 module mbc_call_merge (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
   input  logic [7:0]      caller_valid,
   output logic [7:0]      caller_ready,
-  input  logic [7:0][63:0] caller_data,
+  input  logic [56:0]     west_chain,
+  input  logic [56:0]     east_chain,
   output logic [7:0]      record_pending,
   output logic            call_valid,
   input  logic            call_ready,
@@ -16,7 +16,7 @@ module mbc_call_merge (
   logic [2:0]      pick_index;
   logic [2:0]      grant_index;
   logic [7:0]      taken;
-  logic [63:0]     merged_data;
+  logic [56:0]     merged_record;
   logic            space_next;
   logic [7:0]      sent_from;
   logic [7:0][1:0] pending_count;
@@ -49,12 +49,9 @@ module mbc_call_merge (
     end
   end
 
-  always_comb begin
-    merged_data = '0;
-    for (int i = 0; i < 8; i++) begin
-      merged_data = merged_data | (caller_data[i] & {64{caller_ready[i]}});
-    end
-  end
+  // The ports mask their records with the ready. A record leaves bits 31, 27 and 23:22 at zero, and the instance
+  // field (30:28) is filled in here.
+  assign merged_record = west_chain | east_chain;
 
   assign taken = caller_valid & caller_ready;
 
@@ -63,9 +60,8 @@ module mbc_call_merge (
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .push(|taken),
-    .push_data({merged_data[63:31], grant_index, merged_data[27:0]}),
+    .push_data({merged_record[56:25], 1'b0, grant_index, 1'b0, merged_record[24:22], 2'd0, merged_record[21:0]}),
     .space_next(space_next),
     .out_valid(call_valid),
     .out_ready(call_ready),

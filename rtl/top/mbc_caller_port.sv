@@ -13,11 +13,13 @@ module mbc_caller_port (
   input  logic         pls_last,
   output logic         sto_valid,
   input  logic         sto_ready,
-  output logic [127:0] sto_data,
-  output logic         sto_last,
+  input  logic         sto_select,
+  input  logic [128:0] sto_chain_in,
+  output logic [128:0] sto_chain_out,
   output logic         call_valid,
   input  logic         call_ready,
-  output logic [63:0]  call_data,
+  input  logic [56:0]  call_chain_in,
+  output logic [56:0]  call_chain_out,
   output logic         pulse_returned,
   output logic         well_returned,
   input  logic         reg_req,
@@ -25,8 +27,8 @@ module mbc_caller_port (
   input  logic [11:0]  reg_addr,
   input  logic [31:0]  reg_wdata,
   output logic         reg_ack,
-  output logic [31:0]  reg_rdata,
-  output logic         reg_err,
+  input  logic [32:0]  reg_chain_in,
+  output logic [32:0]  reg_chain_out,
   output logic         reg_idle,
 
   output logic         caller_sti_valid,
@@ -56,9 +58,13 @@ module mbc_caller_port (
   input  logic         caller_reg_idle
 );
 
-  logic        request_clk;
-  logic        response_clk;
-  logic [56:0] call_record;
+  logic         request_clk;
+  logic         response_clk;
+  logic         sto_last;
+  logic [127:0] sto_data;
+  logic [56:0]  call_record;
+  logic         reg_err;
+  logic [31:0]  reg_rdata;
 
   // A stage ignores a take while it is empty, so the far side's ready serves as the take.
 
@@ -122,8 +128,6 @@ module mbc_caller_port (
     .head_take(call_ready)
   );
 
-  assign call_data = {call_record[56:25], 5'd0, call_record[24:22], 2'd0, call_record[21:0]};
-
   // credit returns
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,5 +176,11 @@ module mbc_caller_port (
     reg_rdata <= caller_reg_rdata;
     reg_err <= caller_reg_err;
   end
+
+  // Returned words are masked here and ORed along a chain of ports toward the merges, so that one word for each half
+  // of the band runs to the middle instead of one for each caller.
+  assign sto_chain_out = sto_chain_in | ({sto_last, sto_data} & {129{sto_select}});
+  assign call_chain_out = call_chain_in | (call_record & {57{call_ready}});
+  assign reg_chain_out = reg_chain_in | ({reg_err, reg_rdata} & {33{reg_ack}});
 
 endmodule

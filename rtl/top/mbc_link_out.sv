@@ -4,7 +4,6 @@ module mbc_link_out #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             space_next,
@@ -23,8 +22,6 @@ module mbc_link_out #(
   logic                 spare_load;
   logic                 head_valid_next;
   logic                 spare_valid_next;
-  logic                 head_clk;
-  logic                 spare_clk;
 
   assign head_free = !out_valid || out_ready;
   assign head_load = head_free && (spare_valid || push);
@@ -45,27 +42,15 @@ module mbc_link_out #(
     end
   end
 
-  // data banks
-  mbc_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .test_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= spare_valid ? spare_data : push_data[DATA_BITS-1:0];
-  end
-
-  mbc_clock_gate u_spare_gate (
-    .clk(clk),
-    .enable(spare_load),
-    .test_en(scan_en),
-    .gated_clk(spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_data <= push_data[DATA_BITS-1:0];
+  // Both banks load on the ready input in the same cycle. They have no clock gates, because a gate's enable would
+  // have to settle a subtree's delay ahead of its registers and leave the input's budget short.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data <= spare_valid ? spare_data : push_data[DATA_BITS-1:0];
+    end
+    if (spare_load) begin
+      spare_data <= push_data[DATA_BITS-1:0];
+    end
   end
 
   // control bits such as last are reset, so that they are never unknown while valid is low

@@ -7,20 +7,18 @@ module mbc_reg_fabric (
   input  logic [11:0]     request_addr,
   input  logic [31:0]     request_wdata,
   output logic [7:0]      reg_req,
-  output logic [7:0]      reg_we,
-  output logic [7:0][11:0] reg_addr,
-  output logic [7:0][31:0] reg_wdata,
+  output logic            reg_we,
+  output logic [11:0]     reg_addr,
+  output logic [31:0]     reg_wdata,
   input  logic [7:0]      reg_ack,
-  input  logic [7:0][31:0] reg_rdata,
-  input  logic [7:0]      reg_err,
+  input  logic [32:0]     west_chain,
+  input  logic [32:0]     east_chain,
   input  logic [7:0]      reg_idle,
   output logic [7:0]      response_ack,
   output logic            response_err,
   output logic [31:0]     response_rdata,
   output logic [7:0]      caller_idle
 );
-
-  logic [31:0] acked_rdata;
 
   // request band register
   always_ff @(posedge clk) begin
@@ -31,25 +29,16 @@ module mbc_reg_fabric (
     end
   end
 
-  // one request register for each caller port, loaded only for its target
+  // One request register serves every port, since a port loads it only in the cycle of its own request.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (issue && target[i]) begin
-        reg_we[i] <= request_we;
-        reg_addr[i] <= request_addr;
-        reg_wdata[i] <= request_wdata;
-      end
+    if (issue) begin
+      reg_we <= request_we;
+      reg_addr <= request_addr;
+      reg_wdata <= request_wdata;
     end
   end
 
-  // response band register
-  always_comb begin
-    acked_rdata = '0;
-    for (int i = 0; i < 8; i++) begin
-      acked_rdata = acked_rdata | (reg_rdata[i] & {32{reg_ack[i]}});
-    end
-  end
-
+  // response band register, from the ports' chains of acknowledged words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_ack <= '0;
@@ -61,8 +50,7 @@ module mbc_reg_fabric (
   end
 
   always_ff @(posedge clk) begin
-    response_err <= |(reg_err & reg_ack);
-    response_rdata <= acked_rdata;
+    {response_err, response_rdata} <= west_chain | east_chain;
   end
 
 endmodule

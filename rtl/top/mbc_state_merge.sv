@@ -1,11 +1,11 @@
 module mbc_state_merge (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic [7:0]       caller_valid,
   output logic [7:0]       caller_ready,
-  input  logic [7:0][127:0] caller_data,
-  input  logic [7:0]       caller_last,
+  input  logic [128:0]     west_chain,
+  input  logic [128:0]     east_chain,
+  output logic [7:0]       grant,
   input  logic [7:0]       record_pending,
   output logic             sto_valid,
   input  logic             sto_ready,
@@ -17,7 +17,6 @@ module mbc_state_merge (
   logic [7:0]   candidate;
   logic [7:0]   pick;
   logic [2:0]   pick_index;
-  logic [7:0]   grant;
   logic [7:0]   grant_next;
   logic [2:0]   grant_index;
   logic         start;
@@ -48,14 +47,8 @@ module mbc_state_merge (
     .grant_index(pick_index)
   );
 
-  always_comb begin
-    merged_data = '0;
-    merged_last = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      merged_data = merged_data | (caller_data[i] & {128{grant[i]}});
-      merged_last = merged_last | (caller_last[i] & grant[i]);
-    end
-  end
+  // the ports mask their words with the grant
+  assign {merged_last, merged_data} = west_chain | east_chain;
 
   assign moved = |(caller_valid & caller_ready);
   assign finish = moved && merged_last;
@@ -97,7 +90,6 @@ module mbc_state_merge (
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .push(moved),
     .push_data({merged_last, first ? header_data : merged_data}),
     .space_next(space_next),
