@@ -142,10 +142,13 @@ Each caller is reached through a register stage of its own in the top, ``u_port0
 (``mbc_caller_port``), which is placed in the band directly below the caller's column. The dispatch, the pulse router,
 both merges and the register fabric stay in the middle of the band and see only the ports. Every long net, up a column
 to a caller or along the band to the middle, therefore runs from a register to a register with a whole cycle.
-Returned words reach the middle on two chains, one for each half of the band (ports 0, 4, 1 and 5 from the west,
-3, 7, 2 and 6 from the east). Each port masks its ``sto_`` word with the state merge's grant, its ``call_`` record
-with the call merge's ready and its ``reg_`` response with its acknowledge, and ORs the result into the chain. Two
-words of each kind then run to the middle in place of eight, which the first global route of the ports called for.
+Returned words reach their merges on chains through the ports. Each port masks its ``sto_`` word with the state
+merge's grant, its ``call_`` record with the call merge's ready and its ``reg_`` response with its acknowledge, and
+ORs the result into the chain. One or two words of each kind then run along the band in place of eight, which the
+first global route of the ports called for. Each merge stands near its pins, since its output stage loads on the
+ready input within that input's budget: the ``call_`` chain runs from the east end to the west end (ports 3, 7, 2, 6,
+1, 5, 0, 4), the ``sto_`` chains end at the second column (0, 4 from the west and 3, 7, 2, 6, 1, 5 from the east),
+and the ``reg_`` chains meet in the middle (0, 4, 1, 5 and 3, 7, 2, 6).
 The register fabric's request register is shared by every port, since a port loads it only in the cycle of its own
 ``reg_req``. Every
 output of a port toward its caller is a register output, and every input from the caller reaches a port register

@@ -3,8 +3,7 @@ module mbc_call_merge (
   input  logic            rst_n,
   input  logic [7:0]      caller_valid,
   output logic [7:0]      caller_ready,
-  input  logic [56:0]     west_chain,
-  input  logic [56:0]     east_chain,
+  input  logic [56:0]     chain,
   output logic [7:0]      record_pending,
   output logic            call_valid,
   input  logic            call_ready,
@@ -51,7 +50,7 @@ module mbc_call_merge (
 
   // The ports mask their records with the ready. A record leaves bits 31, 27 and 23:22 at zero, and the instance
   // field (30:28) is filled in here.
-  assign merged_record = west_chain | east_chain;
+  assign merged_record = chain;
 
   assign taken = caller_valid & caller_ready;
 
