@@ -145,10 +145,15 @@ to a caller or along the band to the middle, therefore runs from a register to a
 Returned words reach their merges on chains through the ports. Each port masks its ``sto_`` word with the state
 merge's grant, its ``call_`` record with the call merge's ready and its ``reg_`` response with its acknowledge, and
 ORs the result into the chain. One or two words of each kind then run along the band in place of eight, which the
-first global route of the ports called for. Each merge stands near its pins, since its output stage loads on the
-ready input within that input's budget: the ``call_`` chain runs from the east end to the west end (ports 3, 7, 2, 6,
-1, 5, 0, 4), the ``sto_`` chains end at the second column (0, 4 from the west and 3, 7, 2, 6, 1, 5 from the east),
-and the ``reg_`` chains meet in the middle (0, 4, 1, 5 and 3, 7, 2, 6).
+first global route of the ports called for. The ports keep their own copies of the merges' grant and ready
+registers, loaded from the merges' next values, so that every chain starts at a register beside it. The output
+stage of each merge stands near its pins, since it loads on the ready input within that input's budget. The
+``sto_`` chains end at the second column, below the ``sto_`` pins (ports 0, 4 from the west and 3, 7, 2, 6, 1, 5
+from the east). The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
+chain (ports 1, 5, 0, 4) at its output stage and the east chain (3, 7, 2, 6) in the middle of the band, and moves
+a record to its output stage a cycle after it is taken. It therefore takes a record at most every second cycle,
+far above the rate at which the callers return them. The ``reg_`` chains meet in the middle (0, 4, 1, 5 and 3, 7,
+2, 6).
 The register fabric's request register is shared by every port, since a port loads it only in the cycle of its own
 ``reg_req``. Every
 output of a port toward its caller is a register output, and every input from the caller reaches a port register

@@ -13,11 +13,11 @@ module mbc_caller_port (
   input  logic         pls_last,
   output logic         sto_valid,
   input  logic         sto_ready,
-  input  logic         sto_select,
+  input  logic         sto_grant_next,
   input  logic [128:0] sto_chain_in,
   output logic [128:0] sto_chain_out,
   output logic         call_valid,
-  input  logic         call_ready,
+  input  logic         call_ready_next,
   input  logic [56:0]  call_chain_in,
   output logic [56:0]  call_chain_out,
   output logic         pulse_returned,
@@ -58,6 +58,8 @@ module mbc_caller_port (
   input  logic         caller_reg_idle
 );
 
+  logic         sto_select;
+  logic         call_ready;
   logic         request_clk;
   logic         response_clk;
   logic         sto_last;
@@ -65,6 +67,17 @@ module mbc_caller_port (
   logic [56:0]  call_record;
   logic         reg_err;
   logic [31:0]  reg_rdata;
+
+  // Local copies of the merges' grant and ready registers, so that the chains start at a register of the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sto_select <= 1'b0;
+      call_ready <= 1'b0;
+    end else begin
+      sto_select <= sto_grant_next;
+      call_ready <= call_ready_next;
+    end
+  end
 
   // A stage ignores a take while it is empty, so the far side's ready serves as the take.
 

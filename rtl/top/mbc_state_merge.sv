@@ -5,7 +5,7 @@ module mbc_state_merge (
   output logic [7:0]       caller_ready,
   input  logic [128:0]     west_chain,
   input  logic [128:0]     east_chain,
-  output logic [7:0]       grant,
+  output logic [7:0]       grant_next,
   input  logic [7:0]       record_pending,
   output logic             sto_valid,
   input  logic             sto_ready,
@@ -17,7 +17,7 @@ module mbc_state_merge (
   logic [7:0]   candidate;
   logic [7:0]   pick;
   logic [2:0]   pick_index;
-  logic [7:0]   grant_next;
+  logic [7:0]   grant;
   logic [2:0]   grant_index;
   logic         start;
   logic         first;
@@ -47,7 +47,7 @@ module mbc_state_merge (
     .grant_index(pick_index)
   );
 
-  // the ports mask their words with the grant
+  // the ports mask their words with copies of the grant register, loaded from grant_next
   assign {merged_last, merged_data} = west_chain | east_chain;
 
   assign moved = |(caller_valid & caller_ready);
