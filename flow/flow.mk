@@ -59,7 +59,9 @@ caller-synth: $(CALLER)/1_synth.odb
 
 # own stages: each reads the previous database and writes its own
 # $(1) level, $(2) script, $(3) log, $(4) more variables
-openroad_stage = cd $(MBC_ROOT) && $(4) MBC_LEVEL=$(1) MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
+# The resizer recurses once for each Steiner point of a net, and the top's widest nets overflowed the 8 MB stack
+# in timing-driven placement, so the stack may grow to 256 MB.
+openroad_stage = cd $(MBC_ROOT) && ulimit -s 262144 && $(4) MBC_LEVEL=$(1) MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -threads $(FLOW_THREADS) $(if $(3),-log $(3)) $(FLOW_DIR)/scripts/$(2)
 
 $(eval $(call stamp,mbc_caller/floorplan,$(CALLER)/1_synth.odb $(MACRO_LIBS) \
@@ -106,7 +108,13 @@ $(eval $(call stamp,mbc_caller/hold_swap,$(CALLER)/5_2_route.odb \
 $(CALLER)/5_3_hold_swaps.txt: $(MBC_BUILD)/stamps/mbc_caller/hold_swap.sha256
 	$(call openroad_stage,mbc_caller,hold_swap.tcl,$(CALLER)/5_3_hold_swap.log)
 
-$(eval $(call stamp,mbc_caller/final,$(CALLER)/5_2_route.odb $(CALLER)/5_3_hold_swaps.txt \
+$(eval $(call stamp,mbc_caller/hold_eco,$(CALLER)/5_2_route.odb $(CALLER)/5_3_hold_swaps.txt \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/hold_eco.tcl mbc_caller/settings.tcl constraints/mbc_caller.flow.sdc)))
+
+$(CALLER)/5_4_hold_eco.odb: $(MBC_BUILD)/stamps/mbc_caller/hold_eco.sha256
+	$(call openroad_stage,mbc_caller,hold_eco.tcl,$(CALLER)/5_4_hold_eco.log)
+
+$(eval $(call stamp,mbc_caller/final,$(CALLER)/5_4_hold_eco.odb \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_caller/settings.tcl constraints/mbc_caller.func.sdc)))
 
 $(CALLER)/6_final.odb: $(MBC_BUILD)/stamps/mbc_caller/final.sha256
@@ -123,18 +131,20 @@ $(CALLER)/6_final.gds: $(CALLER)/6_final.def
 caller-check-final: $(CALLER)/6_final.odb
 	$(call openroad_stage,mbc_caller,check_floorplan.tcl,,MBC_DATABASE=$<)
 
-.PHONY: caller-cts caller-grt caller-route caller-hold-swap caller-final caller-check-final
+.PHONY: caller-cts caller-grt caller-route caller-hold-swap caller-hold-eco caller-final caller-check-final
 caller-cts: $(CALLER)/4_cts.odb
 caller-grt: $(CALLER)/5_1_grt.odb
 caller-route: $(CALLER)/5_2_route.odb
 caller-hold-swap: $(CALLER)/5_3_hold_swaps.txt
+caller-hold-eco: $(CALLER)/5_4_hold_eco.odb
 caller-final: $(CALLER)/6_final.odb $(CALLER)/6_final.gds
 
 caller-check: $(CALLER)/3_place.odb
 	$(call openroad_stage,mbc_caller,check_floorplan.tcl)
 
 # caller views for the top, one session for each corner
-CALLER_VIEWS := $(CALLER)/abstract/mbc_caller.lef $(foreach corner,SS TT FF,$(CALLER)/abstract/mbc_caller_$(corner).lib)
+CALLER_VIEWS := $(CALLER)/abstract/mbc_caller.lef $(foreach corner,SS TT FF,$(CALLER)/abstract/mbc_caller_$(corner).lib \
+	$(CALLER)/abstract/mbc_caller_$(corner).arrival)
 CALLER_ABSTRACT_SOURCE ?= 6_final
 
 $(eval $(call stamp,mbc_caller/abstract,$(CALLER)/$(CALLER_ABSTRACT_SOURCE).odb \
@@ -145,6 +155,7 @@ $(CALLER)/abstract/mbc_caller_%.lib: $(MBC_BUILD)/stamps/mbc_caller/abstract.sha
 	MBC_CORNER=$* MBC_ABSTRACT_SOURCE=$(CALLER_ABSTRACT_SOURCE))
 
 $(CALLER)/abstract/mbc_caller.lef: $(CALLER)/abstract/mbc_caller_SS.lib
+$(CALLER)/abstract/mbc_caller_%.arrival: $(CALLER)/abstract/mbc_caller_%.lib ;
 
 .PHONY: caller-abstract
 caller-abstract: $(CALLER_VIEWS)
@@ -211,7 +222,13 @@ $(eval $(call stamp,mbc_top/hold_swap,$(TOP)/5_2_route.odb $(CALLER_VIEWS) \
 $(TOP)/5_3_hold_swaps.txt: $(MBC_BUILD)/stamps/mbc_top/hold_swap.sha256
 	$(call openroad_stage,mbc_top,hold_swap.tcl,$(TOP)/5_3_hold_swap.log)
 
-$(eval $(call stamp,mbc_top/final,$(TOP)/5_2_route.odb $(TOP)/5_3_hold_swaps.txt $(CALLER_VIEWS) \
+$(eval $(call stamp,mbc_top/hold_eco,$(TOP)/5_2_route.odb $(TOP)/5_3_hold_swaps.txt $(CALLER_VIEWS) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/hold_eco.tcl mbc_top/settings.tcl constraints/mbc_top.flow.sdc)))
+
+$(TOP)/5_4_hold_eco.odb: $(MBC_BUILD)/stamps/mbc_top/hold_eco.sha256
+	$(call openroad_stage,mbc_top,hold_eco.tcl,$(TOP)/5_4_hold_eco.log)
+
+$(eval $(call stamp,mbc_top/final,$(TOP)/5_4_hold_eco.odb $(CALLER_VIEWS) \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/final.tcl mbc_top/settings.tcl constraints/mbc_top.func.sdc)))
 
 $(TOP)/6_final.odb: $(MBC_BUILD)/stamps/mbc_top/final.sha256
@@ -229,11 +246,12 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(CALLER)/6_final.gds
 top-check-final: $(TOP)/6_final.odb
 	$(call openroad_stage,mbc_top,check_floorplan.tcl,,MBC_DATABASE=$<)
 
-.PHONY: top-cts top-grt top-route top-hold-swap top-final top-check-final
+.PHONY: top-cts top-grt top-route top-hold-swap top-hold-eco top-final top-check-final
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_route.odb
 top-hold-swap: $(TOP)/5_3_hold_swaps.txt
+top-hold-eco: $(TOP)/5_4_hold_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 top-check: $(TOP)/3_place.odb

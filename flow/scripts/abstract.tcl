@@ -22,6 +22,11 @@ if {$routed} {
 }
 
 file mkdir $build/abstract
+# The top aligns its registers to the caller's mean register arrival, which the view does not carry.
+set arrival_file [open $build/abstract/mbc_caller_$corner.arrival w]
+puts $arrival_file [format "%.2f" [mean_clock_arrival clk]]
+close $arrival_file
+
 write_timing_model -library_name mbc_caller_$corner -cell_name mbc_caller $build/abstract/mbc_caller_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/mbc_caller.lef

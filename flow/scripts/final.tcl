@@ -2,45 +2,8 @@ source $::env(MBC_ROOT)/flow/scripts/setup.tcl
 set level $::env(MBC_LEVEL)
 source $::env(MBC_ROOT)/flow/$level/settings.tcl
 set build $::env(MBC_BUILD)/$level
-open_database $build/5_2_route.odb
+open_database $build/5_4_hold_eco.odb
 set block [ord::get_db_block]
-
-# Threshold swaps of the hold stage. Each new master must be the same cell at another threshold, with the same
-# size and pins, so that the routed wires still fit.
-proc footprint {master} {
-  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {} cell
-  return [list $cell [$master getWidth] [$master getHeight] [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]]
-}
-
-set file [open $build/5_3_hold_swaps.txt]
-set count 0
-set number 0
-while {[gets $file line] >= 0} {
-  incr number
-  if {[regexp {^\s*(#.*)?$} $line]} {
-    continue
-  }
-  if {![regexp {^(\S+)\s+(\S+)$} $line -> name master_name]} {
-    error "5_3_hold_swaps.txt line $number: cannot read \"$line\""
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "5_3_hold_swaps.txt line $number: no instance $name"
-  }
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "5_3_hold_swaps.txt line $number: no master $master_name"
-  }
-  if {[footprint $master] ne [footprint [$inst getMaster]]} {
-    error "5_3_hold_swaps.txt line $number: $master_name is not a footprint of [[$inst getMaster] getName]"
-  }
-  if {![$inst swapMaster $master]} {
-    error "5_3_hold_swaps.txt line $number: $name refuses $master_name"
-  }
-  incr count
-}
-close $file
-puts "final: $count threshold swaps"
 
 # Extraction drops the router's patches from the wires, so the hand-off views are written first.
 write_db $build/6_final.odb
