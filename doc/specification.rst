@@ -146,7 +146,8 @@ Returned words reach their merges on chains through the ports. Each port masks i
 merge's grant, its ``call_`` record with the call merge's ready and its ``reg_`` response with its acknowledge, and
 ORs the result into the chain. One or two words of each kind then run along the band in place of eight, which the
 first global route of the ports called for. The ports keep their own copies of the merges' grant and ready
-registers, loaded from the merges' next values, so that every chain starts at a register beside it. The output
+registers, so that every chain starts at a register beside it. A port sets its copy of the state merge's grant when
+the merge starts its transfer and clears it on its own last beat, which is when the merge clears the grant. The output
 stage of each merge stands near its pins, since it loads on the ready input within that input's budget. The
 ``sto_`` chains end at the second column, below the ``sto_`` pins (ports 0, 4 from the west and 3, 7, 2, 6, 1, 5
 from the east). The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
@@ -188,7 +189,10 @@ eight that the minimum reset length allows. Toward a caller they are the bridge'
 register, the port and the caller's capture register. Back from it they are the caller's acknowledge, the port, the
 fabric's response register and the bridge's acknowledge.
 
-A call record held in a port counts as a record of its caller still in the top. The head of the port's ``call_``
+A call record held in a port counts as a record of its caller still in the top. The state merge reads that count a
+cycle late, from a register, since it comes from the call merge at the far end of the band. The order rule allows it,
+because a state's first beat reaches the merge's candidates at least two cycles after the caller's last record shows
+in its port. The head of the port's ``call_``
 stage is valid whenever the stage holds a record, so the state merge starts a caller's state only while that head is
 empty and no record taken from the caller is left in the merge's output. A record is counted from the cycle after it
 moves on the caller's ``call_`` link, which is as early as the caller's order rule needs.

@@ -18,6 +18,7 @@ module mbc_call_merge (
   logic [2:0]      grant_index;
   logic [7:0]      taken;
   logic            start;
+  logic            space_held;
   logic            taken_held;
   logic [2:0]      index_held;
   logic [56:0]     west_held;
@@ -43,10 +44,19 @@ module mbc_call_merge (
     .grant_index(pick_index)
   );
 
-  // A record takes a cycle along the band to a register and another to the output stage, so a new one is taken
-  // only every second cycle. The output stage's promise of space a cycle ahead then also covers the record in
-  // between. The ports keep copies of the ready register, loaded from ready_next.
-  assign start = (|pick) && space_next && !(|caller_ready);
+  // A record takes a cycle along the band to a register and another to the output stage. The ports keep copies
+  // of the ready register, loaded from ready_next, which must not wait for the ready input. A record is therefore
+  // taken only on the output stage's registered promise of space, and only when no earlier record is still on its
+  // way, so at most every third cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_held <= 1'b0;
+    end else begin
+      space_held <= space_next;
+    end
+  end
+
+  assign start = (|pick) && space_held && !(|caller_ready) && !taken_held;
   assign ready_next = pick & {8{start}};
 
   always_ff @(posedge clk) begin

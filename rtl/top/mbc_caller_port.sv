@@ -13,7 +13,7 @@ module mbc_caller_port (
   input  logic         pls_last,
   output logic         sto_valid,
   input  logic         sto_ready,
-  input  logic         sto_grant_next,
+  input  logic         sto_start,
   input  logic [128:0] sto_chain_in,
   output logic [128:0] sto_chain_out,
   output logic         call_valid,
@@ -74,7 +74,7 @@ module mbc_caller_port (
       sto_select <= 1'b0;
       call_ready <= 1'b0;
     end else begin
-      sto_select <= sto_grant_next;
+      sto_select <= sto_start || (sto_select && !(sto_valid && sto_ready && sto_last));
       call_ready <= call_ready_next;
     end
   end

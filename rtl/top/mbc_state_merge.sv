@@ -5,7 +5,7 @@ module mbc_state_merge (
   output logic [7:0]       caller_ready,
   input  logic [128:0]     west_chain,
   input  logic [128:0]     east_chain,
-  output logic [7:0]       grant_next,
+  output logic [7:0]       start_pick,
   input  logic [7:0]       record_pending,
   output logic             sto_valid,
   input  logic             sto_ready,
@@ -15,9 +15,11 @@ module mbc_state_merge (
 
   logic [7:0]   waiting;
   logic [7:0]   candidate;
+  logic [7:0]   pending_held;
   logic [7:0]   pick;
   logic [2:0]   pick_index;
   logic [7:0]   grant;
+  logic [7:0]   grant_next;
   logic [2:0]   grant_index;
   logic         start;
   logic         first;
@@ -37,8 +39,18 @@ module mbc_state_merge (
     end
   end
 
-  // a caller whose call records are still in the top waits
-  assign candidate = waiting & ~record_pending;
+  // A caller whose call records are still in the top waits. The count is taken a cycle late, which the order
+  // rule allows: a state's first beat reaches the candidates at least two cycles after the caller's last record
+  // shows in its port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_held <= '0;
+    end else begin
+      pending_held <= record_pending;
+    end
+  end
+
+  assign candidate = waiting & ~pending_held;
 
   mbc_round_robin u_round_robin (
     .request(candidate),
@@ -47,7 +59,10 @@ module mbc_state_merge (
     .grant_index(pick_index)
   );
 
-  // the ports mask their words with copies of the grant register, loaded from grant_next
+  // The ports mask their words with copies of the grant register. A port sets its copy on start_pick and clears
+  // it on its own last beat, which is the merge's finish, so the copy needs no word from the chain.
+  assign start_pick = pick & {8{start}};
+
   assign {merged_last, merged_data} = west_chain | east_chain;
 
   assign moved = |(caller_valid & caller_ready);

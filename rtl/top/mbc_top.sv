@@ -62,7 +62,7 @@ module mbc_top (
   // Returned words chain through the ports toward their merges: calls to the west end (1, 5, 0, 4) and to the
   // middle (3, 7, 2, 6), states from both ends to the second column (0, 4 and 3, 7, 2, 6, 1, 5), and register
   // responses from both ends to the middle (0, 4, 1, 5 and 3, 7, 2, 6).
-  logic [7:0]        sto_grant_next;
+  logic [7:0]        sto_start;
   logic [7:0][128:0] sto_chain;
   logic [7:0]        port_call_valid;
   logic [7:0]        call_ready_next;
@@ -206,7 +206,7 @@ module mbc_top (
     .caller_ready(port_sto_ready),
     .west_chain(sto_chain[1]),
     .east_chain(sto_chain[7]),
-    .grant_next(sto_grant_next),
+    .start_pick(sto_start),
     .record_pending(record_pending),
     .sto_valid(sto_valid),
     .sto_ready(sto_ready),
@@ -315,7 +315,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[0]),
     .sto_ready(port_sto_ready[0]),
-    .sto_grant_next(sto_grant_next[0]),
+    .sto_start(sto_start[0]),
     .sto_chain_in('0),
     .sto_chain_out(sto_chain[0]),
     .call_valid(port_call_valid[0]),
@@ -373,7 +373,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[1]),
     .sto_ready(port_sto_ready[1]),
-    .sto_grant_next(sto_grant_next[1]),
+    .sto_start(sto_start[1]),
     .sto_chain_in(sto_chain[5]),
     .sto_chain_out(sto_chain[6]),
     .call_valid(port_call_valid[1]),
@@ -431,7 +431,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[2]),
     .sto_ready(port_sto_ready[2]),
-    .sto_grant_next(sto_grant_next[2]),
+    .sto_start(sto_start[2]),
     .sto_chain_in(sto_chain[3]),
     .sto_chain_out(sto_chain[4]),
     .call_valid(port_call_valid[2]),
@@ -489,7 +489,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[3]),
     .sto_ready(port_sto_ready[3]),
-    .sto_grant_next(sto_grant_next[3]),
+    .sto_start(sto_start[3]),
     .sto_chain_in('0),
     .sto_chain_out(sto_chain[2]),
     .call_valid(port_call_valid[3]),
@@ -547,7 +547,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[4]),
     .sto_ready(port_sto_ready[4]),
-    .sto_grant_next(sto_grant_next[4]),
+    .sto_start(sto_start[4]),
     .sto_chain_in(sto_chain[0]),
     .sto_chain_out(sto_chain[1]),
     .call_valid(port_call_valid[4]),
@@ -605,7 +605,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[5]),
     .sto_ready(port_sto_ready[5]),
-    .sto_grant_next(sto_grant_next[5]),
+    .sto_start(sto_start[5]),
     .sto_chain_in(sto_chain[6]),
     .sto_chain_out(sto_chain[7]),
     .call_valid(port_call_valid[5]),
@@ -663,7 +663,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[6]),
     .sto_ready(port_sto_ready[6]),
-    .sto_grant_next(sto_grant_next[6]),
+    .sto_start(sto_start[6]),
     .sto_chain_in(sto_chain[4]),
     .sto_chain_out(sto_chain[5]),
     .call_valid(port_call_valid[6]),
@@ -721,7 +721,7 @@ module mbc_top (
     .pls_last(port_pls_last),
     .sto_valid(port_sto_valid[7]),
     .sto_ready(port_sto_ready[7]),
-    .sto_grant_next(sto_grant_next[7]),
+    .sto_start(sto_start[7]),
     .sto_chain_in(sto_chain[2]),
     .sto_chain_out(sto_chain[3]),
     .call_valid(port_call_valid[7]),
