@@ -147,19 +147,20 @@ if {[llength $macro_clock_pins]} {
   estimate_parasitics -placement
 }
 
-# Each caller's view holds its own insertion delay (max_clock_tree_path at SS), so its clock pin must arrive that
-# much ahead of the top's registers. Every caller gets a chain of buffers from the clock port, along the middle
-# of the band and, for the upper row, up the channel west of its column and along the channel between the rows.
-# The chains are then padded at their start to arrive together, and the registers' tree is delayed at its root
-# until it stands one insertion delay after them.
-proc view_insertion_ps {master_name} {
-  set file [open $::env(MBC_BUILD)/mbc_caller/abstract/${master_name}_SS.lib]
-  set text [read $file]
+# The top times each caller through a view that holds the caller's own insertion delay, so the top's registers
+# must stand the caller's mean register arrival after the callers' clock pins. The abstract stage writes that mean
+# beside each view. Every caller gets a chain of buffers from the clock port, along the middle of the band and, for
+# the upper row, up the channel west of its column and along the channel between the rows. The chains are padded
+# at their ends to arrive together, and the registers' tree is delayed at its root.
+proc caller_register_arrival_ps {corner} {
+  set path $::env(MBC_BUILD)/mbc_caller/abstract/mbc_caller_$corner.arrival
+  set file [open $path]
+  set text [string trim [read $file]]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "cts: no max_clock_tree_path in the view of $master_name"
+  if {![string is double -strict $text]} {
+    error "cts: no mean register arrival in $path"
   }
-  return $value
+  return $text
 }
 
 # a buffer of the given master in front of a pin, placed at x y in um
@@ -199,8 +200,9 @@ proc pin_center_um {iterm} {
 }
 
 # Delay in front of a pin until it arrives within the tolerance of the wanted time, one buffer at a time. A
-# buffer that overshoots by more than it helps is taken out again, and a smaller one is tried.
-proc pad_pin {iterm measure wanted_ps prefix} {
+# buffer that helps less than it costs, or leaves the pin later than the tolerance, is taken out again, and a
+# smaller one is tried. With allow_late, a buffer may leave the pin late by up to half its delay.
+proc pad_pin {iterm measure wanted_ps prefix {allow_late 0}} {
   global trunk_pad_buffers trunk_tolerance
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
@@ -217,7 +219,7 @@ proc pad_pin {iterm measure wanted_ps prefix} {
     incr count
     estimate_parasitics -placement
     set after [expr {$wanted_ps - [{*}$measure]}]
-    if {abs($after) >= abs($before)} {
+    if {abs($after) >= abs($before) || (!$allow_late && $after < -$trunk_tolerance)} {
       remove_buffer $buffer
       incr count -1
       estimate_parasitics -placement
@@ -244,6 +246,31 @@ proc pad_pin {iterm measure wanted_ps prefix} {
     set masters [lrange $masters 1 end]
   }
   return $before
+}
+
+# The buffer that drives a pin takes the size that brings the pin nearest the wanted time, for the steps that
+# pads are too coarse for.
+if {![info exists trunk_sizes]} {
+  set trunk_sizes {}
+  foreach size {16f 12f 10 8 6f 5 4f 3 2} {
+    lappend trunk_sizes BUFx${size}_ASAP7_75t_L
+  }
+}
+
+proc size_driver {iterm wanted_ps measure} {
+  global trunk_sizes
+  set inst [$iterm getInst]
+  set best ""
+  foreach name $trunk_sizes {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set miss [expr {abs([{*}$measure] - $wanted_ps)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $name]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  return [lindex $best 1]
 }
 
 # The builder balances gated branches against free ones only coarsely: at the top the registers behind no clock gate
@@ -314,151 +341,6 @@ if {[info exists leaf_balance_threshold]} {
   }
 }
 
-if {[llength $caller_clock_pins]} {
-  set clock_port [$block findBTerm clk]
-  set port_box [$clock_port getBBox]
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-  set port_net [$clock_port getNet]
-  set core [$block getCoreArea]
-  set core_left_um [expr {[$core xMin] / double($dbu)}]
-  set band_bottom_um [expr {[$core yMin] / double($dbu)}]
-  set band_top_um ""
-  foreach iterm $caller_clock_pins {
-    set bottom [expr {[[[$iterm getInst] getBBox] yMin] / double($dbu)}]
-    if {$band_top_um eq "" || $bottom < $band_top_um} {
-      set band_top_um $bottom
-    }
-  }
-  set trunk_y [expr {($band_bottom_um + $band_top_um) / 2}]
-
-  # one root buffer at the port for all the chains, so that the port drives two loads
-  set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] caller_trunk_root]
-  set trunk_net [odb::dbNet_create $block caller_trunk_root_clk]
-  $trunk_net setSigType CLOCK
-  [$trunk_root findITerm A] connect $port_net
-  [$trunk_root findITerm Y] connect $trunk_net
-  $trunk_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 1) * $dbu)}]
-  $trunk_root setPlacementStatus PLACED
-
-  # Buffers along the middle of the band at equal spacing, the last one under the caller's clock pin. An upper
-  # caller's chain then crosses the lower caller on M7 to one more buffer in the channel just below its pin.
-  set chain_starts {}
-  foreach iterm $caller_clock_pins {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    lassign [pin_center_um $iterm] pin_x pin_y
-    set band_end [expr {$band_top_um - 2}]
-    set length [expr {abs($pin_x - $port_x) + abs($band_end - $trunk_y)}]
-    set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-    set step [expr {$length / $count}]
-    set places {}
-    for {set index 0} {$index < $count} {incr index} {
-      set distance [expr {$index * $step}]
-      set along [expr {min($distance, abs($pin_x - $port_x))}]
-      set x [expr {$port_x + ($pin_x > $port_x ? $along : -$along)}]
-      set y [expr {$trunk_y + ($distance - $along)}]
-      lappend places $x $y
-    }
-    lappend places $pin_x $band_end
-    if {$pin_y > $band_top_um + 1} {
-      lappend places $pin_x [expr {$pin_y - 3}]
-    }
-
-    $iterm connect $trunk_net
-    set sink $iterm
-    set index [expr {[llength $places] / 2}]
-    foreach {y x} [lreverse $places] {
-      incr index -1
-      set buffer [buffer_before $sink $trunk_buffer ${name}_trunk_$index $x $y]
-      set sink [$buffer findITerm A]
-    }
-    dict set chain_starts $name $sink
-    puts [format "cts: %s trunk of %d buffers over %.0f um" $name [expr {[llength $places] / 2}] \
-      [expr {$length + abs($pin_y - $band_end)}]]
-  }
-  estimate_parasitics -placement
-
-  # pad the early chains to the latest
-  set latest 0
-  foreach iterm $caller_clock_pins {
-    set latest [expr {max($latest, [clock_arrival_ps [[$iterm getInst] getName]/clk])}]
-  }
-  foreach iterm $caller_clock_pins {
-    set name [[$iterm getInst] getName]
-    set miss [pad_pin [dict get $chain_starts $name] [list clock_arrival_ps $name/clk] $latest ${name}_pad]
-    puts [format "cts: %s clock pin at %.1f ps at SS, %.1f ps before the latest" $name \
-      [clock_arrival_ps $name/clk] $miss]
-  }
-
-  set insertion_ps [view_insertion_ps mbc_caller]
-  set callers_ps 0
-  foreach iterm $caller_clock_pins {
-    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
-  }
-  set registers_ps [mean_clock_arrival clk SS]
-  puts [format "cts: callers at %.1f ps, insertion %.1f ps, top registers at %.1f ps at SS" $callers_ps \
-    $insertion_ps $registers_ps]
-
-  # The builder hangs the registers' own tree and the clock gates' tree on the port side by side, so one buffer is
-  # put in front of every sink of the port that is no trunk, and the pads go in front of that buffer.
-  set tree_sinks {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "caller_trunk_root"} {
-      lappend tree_sinks $iterm
-    }
-  }
-  if {![llength $tree_sinks]} {
-    error "cts: the registers' tree has no root on the clock port"
-  }
-  set tree_head [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] tree_root_buffer]
-  set tree_net [odb::dbNet_create $block tree_root_clk]
-  $tree_net setSigType CLOCK
-  [$tree_head findITerm A] connect $port_net
-  [$tree_head findITerm Y] connect $tree_net
-  foreach iterm $tree_sinks {
-    $iterm disconnect
-    $iterm connect $tree_net
-  }
-  $tree_head setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 2) * $dbu)}]
-  $tree_head setPlacementStatus PLACED
-  set tree_root [$tree_head findITerm A]
-  estimate_parasitics -placement
-  set registers_ps [mean_clock_arrival clk SS]
-  set callers_ps 0
-  foreach iterm $caller_clock_pins {
-    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
-  }
-  puts [format "cts: %d tree roots behind one buffer, callers at %.1f ps, top registers at %.1f ps at SS" \
-    [llength $tree_sinks] $callers_ps $registers_ps]
-
-  set early [expr {$callers_ps + $insertion_ps - $registers_ps}]
-  if {$early > $trunk_tolerance} {
-    # one register near the mean stands for all, since a pad at the root moves every register alike
-    set probe ""
-    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-      set offset [expr {abs([dict get $corners SS] * 1e12 - $registers_ps)}]
-      if {$probe eq "" || $offset < [lindex $probe 0]} {
-        set probe [list $offset [sta::get_full_name $pin]]
-      }
-    }
-    set probe_name [lindex $probe 1]
-    pad_pin $tree_root [list clock_arrival_ps $probe_name] [expr {[clock_arrival_ps $probe_name] + $early}] tree_pad
-  } elseif {$early < -$trunk_tolerance} {
-    foreach iterm $caller_clock_pins {
-      set name [[$iterm getInst] getName]
-      set wanted [expr {[clock_arrival_ps $name/clk] - $early}]
-      pad_pin [dict get $chain_starts $name] [list clock_arrival_ps $name/clk] $wanted ${name}_late
-    }
-  }
-  estimate_parasitics -placement
-  set callers_ps 0
-  foreach iterm $caller_clock_pins {
-    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
-  }
-  puts [format "cts: callers at %.1f ps, top registers at %.1f ps at SS, %.1f ps apart" $callers_ps \
-    [mean_clock_arrival clk SS] [expr {[mean_clock_arrival clk SS] - $callers_ps}]]
-}
-
 # The builder balances gated branches against free ones only coarsely, and the port registers sit behind gates
 # whose branches came out about 45 ps ahead of the mean. Each gate whose registers arrive early by more than the
 # threshold moves to the free tree net within reach whose arrival makes up the difference.
@@ -525,6 +407,180 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s to %s, its registers %.1f ps early" [$inst getName] [[lindex $best 1] getName] $shift]
 }
 estimate_parasitics -placement
+
+if {[llength $caller_clock_pins]} {
+  set clock_port [$block findBTerm clk]
+  set port_box [$clock_port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set port_net [$clock_port getNet]
+  set core [$block getCoreArea]
+  set core_left_um [expr {[$core xMin] / double($dbu)}]
+  set band_bottom_um [expr {[$core yMin] / double($dbu)}]
+  set band_top_um ""
+  foreach iterm $caller_clock_pins {
+    set bottom [expr {[[[$iterm getInst] getBBox] yMin] / double($dbu)}]
+    if {$band_top_um eq "" || $bottom < $band_top_um} {
+      set band_top_um $bottom
+    }
+  }
+  set trunk_y [expr {($band_bottom_um + $band_top_um) / 2}]
+
+  # one root buffer at the port for all the chains, so that the port drives two loads
+  set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] caller_trunk_root]
+  set trunk_net [odb::dbNet_create $block caller_trunk_root_clk]
+  $trunk_net setSigType CLOCK
+  [$trunk_root findITerm A] connect $port_net
+  [$trunk_root findITerm Y] connect $trunk_net
+  $trunk_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 1) * $dbu)}]
+  $trunk_root setPlacementStatus PLACED
+
+  # Buffers along the middle of the band at equal spacing, the last one under the caller's clock pin. An upper
+  # caller's chain then crosses the lower caller on M7 to one more buffer in the channel just below its pin.
+  set chain_ends {}
+  foreach iterm $caller_clock_pins {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lassign [pin_center_um $iterm] pin_x pin_y
+    set band_end [expr {$band_top_um - 2}]
+    set length [expr {abs($pin_x - $port_x) + abs($band_end - $trunk_y)}]
+    set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set step [expr {$length / $count}]
+    set places {}
+    for {set index 0} {$index < $count} {incr index} {
+      set distance [expr {$index * $step}]
+      set along [expr {min($distance, abs($pin_x - $port_x))}]
+      set x [expr {$port_x + ($pin_x > $port_x ? $along : -$along)}]
+      set y [expr {$trunk_y + ($distance - $along)}]
+      lappend places $x $y
+    }
+    lappend places $pin_x $band_end
+    if {$pin_y > $band_top_um + 1} {
+      lappend places $pin_x [expr {$pin_y - 3}]
+    }
+
+    $iterm connect $trunk_net
+    set sink $iterm
+    set index [expr {[llength $places] / 2}]
+    foreach {y x} [lreverse $places] {
+      incr index -1
+      set buffer [buffer_before $sink $trunk_buffer ${name}_trunk_$index $x $y]
+      set sink [$buffer findITerm A]
+      if {![dict exists $chain_ends $name]} {
+        dict set chain_ends $name $sink
+      }
+    }
+    puts [format "cts: %s trunk of %d buffers over %.0f um" $name [expr {[llength $places] / 2}] \
+      [expr {$length + abs($pin_y - $band_end)}]]
+  }
+  estimate_parasitics -placement
+
+  # The builder hangs the registers' own tree and the clock gates' tree on the port side by side, so one buffer is
+  # put in front of every sink of the port that is no trunk, and the pads go in front of that buffer.
+  set tree_sinks {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "caller_trunk_root"} {
+      lappend tree_sinks $iterm
+    }
+  }
+  if {![llength $tree_sinks]} {
+    error "cts: the registers' tree has no root on the clock port"
+  }
+  set tree_head [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] tree_root_buffer]
+  set tree_net [odb::dbNet_create $block tree_root_clk]
+  $tree_net setSigType CLOCK
+  [$tree_head findITerm A] connect $port_net
+  [$tree_head findITerm Y] connect $tree_net
+  foreach iterm $tree_sinks {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  $tree_head setLocation [expr {round($port_x * $dbu)}] [expr {round(($band_bottom_um + 2) * $dbu)}]
+  $tree_head setPlacementStatus PLACED
+  set tree_root [$tree_head findITerm A]
+  estimate_parasitics -placement
+
+  # Early chains are padded at their ends to the latest, where a pad loads only its own chain.
+  set latest 0
+  foreach iterm $caller_clock_pins {
+    set latest [expr {max($latest, [clock_arrival_ps [[$iterm getInst] getName]/clk])}]
+  }
+  foreach iterm $caller_clock_pins {
+    set name [[$iterm getInst] getName]
+    set miss [pad_pin [dict get $chain_ends $name] [list clock_arrival_ps $name/clk] $latest ${name}_pad]
+    puts [format "cts: %s clock pin padded to %.1f ps at SS, %.1f ps before the latest" $name \
+      [clock_arrival_ps $name/clk] $miss]
+  }
+  estimate_parasitics -placement
+  foreach iterm $caller_clock_pins {
+    set name [[$iterm getInst] getName]
+    puts [format "cts: %s clock pin at %.1f ps at SS after the pads" $name [clock_arrival_ps $name/clk]]
+  }
+
+  set arrival_ps [caller_register_arrival_ps SS]
+  set callers_ps 0
+  foreach iterm $caller_clock_pins {
+    set callers_ps [expr {$callers_ps + [clock_arrival_ps [[$iterm getInst] getName]/clk] / [llength $caller_clock_pins]}]
+  }
+  set registers_ps [mean_clock_arrival clk SS]
+  puts [format "cts: callers at %.1f ps, their registers %.1f ps later, top registers at %.1f ps at SS" $callers_ps \
+    $arrival_ps $registers_ps]
+
+  set early [expr {$callers_ps + $arrival_ps - $registers_ps}]
+  if {$early > $trunk_tolerance} {
+    # one register near the mean stands for all, since a pad at the root moves every register alike
+    set probe ""
+    dict for {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+      set offset [expr {abs([dict get $corners SS] * 1e12 - $registers_ps)}]
+      if {$probe eq "" || $offset < [lindex $probe 0]} {
+        set probe [list $offset [sta::get_full_name $pin]]
+      }
+    }
+    set probe_name [lindex $probe 1]
+    pad_pin $tree_root [list clock_arrival_ps $probe_name] [expr {[clock_arrival_ps $probe_name] + $early}] tree_pad 1
+  } elseif {$early < -$trunk_tolerance} {
+    foreach iterm $caller_clock_pins {
+      set name [[$iterm getInst] getName]
+      set wanted [expr {[clock_arrival_ps $name/clk] - $early}]
+      pad_pin [dict get $chain_ends $name] [list clock_arrival_ps $name/clk] $wanted ${name}_late
+    }
+  }
+  estimate_parasitics -placement
+
+  # Each chain is then padded and its last buffer sized, so that its pin stands one mean register arrival of the
+  # caller before the top's registers.
+  set wanted [expr {[mean_clock_arrival clk SS] - $arrival_ps}]
+  foreach iterm $caller_clock_pins {
+    set name [[$iterm getInst] getName]
+    set end [dict get $chain_ends $name]
+    if {[clock_arrival_ps $name/clk] < $wanted - $trunk_tolerance} {
+      pad_pin $end [list clock_arrival_ps $name/clk] $wanted ${name}_fine
+    }
+    set size [size_driver $end $wanted [list clock_arrival_ps $name/clk]]
+    puts [format "cts: %s last trunk buffer %s, pin at %.1f ps at SS against %.1f ps" $name $size \
+      [clock_arrival_ps $name/clk] $wanted]
+  }
+  estimate_parasitics -placement
+
+  # The stage fails when the callers' pins or the registers stand further apart than the tolerance.
+  set arrivals {}
+  foreach iterm $caller_clock_pins {
+    set name [[$iterm getInst] getName]
+    set time [clock_arrival_ps $name/clk]
+    lappend arrivals $time
+    puts [format "cts: %s clock pin at %.1f ps at SS" $name $time]
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  set callers_ps [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set registers_ps [mean_clock_arrival clk SS]
+  set offset [expr {$registers_ps - $callers_ps - $arrival_ps}]
+  puts [format "cts: callers at %.1f ps within %.1f ps, top registers at %.1f ps at SS, %.1f ps from the callers' registers" \
+    $callers_ps $spread $registers_ps $offset]
+  if {$spread > $trunk_tolerance || abs($offset) > $trunk_tolerance} {
+    error [format "cts: callers' clock pins %.1f ps apart and top registers %.1f ps off, over the %.1f ps tolerance" \
+      $spread $offset $trunk_tolerance]
+  }
+}
 
 # Port budgets count from the mean register arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
