@@ -74,6 +74,25 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
   script changes, even for a setting or a branch that only the other level or a later stage reads.
 
+## Surviving mutants and known weaknesses
+
+Sign-off's `mutants` check passes on both levels, and these mutants survive the benches. Each needs a better
+test. None has been written yet.
+
+| level | set | mutant |
+| --- | --- | --- |
+| top | all | `rtl/caller/mbc_weight_store.sv:107`, `bias_word[1]` stuck at 1 in `bias_macro == 2` (`u_caller5`) |
+| top | all | `rtl/top/mbc_caller_port.sv`, `u_port4.reg_idle` stuck at 1 |
+| top | all | `rtl/lib/mbc_pulse_ram.sv:11`, `write_pointer[6]` stuck at 0 at the macro's `waddr_in` (`u_caller3`) |
+| top | control | `rtl/caller/mbc_weight_store.sv:156`, `enable && !write` stuck at 1 in `read_done` (`u_caller6`) |
+| top | control | `rtl/caller/mbc_sequencer.sv:124`, the activation unit's `rst_n` stuck at 1 in `state_store` (`u_caller3`) |
+| top | control | `rtl/caller/mbc_caller_regs.sv:207`, `pulses_finished[9]` stuck at 0 (`u_caller2`) |
+| caller | all | `rtl/caller/mbc_sequencer.sv:69`, `running` stuck at 1 in `running && group_end` |
+| caller | control | `rtl/caller/mbc_skid_buffer.sv:24`, `in_ready` stuck at 1 in `in_valid & in_ready` of the pulse link |
+
+The design simulates at about 3,300 cycles a second, so gate-level simulation is slow. The lanes' 8 x 8
+multiply closes only through threshold swaps. The caller's reset fans out from one register.
+
 ## Using it
 
 The test command, which CI runs on every landing:
