@@ -130,8 +130,11 @@ review of later changes. Each names the test or run that covers it, and one that
      - One register-fabric request register drove all eight callers, and the far upper caller missed setup by 60 ps
        on ``reg_wdata`` at placement.
      - medium
-     - Each caller has its own request register, loaded only when the request is for it.
-     - top placement run (``runs/top_first_placement.rst``)
+     - Each caller had its own request register, loaded only when the request is for it. Since each caller is now
+       reached through a port in the band that registers the request again, one fabric register serves every port
+       (along the band to a port register, within one cycle), which also takes 315 registers and 135 wires out of
+       the middle of the band. Placement met setup with it (+0.1 ps, ``runs/top_third_pass.rst``).
+     - top placement run (``runs/top_first_placement.rst``, ``runs/top_third_pass.rst``)
    * - C7
      - The caller ports and clock trunks of the top's second floorplan were reviewed in the same way. After trunk
        padding the callers' clock pins arrive from 363.6 ps (``u_caller6``) to 383.2 ps (``u_caller2``) at SS, a
@@ -141,9 +144,12 @@ review of later changes. Each names the test or run that covers it, and one that
        (349.4 ps), so ``u_caller6``'s port registers stand about 23 ps after that caller's registers, which costs hold
        on every path from the caller into its port.
      - medium
-     - Not yet fixed. Repeating the padding against the latest pin for three rounds was tried and ended at 19.7 ps
-       (353.5 to 373.2 ps) after the buffer ahead of the registers' roots, since every round moved the latest pin
-       again, so it was not kept. The pins need pads that do not load the shared trunk root, and the registers need
-       aligning to the callers' mean register arrival at each corner. The clock tree stage is to fail when the final
-       spread is over the tolerance.
+     - Fixed. Repeating the padding against the latest pin for three rounds was tried first and ended at 19.7 ps,
+       since every round moved the latest pin again. The pads now go in front of each trunk's last buffer, where they
+       load only their own trunk, the registers' root is padded to stand late, and each trunk's last buffer is sized
+       to the wanted time. The registers are aligned to the callers' mean register arrival, which the caller's
+       abstract stage writes for each corner (293.9 ps at SS). The clock tree stage fails when either spread is over
+       6 ps. The third pass's tree put the pins within 5.2 ps at 366.2 ps, and the registers 1.7 ps early against
+       the callers' registers, at SS with placement parasitics (``runs/top_third_pass.rst``). The FF corner is
+       measured by the flat timing script only, which has not run yet.
      - top clock tree log, one line for each caller after the last step; ``make check-flat-timing`` at SS and FF

@@ -73,12 +73,14 @@ one more in the channel just below its pin, which the trunk reaches over the low
 registers behind no clock gate come out well before the gated ones, so each such leaf buffer whose registers arrive
 more than 15 ps before the registers' 75% point gets BUFx4 pads in front of it. The builder also hangs two roots on
 the port, one for the registers and one for the clock gates, so a BUFx16f is put in front of both. The trunks are
-then padded at their ends, in front of their last buffer, until the eight pins arrive within 6 ps of the latest at
-SS. A pad there loads only its own trunk, whereas pads at the shared start moved the pins padded before them and left
-a 19.6 ps spread. Pads in front of the registers' root buffer, or at the trunks' ends if the registers are late,
-then bring the registers' mean arrival to the callers' mean register arrival after the callers' pins, within 6 ps.
-The caller's abstract stage writes that mean beside each timing view, because the view carries only the longest
-clock path (``max_clock_tree_path``), which stood 14 ps above the mean. The clock tree stage fails if either spread
+then padded at their ends, in front of their last buffer, toward the latest pin at SS. A pad there loads only its
+own trunk, whereas pads at the shared start moved the pins padded before them and left a 19.6 ps spread. Pads in
+front of the registers' root buffer then put the registers' mean arrival at or just after the callers' pins plus
+the callers' mean register arrival, since the trunks can be delayed further but hardly made faster. The caller's
+abstract stage writes that mean beside each timing view, because the view carries only the longest clock path
+(``max_clock_tree_path``), which stood 64 ps above the mean. Last, each trunk is padded where it is still early,
+and its last buffer takes the size (BUFx2 to BUFx16f) that brings its pin nearest one mean register arrival of the
+caller before the top's registers. The clock tree stage fails if either spread
 is over 6 ps. The builder's own balancing against the views' insertion delay was tried first and put it behind the
 top's clock gates, whose enables then missed by up to 229 ps (runs/top_clock_tree.rst). One buffer for each caller
 on the tree, halfway along a wire of up to 700 um, left the callers 297 ps late with a 297 ps slew at the pin

@@ -536,7 +536,10 @@ if {[llength $caller_clock_pins]} {
       }
     }
     set probe_name [lindex $probe 1]
-    pad_pin $tree_root [list clock_arrival_ps $probe_name] [expr {[clock_arrival_ps $probe_name] + $early}] tree_pad 1
+    # The registers are padded to stand late rather than early, since the trunks can be padded later still but
+    # hardly made faster.
+    pad_pin $tree_root [list clock_arrival_ps $probe_name] \
+      [expr {[clock_arrival_ps $probe_name] + $early + $trunk_tolerance}] tree_pad 1
   } elseif {$early < -$trunk_tolerance} {
     foreach iterm $caller_clock_pins {
       set name [[$iterm getInst] getName]

@@ -1,0 +1,109 @@
+Third top pass
+==============
+
+This pass rebuilt both levels from the committed files on a new machine, signed the caller off again, changed the
+top's return paths and clock trunks, and took the top through its clock tree and into routing.
+
+Caller rebuilt
+--------------
+
+The caller's flow took 28 minutes from synthesis to GDS at eight threads. Sign-off on it failed one check, hold at
+FF, by 0.007 ps on one scan input, while the flow's own extraction had it at -2.08 ps after the threshold swaps:
+
+::
+
+   fail hold/func/FF: -7e-06 ns (at least 0), u_engine/g_lane[4].u_lane/result[5]$_DFF_P_/QN to
+        u_engine/g_lane[4].u_lane/accumulator[5]$_DFF_P_/SI; 1 of 16695 endpoints miss
+
+The swap stage had no slower threshold left on that path. A new stage, ``flow/scripts/hold_eco.tcl``
+(``5_4_hold_eco``), applies the swaps, puts a BUFx2 in front of each data pin that is still under the 4 ps target at
+FF, legalizes only the new cells and routes the signal nets again from the unchanged placement. Incremental routing
+was tried first and failed: the guides that it built for a database routed in another session missed the pins of
+untouched nets (``pin not visited``), and the router then crashed. On the caller the stage added 41 buffers and
+routed with no violation. Sign-off then passed all 27 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the hold ECO
+     - after it
+   * - setup, SS
+     - +5.6 ps
+     - +5.4 ps
+   * - hold, FF
+     - -0.007 ps
+     - +1.4 ps
+   * - cell area
+     - 7,712.2 um2
+     - 7,715.2 um2
+   * - power
+     - 31.39 mW
+     - 31.38 mW
+
+The first sign-off run after the ECO read a GDS written before it, and failed ``lvs`` and ``drc`` on 639,184 missing
+shapes. ``make caller-final`` wrote the GDS again, and the run of record followed.
+
+Return paths
+------------
+
+The second pass's global route overflowed along the middle of the band, where the merges drew the words of all
+eight ports. Each port now masks its returned word and ORs it into a chain toward the merge, and the register
+fabric's request register is shared by every port. The merges' output stages lost their clock gates, since their
+enables carried the ready inputs' budget. Each step was judged at placement, with ideal clocks at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS at placement
+     - worst path
+   * - chains to the middle of the band, output stages without gates
+     - -110 ps
+     - ``call_ready``, at the west end of the south edge, 154 ps of wire to the call merge
+   * - chains turned toward the merges' pins
+     - -230 ps
+     - the state merge's grant out to the far port, then its word back along the chain
+   * - ports copy the merges' grant and ready, call merge registers its two chains
+     - -126 ps
+     - ``call_ready`` into the call merge's next ready, then out to the far port's copy
+   * - call merge takes a record on its registered promise of space
+     - -30 ps
+     - the call merge's record count into the state merge's pick, then out to the far port's grant copy
+   * - ports set and clear their grant copy, state merge registers the record count
+     - +0.1 ps
+     -
+
+The top's bench, coverage (100% of lines, 99.7% of branches) and mutants (27 of 30, 17 of 20) passed after each
+change. Timing-driven placement crashed in ``repair_design`` once, with a stack overflow 8,186 frames deep in
+``RepairDesign::repairNetJunc``. The flow now gives every openroad stage a 256 MB stack.
+
+Global route demand with no overflow pass, on the placed top:
+
+::
+
+   Layer      second pass    this pass
+   M2              95,893       17,600
+   M3             129,495      134,570
+   M4              73,659       11,675
+   M5              23,801       14,239
+   M6              28,191        6,228
+   M7               2,472            1
+
+The horizontal overflow in the band fell by 80%. The vertical overflow over the lower callers is on repeater nets
+that cross a lower caller from the channel between the rows to the band. The placer put their repeaters under
+the M7 straps, where a global route cell has no free M7 track, and a route with no overflow pass runs straight.
+
+Clock tree
+----------
+
+Pads at the trunks' shared start had left the callers' clock pins 19.6 ps apart (design review C7). The pads now
+go in front of each trunk's last buffer, the registers' root is padded to stand late, and each trunk's last buffer
+is then sized so that its pin stands one mean register arrival of the caller (293.9 ps at SS, which the caller's
+abstract stage now writes) before the top's registers. The stage fails if either spread is over 6 ps:
+
+::
+
+   cts: u_caller3 last trunk buffer BUFx12f_ASAP7_75t_L, pin at 368.5 ps at SS against 364.5 ps
+   cts: u_caller6 last trunk buffer BUFx3_ASAP7_75t_L, pin at 365.6 ps at SS against 364.5 ps
+   cts: callers at 366.2 ps within 5.2 ps, top registers at 658.3 ps at SS, -1.7 ps from the callers' registers
