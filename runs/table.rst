@@ -269,3 +269,113 @@ are empty until the stages that measure them run.
      -
      -
      - ``top_second_pass.rst``
+   * - caller rebuilt in a clean build folder, sign-off
+     - ``mbc_caller``
+     - GDS
+     - +5.6
+     - 0
+     - -0.007
+     - 0
+     - 0
+     - 17,004
+     - ``top_third_pass.rst``
+   * - caller hold ECO stage, sign-off
+     - ``mbc_caller``
+     - GDS
+     - +5.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 17,007
+     - ``top_third_pass.rst``
+   * - top chains to the middle, output stages without gates
+     - ``mbc_top``
+     - global placement
+     - -110
+     - -17.3
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top chains toward the merges' pins
+     - ``mbc_top``
+     - global placement
+     - -230
+     - -52.3
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top ports copy grant and ready, call merge registers its chains
+     - ``mbc_top``
+     - global placement
+     - -126
+     - -0.24
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top call merge on its registered space
+     - ``mbc_top``
+     - global placement
+     - -30.3
+     - -0.03
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top ports set their own grant copy
+     - ``mbc_top``
+     - global placement
+     - -40.1
+     - -0.06
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top state merge reads the record count from a register
+     - ``mbc_top``
+     - global placement
+     - +0.1
+     - 0
+     -
+     -
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top global route with no overflow pass, third pass
+     - ``mbc_top``
+     - global route
+     -
+     -
+     -
+     - 184,313
+     -
+     -
+     - ``top_third_pass.rst``
+   * - top tree, trunks padded at their ends and sized
+     - ``mbc_top``
+     - clock tree
+     - -11.9
+     - -0.09
+     - +3.8
+     -
+     -
+     - 267,971
+     - ``top_third_pass.rst``
+   * - top global route, 30 overflow passes, third pass
+     - ``mbc_top``
+     - global route
+     - -3,150
+     - -668
+     - -507
+     - 5,242
+     -
+     -
+     - ``top_third_pass.rst``

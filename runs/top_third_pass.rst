@@ -68,9 +68,12 @@ enables carried the ready inputs' budget. Each step was judged at placement, wit
      - -126 ps
      - ``call_ready`` into the call merge's next ready, then out to the far port's copy
    * - call merge takes a record on its registered promise of space
-     - -30 ps
-     - the call merge's record count into the state merge's pick, then out to the far port's grant copy
-   * - ports set and clear their grant copy, state merge registers the record count
+     - into the far port's grant copy (``u_port3/sto_select``), which took the state merge's next grant, and
+       that depends on the last bit of the chain
+   * - ports set their grant copy on the merge's start and clear it on their own last beat
+     - again into ``u_port3/sto_select``, now through the merge's start, whose pick reads the record count from
+       the call merge at the west end
+   * - state merge reads the record count from a register
      - +0.1 ps
      -
 
@@ -107,3 +110,36 @@ abstract stage now writes) before the top's registers. The stage fails if either
    cts: u_caller3 last trunk buffer BUFx12f_ASAP7_75t_L, pin at 368.5 ps at SS against 364.5 ps
    cts: u_caller6 last trunk buffer BUFx3_ASAP7_75t_L, pin at 365.6 ps at SS against 364.5 ps
    cts: callers at 366.2 ps within 5.2 ps, top registers at 658.3 ps at SS, -1.7 ps from the callers' registers
+
+After repair the tree stage ends at -11.9 ps (TNS -0.09 ns) on the state merge's output stage and the dispatch's
+pulse credits, with hold +3.8 ps and 4 hold buffers, against -52.9 ps and 6,755 hold buffers in the second pass.
+The SLVT share is 2.0% and hold buffers take 3.2% of the cell area. The scan shift check passes through all 36
+chains (71,170 flip-flops) on the netlist after this tree, with the rebuilt caller's routed netlist linked in, and
+the four-state check passes on the RTL.
+
+Global route
+------------
+
+Global route with 30 overflow passes ran 61 minutes at one thread and brought the overflow from 184,313 to 5,242,
+which is not zero, so detailed route was not started:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2315731        634861           27.42%             1 /  0 / 179
+   M3             2910100        828121           28.46%             0 /  2 / 4082
+   M5             2139774        523058           24.44%             0 /  1 / 690
+   M7             1365402        162370           11.89%             0 /  1 / 243
+   Total         12327684       3063324           24.85%             4 /  4 / 5242
+
+What is left is vertical, over the lower callers of columns 1 to 3, on nets that cross a lower caller between the
+channel between the rows and the band, most of them buffered nets of ``u_port6``'s ``sto_`` stage, each over the
+caller's full height (303 global route cells) in cells with no free track. Timing on the global routes, before
+repair, read -3,150 ps of setup and -507 ps of hold. Neither has been diagnosed: the stage's repair was still
+running when this record was written, and its database was not kept.
+
+Not run
+-------
+
+The top's detailed route, hold swaps, final stage, GDS, sign-off run, flat timing check and B0 exposure. The
+caller's pictures and sign-off figures in this pass are from the rebuilt caller.

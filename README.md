@@ -9,26 +9,26 @@ read-staging block's links. Weights, configuration and status go through a reque
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
 The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
-all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 74bc977 routed and the
-hold-swap and final stages of commit 06fdf39 finished (figures in `runs/signoff.csv`). The top has been taken through
-placement and its clock tree a second time, with a register stage for each caller, a wider band and clock trunks of
-its own for the callers, and its global route demand has been measured (`runs/top_second_pass.rst`). It is not yet
-routed, so it has no GDS or sign-off run. The open items stand
-in `signoff/pending` and below.
+all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 38c3e0f builds from a
+clean build folder, with its hold ECO stage (figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The
+top has been taken through placement and its clock tree a third time, with the returned words chained through the
+caller ports toward the merges and the callers' clock trunks aligned to their mean register arrival, and through
+global route, which ended with overflow (`runs/top_third_pass.rst`). It has no GDS or sign-off run yet. The open items
+stand in `signoff/pending` and below.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +6.7 ps setup over both corners and modes; top WNS -52.9 ps (TNS -0.14 ns) after its clock tree, with placement parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_second_pass.rst` (top) |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +3.6 ps at FF; top repaired after its tree, not yet measured on a routed database | as above |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top WNS -11.9 ps (TNS -0.09 ns) after its clock tree, with placement parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_third_pass.rst` (top) |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +3.8 ps after its tree, with placement parasitics | as above |
 | data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top not measured on a routed database | sign-off `electrical` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
-| caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,723 um2 of cells after routing | caller sign-off |
-| top size | 14,000 cells planned, 28,000 ceiling | 29,879 cells after synthesis, within sign-off's `size` check | `signoff run --only size` |
-| SLVT share | at most 35% of cells | caller 4.6%; top 1.6% after the tree | `checks/slvt_share.tcl` |
-| hold buffers | under 10% of cell area after the ECO | caller 3.5% (3,688 buffers); top 4.7% (6,755 buffers) after the tree | `checks/hold_buffers.tcl` |
+| caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
+| top size | 14,000 cells planned, 28,000 ceiling | 30,211 cells after synthesis, within sign-off's `size` check | `signoff run --only size` |
+| SLVT share | at most 35% of cells | caller 4.6%; top 2.0% after the tree | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers); top 3.2% after the tree | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
@@ -37,7 +37,7 @@ in `signoff/pending` and below.
 | line and branch coverage | 90% each | caller 100% of lines and branches; top 100% of lines and 99.7% of branches | `make coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
-| B0 exposure | at most 4% of instances changed | caller, before the hold swaps: 21 hold endpoints under 5 ps at FF, 2 nets between 120 and 150 ps, about 22 changes (0.04%); top not run | `make check-b0-exposure B0_SPEF=1` |
+| B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top not run | `make check-b0-exposure B0_SPEF=1` |
 
 ## RTL freeze
 
@@ -46,33 +46,33 @@ signed off on it. Its outline at 54% utilization is 186.1 x 173.1 um (core 183.9
 caller fills 54.6% of its core. From here on, every change to the caller's RTL needs a reason from a report, a
 review or a failing test.
 
-The top's RTL is not frozen. The register stage for each caller (commit 0007b1c) answered the first route's report,
-and the top is not yet routed, so the report that would freeze it has not been read. The top's outline is 826.7 x
-413.4 um, a 2:1 rectangle with 11.8 um channels between the callers.
+The top's RTL is not frozen. This pass changed its return paths five times on placement reports (the returned words
+chained through the ports, the merges' output stages without clock gates, the call merge's registered chains and
+the ports' own grant and ready copies, `runs/top_third_pass.rst`), and the top is not yet routed, so the report
+that would freeze it has not been read. The top's outline is 826.7 x 413.4 um, a 2:1 rectangle with 11.8 um
+channels between the callers.
 
 The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
 into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-- The top's clock tree misses setup by 52.9 ps after repair (TNS -0.14 ns), on `call_ready` and `sto_ready` into
-  the merges' output stages, whose clock gates are clocked 155 ps before their registers and take the ready input's
-  420 ps budget in their enable (`runs/top_second_pass.rst`).
-- Global route on the new floorplan overflows by 353,511 before its overflow passes, in the band's middle around
-  the merges and over the lower callers under the upper callers' first pins; the merges must be split by column
-  and the upper callers' nets held to M7 (`runs/top_second_pass.rst`). Detailed route has not run on it. The
-  detailed router's pin access, run alone, now completes for every caller pin; on the first floorplan it failed at
-  `call_data[0]` of every caller, whose pins stood 30 nm off the top's M5 tracks.
-- The top has no routed database, GDS or sign-off run. The flat timing check waits for it. The scan shift through
-  the top's 36 chains (71,342 flip-flops) passes on the netlist after the second pass's tree, not yet on a final
-  one.
-- The review of the second top pass found the callers' clock pins 19.6 ps apart at SS after padding, against a
-  6 ps tolerance, and the registers aligned to the callers' `max_clock_tree_path` rather than their mean register
-  arrival (`doc/design_review.rst`, C7). Not yet fixed.
+- The top is not routed. On the third pass's placement, global route with 30 overflow passes (61 minutes) ended with
+  5,242 of overflow, vertical, over the lower callers of columns 1 to 3, on nets that cross a lower caller between
+  the channel between the rows and the band. Detailed route was not started. Timing on the global routes read
+  -3,150 ps of setup and -507 ps of hold before repair, which has not been diagnosed (`runs/top_third_pass.rst`).
+- The top has no GDS or sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
+  through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
+- After its tree the top misses setup by 11.9 ps (TNS -0.09 ns), with placement parasitics, on the state merge's
+  output stage and the dispatch's pulse credits.
+- The hold ECO stage routes every signal net again after it adds its buffers, which takes about 13 minutes on the
+  caller and would take over an hour on the top. Incremental routing of the routed database failed
+  (`runs/top_third_pass.rst`).
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
-  script changes, even for a setting or a branch that only the other level or a later stage reads.
+  script changes, even for a setting or a branch that only the other level or a later stage reads. A change to the
+  top's clock tree script reruns the caller's tree stage, which gives the same database.
 
 ## Surviving mutants and known weaknesses
 
@@ -102,7 +102,7 @@ The test command, which CI runs on every landing:
 It runs the model's self-tests, checks the committed vectors against the model, runs the sign-off command's `lock`,
 `design`, `bench`, `mutants` and `coverage` checks on both levels, takes the caller through synthesis, floorplan and
 placement, holds the placed caller to the floorplan and scan targets, and runs `signoff run --early` on the placed
-caller and on the top's netlist. It takes about 30 minutes on 15 cores.
+caller and on the top's netlist. It takes about 25 minutes on 15 cores.
 
 | target | what it does |
 | --- | --- |
