@@ -138,6 +138,14 @@ caller's full height (303 global route cells) in cells with no free track. Timin
 repair, read -3,150 ps of setup and -507 ps of hold. Neither has been diagnosed: the stage's repair was still
 running when this record was written, and its database was not kept.
 
+Global route does not use M7 over the callers, which the floorplan counts on for the upper row's nets. On the
+placed top with no overflow pass, M7 carries 4.7% of its resource, about a tenth of what the upper callers' nets
+would need to cross the lower callers on it, and every overflowing global route cell over a lower caller reports
+a capacity of 0. Removing the M7 straps before the route (M7 at 4.2%, M3 overflow 132,979) or every obstruction
+of the caller's abstract (M3 overflow unchanged at 134,570) changed neither, so the blocked capacity over the
+callers is not explained by the straps or the abstract. Those two trials ran on a copy of the placed database and
+changed nothing in the flow.
+
 Not run
 -------
 

@@ -59,7 +59,9 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 - The top is not routed. On the third pass's placement, global route with 30 overflow passes (61 minutes) ended with
   5,242 of overflow, vertical, over the lower callers of columns 1 to 3, on nets that cross a lower caller between
-  the channel between the rows and the band. Detailed route was not started. Timing on the global routes read
+  the channel between the rows and the band. Global route does not put these nets on M7 over the callers, which
+  the floorplan counts on, and trials without the M7 straps or without the caller's obstructions did not change
+  that. Detailed route was not started. Timing on the global routes read
   -3,150 ps of setup and -507 ps of hold before repair, which has not been diagnosed (`runs/top_third_pass.rst`).
 - The top has no GDS or sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
   through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
