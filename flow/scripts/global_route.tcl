@@ -14,6 +14,17 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 foreach {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# The global router blocks its top layer over a block whose obstructions reach the layer below, so at the top M7
+# was closed over the callers. A ceiling layer above the top one, with no capacity, keeps it open, and detailed
+# routing stays below it.
+if {[info exists global_route_ceiling]} {
+  set_routing_layers -signal M2-$global_route_ceiling -clock M4-$global_route_ceiling
+  foreach {layers adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  set_global_routing_layer_adjustment $global_route_ceiling 1.0
+}
 if {![info exists global_route_options]} {
   set global_route_options {-congestion_iterations 50}
 }
