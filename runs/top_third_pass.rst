@@ -138,13 +138,47 @@ caller's full height (303 global route cells) in cells with no free track. Timin
 repair, read -3,150 ps of setup and -507 ps of hold. Neither has been diagnosed: the stage's repair was still
 running when this record was written, and its database was not kept.
 
-Global route does not use M7 over the callers, which the floorplan counts on for the upper row's nets. On the
-placed top with no overflow pass, M7 carries 4.7% of its resource, about a tenth of what the upper callers' nets
-would need to cross the lower callers on it, and every overflowing global route cell over a lower caller reports
-a capacity of 0. Removing the M7 straps before the route (M7 at 4.2%, M3 overflow 132,979) or every obstruction
-of the caller's abstract (M3 overflow unchanged at 134,570) changed neither, so the blocked capacity over the
-callers is not explained by the straps or the abstract. Those two trials ran on a copy of the placed database and
-changed nothing in the flow.
+Global route did not use M7 over the callers, which the floorplan counts on for the upper row's nets. On the
+placed top with no overflow pass, M7 carried 4.7% of its resource, about a tenth of what the upper callers' nets
+need to cross the lower callers on it, and every overflowing global route cell over a lower caller reported a
+capacity of 0. Removing the M7 straps (M3 overflow 132,979) or every obstruction of the caller's abstract (M3
+overflow unchanged at 134,570) changed neither. With M8 added to the router's range, M7's resource over the whole
+die grew from 1,365,402 to 3,338,152, so the router closes its top layer over a block that is obstructed on the
+layer below. Those trials ran on a copy of the placed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route with no overflow pass
+     - M7 resource
+     - M7 demand
+     - overflow
+   * - M2 to M7, as in the flow
+     - 1,365,402
+     - 64,148
+     - 184,313
+   * - M2 to M8
+     - 3,338,152
+     - 315,064
+     - 2,898
+   * - M2 to M8, M8 at no capacity
+     - 3,338,152
+     - 264,638
+     - 45,887
+
+The top's global route now takes M8 into its range at no capacity (``global_route_ceiling``), and detailed
+routing stays on M2 to M7. On the same tree, global route then ended with no overflow after 12 passes, in about
+five minutes:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1378240        318351           23.10%             0 /  0 /  0
+   M7             3338152        280557            8.40%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total         14300434       2691801           18.82%             0 /  0 /  0
+
+Timing on these global routes, before repair, reads -281.7 ps of setup (TNS -91.4 ns) and -234.8 ps of hold.
 
 Not run
 -------

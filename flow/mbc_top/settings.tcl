@@ -62,6 +62,10 @@ set global_route_options {-congestion_iterations 30 -allow_congestion}
 # global routing capacity held back for the detailed router, by layer
 set routing_adjustment {M2-M7 0.25}
 
+# Repair at global route reroutes each new repeater's neighbourhood, and at the top it had not finished
+# repair_design in 15 minutes, so the top is repaired after its tree and judged on the routed database.
+set repair_at_route 0
+
 # Global route sees M8 at no capacity, so that it keeps M7 open over the callers (flow/scripts/global_route.tcl).
 # With M7 as its top layer it closed M7 over them and left 184,313 of overflow before its passes, against 45,887.
 set global_route_ceiling M8
@@ -69,3 +73,7 @@ set global_route_ceiling M8
 # hold fix by threshold swaps on the routed database, target in ps at FF and setup floor in ps at SS
 set hold_swap_target 4
 set hold_swap_setup_floor 0
+
+# The hold ECO routes every signal net again after adding its buffers, which at the top takes about as long as
+# global and detailed route, so the top's hold is left to the swaps.
+set hold_eco_depth 0

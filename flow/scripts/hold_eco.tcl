@@ -135,9 +135,13 @@ if {[llength $buffers]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+  set ceiling [expr {[info exists global_route_ceiling] ? $global_route_ceiling : $max_routing_layer}]
+  set_routing_layers -signal M2-$ceiling -clock M4-$ceiling
   foreach {layers adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
+  }
+  if {$ceiling ne $max_routing_layer} {
+    set_global_routing_layer_adjustment $ceiling 1.0
   }
   if {![info exists global_route_options]} {
     set global_route_options {-congestion_iterations 50}
@@ -146,6 +150,7 @@ if {[llength $buffers]} {
   if {![info exists detail_route_iterations]} {
     set detail_route_iterations 64
   }
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
   detailed_route -output_drc $build/5_4_hold_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   puts "hold eco: detailed route, [detailed_route_num_drvs] violations"
 
