@@ -379,3 +379,13 @@ are empty until the stages that measure them run.
      -
      -
      - ``top_third_pass.rst``
+   * - top global route with an M8 ceiling at no capacity
+     - ``mbc_top``
+     - global route
+     - -281.7
+     - -91.4
+     - -234.8
+     - 0
+     -
+     -
+     - ``top_third_pass.rst``

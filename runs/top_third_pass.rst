@@ -180,8 +180,14 @@ five minutes:
 
 Timing on these global routes, before repair, reads -281.7 ps of setup (TNS -91.4 ns) and -234.8 ps of hold.
 
+Repair at global route, which reroutes each new repeater's neighbourhood, had not finished ``repair_design`` in
+15 minutes and was stopped. The top's global route stage now skips it (``repair_at_route``), and the top's hold is
+left to the threshold swaps, since the hold ECO stage routes every net again. Detailed route on M2 to M7 started
+from this database and had 29,190 violations after its first pass (12 minutes at eight threads).
+
 Not run
 -------
 
-The top's detailed route, hold swaps, final stage, GDS, sign-off run, flat timing check and B0 exposure. The
-caller's pictures and sign-off figures in this pass are from the rebuilt caller.
+The top's detailed route had not finished when the session stopped, so the top has no hold swaps, final stage,
+GDS, sign-off run, flat timing check or B0 exposure. The caller's pictures and sign-off figures in this pass are
+from the rebuilt caller.

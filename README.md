@@ -57,19 +57,18 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-- The top is not routed. On the third pass's placement, global route with 30 overflow passes (61 minutes) ended with
-  5,242 of overflow, vertical, over the lower callers of columns 1 to 3, on nets that cross a lower caller between
-  the channel between the rows and the band. Global route does not put these nets on M7 over the callers, which
-  the floorplan counts on, and trials without the M7 straps or without the caller's obstructions did not change
-  that. Detailed route was not started. Timing on the global routes read
-  -3,150 ps of setup and -507 ps of hold before repair, which has not been diagnosed (`runs/top_third_pass.rst`).
-- The top has no GDS or sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
+- The top's first global route on this pass closed M7 over the callers, since M7 was the router's top layer and
+  the caller's abstract blocks M1 to M6, and it ended with 5,242 of overflow after 30 passes. With M8 in the router's
+  range at no capacity, global route ends with no overflow after 12 passes (`runs/top_third_pass.rst`).
+- Timing on the top's global routes reads -281.7 ps of setup (TNS -91.4 ns) and -234.8 ps of hold before repair.
+  The worst hold paths run from the callers into registers of `u_port1` and `u_port5` (-234.8 ps at
+  `u_port1/reg_ack`) and have not been diagnosed. Repair at global route is off at the top (it had not finished
+  `repair_design` in 15 minutes).
+- The top has no sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
   through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
-- After its tree the top misses setup by 11.9 ps (TNS -0.09 ns), with placement parasitics, on the state merge's
-  output stage and the dispatch's pulse credits.
 - The hold ECO stage routes every signal net again after it adds its buffers, which takes about 13 minutes on the
-  caller and would take over an hour on the top. Incremental routing of the routed database failed
-  (`runs/top_third_pass.rst`).
+  caller and would take as long as global and detailed route at the top, so the top's hold is left to the
+  threshold swaps. Incremental routing of the routed database failed (`runs/top_third_pass.rst`).
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
