@@ -120,8 +120,8 @@ the four-state check passes on the RTL.
 Global route
 ------------
 
-Global route with 30 overflow passes ran 61 minutes at one thread and brought the overflow from 184,313 to 5,242,
-which is not zero, so detailed route was not started:
+The first global route, with 30 overflow passes, ran 61 minutes at one thread and brought the overflow from
+184,313 to 5,242, which is not zero, so detailed route was not started on it:
 
 ::
 
@@ -135,8 +135,8 @@ which is not zero, so detailed route was not started:
 What is left is vertical, over the lower callers of columns 1 to 3, on nets that cross a lower caller between the
 channel between the rows and the band, most of them buffered nets of ``u_port6``'s ``sto_`` stage, each over the
 caller's full height (303 global route cells) in cells with no free track. Timing on the global routes, before
-repair, read -3,150 ps of setup and -507 ps of hold. Neither has been diagnosed: the stage's repair was still
-running when this record was written, and its database was not kept.
+repair, read -3,150 ps of setup and -507 ps of hold. Neither was diagnosed, and that run was stopped in its
+repair, so its database was not kept.
 
 Global route did not use M7 over the callers, which the floorplan counts on for the upper row's nets. On the
 placed top with no overflow pass, M7 carried 4.7% of its resource, about a tenth of what the upper callers' nets
