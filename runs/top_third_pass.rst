@@ -183,7 +183,8 @@ Timing on these global routes, before repair, reads -281.7 ps of setup (TNS -91.
 Repair at global route, which reroutes each new repeater's neighbourhood, had not finished ``repair_design`` in
 15 minutes and was stopped. The top's global route stage now skips it (``repair_at_route``), and the top's hold is
 left to the threshold swaps, since the hold ECO stage routes every net again. Detailed route on M2 to M7 started
-from this database and had 29,190 violations after its first pass (12 minutes at eight threads).
+from this database and had 29,190 violations after its first pass (12 minutes at eight threads). Its second pass
+had reached 6,768 at 60% after 15 minutes when the session stopped.
 
 Not run
 -------
