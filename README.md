@@ -9,12 +9,13 @@ read-staging block's links. Weights, configuration and status go through a reque
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
 The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
-all 27 checks that apply, in both modes at SS and FF, on the database that the flow of commit 38c3e0f builds from a
-clean build folder, with its hold ECO stage (figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The
-top has been taken through placement and its clock tree a third time, with the returned words chained through the
-caller ports toward the merges and the callers' clock trunks aligned to their mean register arrival, and through
-global route, which ended with overflow (`runs/top_third_pass.rst`). Its detailed route had not finished, so it has no
-GDS or sign-off run yet. The open items stand in `signoff/pending` and below.
+all 27 checks that apply, in both modes at SS and FF, on the database that this checkout's flow builds from a clean
+build folder, with its hold ECO stage (its global route and hold ECO stages ran again after their last script changes
+and gave the same databases; figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top has been
+taken through placement and its clock tree a third time, with the returned words chained through the caller ports
+toward the merges and the callers' clock trunks aligned to their mean register arrival, and through global route,
+which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route had not finished, so it has no GDS or
+sign-off run yet. The open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
