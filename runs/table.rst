@@ -389,3 +389,13 @@ are empty until the stages that measure them run.
      -
      -
      - ``top_third_pass.rst``
+   * - top detailed route after the M8-ceiling global route
+     - ``mbc_top``
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``top_third_pass.rst``

@@ -182,13 +182,22 @@ Timing on these global routes, before repair, reads -281.7 ps of setup (TNS -91.
 
 Repair at global route, which reroutes each new repeater's neighbourhood, had not finished ``repair_design`` in
 15 minutes and was stopped. The top's global route stage now skips it (``repair_at_route``), and the top's hold is
-left to the threshold swaps, since the hold ECO stage routes every net again. Detailed route on M2 to M7 started
-from this database and had 29,190 violations after its first pass (12 minutes at eight threads). Its second pass
-had reached 6,768 at 60% after 15 minutes when the session stopped.
+left to the threshold swaps, since the hold ECO stage routes every net again. Detailed route on M2 to M7 from this
+database ended with no violation after 42 minutes at eight threads (29,190 violations after its first pass, 897
+after the second, 16 after the ninth), with 1,544,407 um of wire and nothing on M8, and the antenna check found no
+violation:
+
+::
+
+   Total wire length on LAYER M6 = 183670 um.
+   Total wire length on LAYER M7 = 159993 um.
+   Total wire length on LAYER M8 = 0 um.
+   detailed route: 0 violations
+   [INFO ANT-0002] Found 0 net violations.
 
 Not run
 -------
 
-The top's detailed route had not finished when the session stopped, so the top has no hold swaps, final stage,
-GDS, sign-off run, flat timing check or B0 exposure. The caller's pictures and sign-off figures in this pass are
-from the rebuilt caller.
+The top's hold swaps, final stage and GDS were started from the routed database shortly before the session
+stopped. The top's sign-off run, the flat timing check and the top's B0 exposure have not run. The caller's
+pictures and sign-off figures in this pass are from the rebuilt caller.

@@ -14,8 +14,8 @@ build folder, with its hold ECO stage (its global route and hold ECO stages ran 
 and gave the same databases; figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top has been
 taken through placement and its clock tree a third time, with the returned words chained through the caller ports
 toward the merges and the callers' clock trunks aligned to their mean register arrival, and through global route,
-which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route had not finished, so it has no GDS or
-sign-off run yet. The open items stand in `signoff/pending` and below.
+which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route ends with no violation. It has no checked GDS
+or sign-off run yet. The open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -65,8 +65,8 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
   The worst hold paths run from the callers into registers of `u_port1` and `u_port5` (-234.8 ps at
   `u_port1/reg_ack`) and have not been diagnosed. Repair at global route is off at the top (it had not finished
   `repair_design` in 15 minutes).
-- Detailed route of the top had 29,190 violations after its first pass and 6,768 at 60% of its second, at about
-  25 minutes a pass, when the session stopped, so the top has no routed database, GDS or sign-off run yet.
+- Detailed route of the top ends with no violation after 42 minutes (`runs/top_third_pass.rst`). Its hold swaps,
+  final stage and GDS were started shortly before the session stopped, and have not been checked.
 - The top has no sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
   through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
 - The hold ECO stage routes every signal net again after it adds its buffers, which takes about 13 minutes on the
