@@ -14,8 +14,8 @@ build folder, with its hold ECO stage (its global route and hold ECO stages ran 
 and gave the same databases; figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top has been
 taken through placement and its clock tree a third time, with the returned words chained through the caller ports
 toward the merges and the callers' clock trunks aligned to their mean register arrival, and through global route,
-which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route ends with no violation. It has no checked GDS
-or sign-off run yet. The open items stand in `signoff/pending` and below.
+which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route ends with no violation. It has no
+checked GDS or sign-off run yet. The open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ review or a failing test.
 
 The top's RTL is not frozen. This pass changed its return paths five times on placement reports (the returned words
 chained through the ports, the merges' output stages without clock gates, the call merge's registered chains and
-the ports' own grant and ready copies, `runs/top_third_pass.rst`), and the top is not yet routed, so the report
+the ports' own grant and ready copies, `runs/top_third_pass.rst`), and the top has no sign-off run yet, so the report
 that would freeze it has not been read. The top's outline is 826.7 x 413.4 um, a 2:1 rectangle with 11.8 um
 channels between the callers.
 
