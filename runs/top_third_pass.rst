@@ -195,9 +195,18 @@ violation:
    detailed route: 0 violations
    [INFO ANT-0002] Found 0 net violations.
 
+On the routed top, with the flow's extraction, the hold swap stage's first report reads -175.0 ps of hold at FF
+at ``u_port1/reg_ack``, again on registers of the ports that capture from the callers:
+
+::
+
+   u_port1/reg_ack$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_R)  707.53  532.50 -175.04 (VIOLATED)
+   u_port1/pulse_returned$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_SL)  668.11  523.37 -144.74 (VIOLATED)
+   u_port5/reg_ack$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_R)  699.26  586.87 -112.38 (VIOLATED)
+
 Not run
 -------
 
-The top's hold swaps, final stage and GDS were started from the routed database shortly before the session
-stopped. The top's sign-off run, the flat timing check and the top's B0 exposure have not run. The caller's
-pictures and sign-off figures in this pass are from the rebuilt caller.
+The top's hold swap stage was still working through its endpoints when the session stopped, so the top's final
+stage, GDS, sign-off run, flat timing check and B0 exposure have not run. The caller's pictures and sign-off
+figures in this pass are from the rebuilt caller.

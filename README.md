@@ -65,8 +65,9 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
   The worst hold paths run from the callers into registers of `u_port1` and `u_port5` (-234.8 ps at
   `u_port1/reg_ack`) and have not been diagnosed. Repair at global route is off at the top (it had not finished
   `repair_design` in 15 minutes).
-- Detailed route of the top ends with no violation after 42 minutes (`runs/top_third_pass.rst`). Its hold swaps,
-  final stage and GDS were started shortly before the session stopped, and have not been checked.
+- Detailed route of the top ends with no violation after 42 minutes (`runs/top_third_pass.rst`). On the routed
+  top the flow's extraction reads -175.0 ps of hold at FF at `u_port1/reg_ack`. The hold swap stage was still
+  running when the session stopped, so the top has no final database or GDS yet.
 - The top has no sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
   through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
 - The hold ECO stage routes every signal net again after it adds its buffers, which takes about 13 minutes on the
