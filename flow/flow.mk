@@ -122,9 +122,12 @@ $(CALLER)/6_final.odb: $(MBC_BUILD)/stamps/mbc_caller/final.sha256
 
 $(CALLER)/6_final.def $(CALLER)/6_final.v $(CALLER)/6_final.spef: $(CALLER)/6_final.odb
 
-$(CALLER)/6_final.gds: $(CALLER)/6_final.def
+# The DEF is streamed through flow/scripts/def_wire_ends.py, which rewrites the path ends that KLayout's DEF reader
+# would draw short.
+$(CALLER)/6_final.gds: $(CALLER)/6_final.def $(FLOW_DIR)/scripts/def_wire_ends.py
 	$(call klayout_tech,$(CALLER)/klayout.lyt)
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_caller -rd in_def=$< -rd in_files="$(CELL_GDS)" \
+	python3 $(FLOW_DIR)/scripts/def_wire_ends.py $< $(CALLER)/6_final_stream.def
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_caller -rd in_def=$(CALLER)/6_final_stream.def -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(CALLER)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(CALLER)/6_final_gds.log 2>&1 || (tail $(CALLER)/6_final_gds.log; rm -f $@; exit 1)
 
@@ -236,10 +239,12 @@ $(TOP)/6_final.odb: $(MBC_BUILD)/stamps/mbc_top/final.sha256
 
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
-# The callers' layout comes from their own GDS.
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(CALLER)/6_final.gds
+# The callers' layout comes from their own GDS. The DEF is streamed through flow/scripts/def_wire_ends.py, which
+# rewrites the path ends that KLayout's DEF reader would draw short.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(CALLER)/6_final.gds $(FLOW_DIR)/scripts/def_wire_ends.py
 	$(call klayout_tech,$(TOP)/klayout.lyt,$(CALLER)/abstract/mbc_caller.lef)
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_top -rd in_def=$< -rd in_files="$(CELL_GDS) $(CALLER)/6_final.gds" \
+	python3 $(FLOW_DIR)/scripts/def_wire_ends.py $< $(TOP)/6_final_stream.def
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_top -rd in_def=$(TOP)/6_final_stream.def -rd in_files="$(CELL_GDS) $(CALLER)/6_final.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TOP)/6_final_gds.log 2>&1 || (tail $(TOP)/6_final_gds.log; rm -f $@; exit 1)
 

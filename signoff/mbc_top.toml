@@ -68,6 +68,8 @@ stage = "layout"
 reason = "scan flip-flops and chains are inserted after floorplan and placement"
 
 [power]
-workload = "test=workload"
+# The bench steps cfg_clk to fast_cfg_ns (0.23 ns by default) inside the workload, which the func mode signs off at 10
+# ns, so the power run keeps the signed-off period.
+workload = "test=workload +fast_cfg_ns=10"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

@@ -38,6 +38,9 @@ set clock_cluster_size 24
 set gate_balance_threshold 15
 set gate_balance_reach 60
 set clock_cluster_diameter 60
+# Leaves whose registers spread over more than this, in um, are cut among copies of their buffer
+# (flow/scripts/cts.tcl). The builder left leaves of up to 203 um in the band, which routed on M2 and M3.
+set leaf_split_span 50
 
 # Free leaves whose registers arrive more than the threshold, in ps at SS, before the given percentile of all
 # registers get pads in front of them.
@@ -73,6 +76,9 @@ set global_route_ceiling M8
 # hold fix by threshold swaps on the routed database, target in ps at FF and setup floor in ps at SS
 set hold_swap_target 4
 set hold_swap_setup_floor 0
+# Above this many endpoints under the target the swaps are not tried (flow/scripts/hold_swap.tcl): on the routed top
+# with 2,304 misses at FF, the stage had not ended after 13 minutes.
+set hold_swap_endpoint_limit 300
 
 # The hold ECO routes every signal net again after adding its buffers, which at the top takes about as long as
 # global and detailed route, so the top's hold is left to the swaps.

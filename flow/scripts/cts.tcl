@@ -52,6 +52,117 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The builder's clusters can stretch along a thin strip of rows: at the top, leaves in the band spread their
+# registers over up to 203 um. The global router gives a leaf, a net that reaches a register's clock pin, the
+# signal layers, and such a leaf routed on M2 and M3 came out with 512 ps of slew and 171 ps of wire delay at FF,
+# where the tree's estimate on M5 had seen neither. A leaf whose registers spread over more than leaf_split_span
+# um is cut into groups of at most that span, each driven by a copy of the leaf buffer placed at its centre and fed
+# from the leaf buffer's own input, so that the registers keep their number of levels and the long wire becomes a
+# net between buffers.
+proc split_groups {iterms span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$width + $height <= $span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $half end] {
+    lappend high [lindex $entry 1]
+  }
+  return [concat [split_groups $low $span] [split_groups $high $span]]
+}
+
+if {[info exists leaf_split_span]} {
+  set long_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+    }
+    if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set groups [split_groups $sinks $leaf_split_span]
+    if {[llength $groups] > 1} {
+      lappend long_leaves [list $net $driver $groups]
+    }
+  }
+  set copies 0
+  foreach leaf $long_leaves {
+    lassign $leaf net driver groups
+    set input [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    # the group nearest the leaf buffer keeps it
+    set nearest ""
+    set centers {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set center [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
+      set distance [expr {abs([lindex $center 0] - $driver_x) + abs([lindex $center 1] - $driver_y)}]
+      lappend centers $center
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $group]
+      }
+    }
+    foreach group $groups center $centers {
+      if {$group eq [lindex $nearest 1]} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$copies]
+      set output [odb::dbNet_create $block [$net getName]_split_$copies]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation {*}$center
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    puts [format "cts: %s cut into %d groups of at most %.0f um" [$net getName] [llength $groups] $leaf_split_span]
+  }
+  puts "cts: [llength $long_leaves] leaves cut, $copies leaf buffer copies"
+  estimate_parasitics -placement
+}
+
 # Each SRAM clock pin goes on the tree net whose slow-corner arrival is nearest the registers' mean arrival less
 # the planned skew, among the nets within reach. The skew is the macros' input hold at both corners, so the paths
 # into the macros need no delay cells.

@@ -37,11 +37,13 @@ report_worst_slack -min
 
 # repair on global-route parasitics, each change legalized and rerouted
 if {![info exists repair_at_route] || $repair_at_route} {
-  global_route -start_incremental
-  repair_design {*}$repair_options
-  join_fences
-  detailed_placement -max_displacement $max_displacement
-  global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+  if {![info exists repair_design_at_route] || $repair_design_at_route} {
+    global_route -start_incremental
+    repair_design {*}$repair_options
+    join_fences
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
+  }
 
   estimate_parasitics -global_routing
   global_route -start_incremental

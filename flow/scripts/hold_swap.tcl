@@ -120,7 +120,15 @@ report_checks -path_delay min -scenes FF -fields {slew capacitance} -digits 2
 # search before it, so a path is read out at once.
 set swaps {}
 set pass 0
-while 1 {
+# Each swap is judged against every endpoint under the target, so the search grows with the square of their number.
+# Over hold_swap_endpoint_limit endpoints the misses lie in the clock tree, not in single paths, and the stage keeps
+# the database as it is and lists every miss.
+set endpoint_count [expr {[llength $misses_before] / 2}]
+if {[info exists hold_swap_endpoint_limit] && $endpoint_count > $hold_swap_endpoint_limit} {
+  puts [format "hold swap: %d endpoints under the %.1f ps target, over the limit of %d: no swaps tried" \
+    $endpoint_count $hold_swap_target $hold_swap_endpoint_limit]
+}
+while {![info exists hold_swap_endpoint_limit] || $endpoint_count <= $hold_swap_endpoint_limit} {
   incr pass
   set kept 0
   foreach pin [dict keys [hold_misses]] {
