@@ -61,6 +61,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift the resets are held inactive by the tester, and the chains stay within their own clock"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_caller*.scan_in"]
+modes = ["func"]
+reason = "the callers' scan inputs reach only the scan multiplexers of their first flops, which scan_en = 0 holds on the functional data in func; shift times the chains against clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -16,6 +16,8 @@ set max_routing_layer M7
 
 # placement, displacement in um
 set place_density 0.55
+# one tie cell for each constant input, this far from it in um (flow/scripts/place.tcl)
+set tie_separation 0
 
 # Repair would put repeaters on long nets over the callers, where no rows are, so the band drivers are sized
 # instead. A cell that still lands over a caller moves to the band or the channel between the rows. Nets into the
@@ -83,3 +85,7 @@ set hold_swap_endpoint_limit 300
 # The hold ECO routes every signal net again after adding its buffers, which at the top takes about as long as
 # global and detailed route, so the top's hold is left to the swaps.
 set hold_eco_depth 0
+
+# Pads for the callers' clock pins after global route, in front of each pin's last trunk buffer
+# (flow/scripts/route_clock_align.tcl).
+set route_align_pad BUFx12_ASAP7_75t_L

@@ -35,6 +35,18 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# the callers' clock pins aligned again to the registers on global-route parasitics (flow/scripts/route_clock_align.tcl)
+if {[info exists route_align_pad]} {
+  global_route -start_incremental
+  source $::env(MBC_ROOT)/flow/scripts/route_clock_align.tcl
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_align.rpt
+  estimate_parasitics -global_routing
+  align_report "after the increment:" [align_measure] $inner
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 # repair on global-route parasitics, each change legalized and rerouted
 if {![info exists repair_at_route] || $repair_at_route} {
   if {![info exists repair_design_at_route] || $repair_design_at_route} {

@@ -15,6 +15,13 @@ estimate_parasitics -placement
 
 source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 
+# Synthesis leaves one tie cell for each constant, whatever its fanout: at the top one TIELO drove 438 inputs in three
+# ports, with 5.7 ns of slew on the routed net. A level that sets tie_separation gets a tie cell beside each load.
+if {[info exists tie_separation]} {
+  repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
+}
+
 buffer_ports
 repair_design -buffer_gain 4.0 {*}$repair_options
 join_fences
