@@ -43,6 +43,11 @@ while {[gets $file line] >= 0} {
 close $file
 puts "hold eco: $count threshold swaps"
 
+# Extraction drops the detailed router's patches from the database, so the database with the swaps is written
+# before it. Without buffers it is the stage's result: written after extraction, the routed top had lost its patches
+# and showed 34,291 M2 minimum-area violations at sign-off.
+write_db $build/5_4_hold_eco.odb
+
 # extraction as in the final stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -164,6 +169,5 @@ if {[llength $buffers]} {
   global_connect
   check_placement
   check_antennas
+  write_db $build/5_4_hold_eco.odb
 }
-
-write_db $build/5_4_hold_eco.odb

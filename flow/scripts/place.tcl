@@ -11,9 +11,6 @@ global_placement -density $place_density -overflow 0.3
 source $::env(MBC_ROOT)/flow/scripts/scan_stitch.tcl
 
 global_placement -density $place_density -timing_driven
-estimate_parasitics -placement
-
-source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 
 # Synthesis leaves one tie cell for each constant, whatever its fanout: at the top one TIELO drove 438 inputs in three
 # ports, with 5.7 ns of slew on the routed net. A level that sets tie_separation gets a tie cell beside each load.
@@ -21,6 +18,9 @@ if {[info exists tie_separation]} {
   repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
   repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 }
+estimate_parasitics -placement
+
+source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 
 buffer_ports
 repair_design -buffer_gain 4.0 {*}$repair_options
