@@ -43,6 +43,7 @@ set clock_cluster_diameter 60
 # Leaves whose registers spread over more than this, in um, are cut among copies of their buffer
 # (flow/scripts/cts.tcl). The builder left leaves of up to 203 um in the band, which routed on M2 and M3.
 set leaf_split_span 50
+set leaf_split_buffer BUFx8_ASAP7_75t_L
 
 # Free leaves whose registers arrive more than the threshold, in ps at SS, before the given percentile of all
 # registers get pads in front of them.

@@ -56,9 +56,9 @@ estimate_parasitics -placement
 # registers over up to 203 um. The global router gives a leaf, a net that reaches a register's clock pin, the
 # signal layers, and such a leaf routed on M2 and M3 came out with 512 ps of slew and 171 ps of wire delay at FF,
 # where the tree's estimate on M5 had seen neither. A leaf whose registers spread over more than leaf_split_span
-# um is cut into groups of at most that span, each driven by a copy of the leaf buffer placed at its centre and fed
-# from the leaf buffer's own input, so that the registers keep their number of levels and the long wire becomes a
-# net between buffers.
+# um is cut into groups of at most that span, each behind a leaf_split_buffer at its centre, so that the long wire
+# becomes a net between buffers. Copies of the leaf buffer fed from its input were tried first: where that input
+# came from a weak buffer the copies stretched it instead, and one copy arrived 199 ps late on global routes.
 proc split_groups {iterms span} {
   set xs {}
   set ys {}
@@ -114,17 +114,13 @@ if {[info exists leaf_split_span]} {
     }
     set groups [split_groups $sinks $leaf_split_span]
     if {[llength $groups] > 1} {
-      lappend long_leaves [list $net $driver $groups]
+      lappend long_leaves [list $net $groups]
     }
   }
-  set copies 0
+  set count 0
+  set master [[ord::get_db] findMaster $leaf_split_buffer]
   foreach leaf $long_leaves {
-    lassign $leaf net driver groups
-    set input [[$driver findITerm A] getNet]
-    lassign [$driver getLocation] driver_x driver_y
-    # the group nearest the leaf buffer keeps it
-    set nearest ""
-    set centers {}
+    lassign $leaf net groups
     foreach group $groups {
       set sum_x 0
       set sum_y 0
@@ -133,33 +129,22 @@ if {[info exists leaf_split_span]} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
       }
-      set center [list [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]]
-      set distance [expr {abs([lindex $center 0] - $driver_x) + abs([lindex $center 1] - $driver_y)}]
-      lappend centers $center
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $group]
-      }
-    }
-    foreach group $groups center $centers {
-      if {$group eq [lindex $nearest 1]} {
-        continue
-      }
-      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$copies]
-      set output [odb::dbNet_create $block [$net getName]_split_$copies]
+      set buffer [odb::dbInst_create $block $master leaf_split_$count]
+      set output [odb::dbNet_create $block leaf_split_${count}_clk]
       $output setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm Y] connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $output
       }
-      $copy setLocation {*}$center
-      $copy setPlacementStatus PLACED
-      incr copies
+      $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      incr count
     }
     puts [format "cts: %s cut into %d groups of at most %.0f um" [$net getName] [llength $groups] $leaf_split_span]
   }
-  puts "cts: [llength $long_leaves] leaves cut, $copies leaf buffer copies"
+  puts "cts: [llength $long_leaves] leaves cut, $count $leaf_split_buffer in front of their groups"
   estimate_parasitics -placement
 }
 
