@@ -54,7 +54,8 @@ set messages [string trim [regsub -all -line {^Warning.*module (TAPCELL|FILLER|D
 if {$messages ne ""} {
   error "flat_timing: the design does not link cleanly\n[string range $messages 0 2000]"
 }
-set callers [get_cells u_caller*]
+# the callers are the instances of mbc_caller; their trunk buffers share the name's start
+set callers [get_cells -filter "ref_name == mbc_caller" *]
 if {[llength $callers] != 8} {
   error "flat_timing: [llength $callers] callers linked where 8 are planned"
 }
@@ -115,20 +116,21 @@ puts "flat_timing $corner $mode setup_wns_ps $setup_wns setup_tns_ps $setup_tns 
 
 # Clock arrival midway between early and late, averaged over the callers' registers and over the band
 # registers, which are the top's registers that drive a caller input or take a caller output.
+set caller_names [lmap caller $callers {get_full_name $caller}]
 set caller_arrivals {}
 set band_names {}
 set top_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set instance [get_full_name [get_cells -of_objects $pin]]
-  if {[string match u_caller* $instance]} {
+  if {[lsearch -exact $caller_names [lindex [split $instance /] 0]] >= 0} {
     lappend caller_arrivals $pin
   } else {
     dict set top_clock_pins $instance $pin
   }
 }
 
-set inputs [get_pins -filter "direction == input" u_caller*/*]
-set outputs [get_pins -filter "direction == output" u_caller*/*]
+set inputs [get_pins -of_objects $callers -filter "direction == input"]
+set outputs [get_pins -of_objects $callers -filter "direction == output"]
 foreach cell [concat [get_fanin -to $inputs -flat -only_cells -startpoints_only] \
   [get_fanout -from $outputs -flat -only_cells -endpoints_only]] {
   set name [get_full_name $cell]
