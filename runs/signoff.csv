@@ -19,15 +19,15 @@ mbc_top,bench_cycles,117853
 mbc_top,bench_pulses_per_ms,8692
 mbc_top,bench_window_end_ns,63009
 mbc_top,bench_window_start_ns,57510
-mbc_top,cell_area_um2,9843.07
+mbc_top,cell_area_um2,9881.71
 mbc_top,core_area_um2,329218
 mbc_top,die_area_um2,341750
 mbc_top,excepted_endpoints,424
 mbc_top,exceptions,16
-mbc_top,hold_slack_ns,-0.177185
+mbc_top,hold_slack_ns,-0.062382
 mbc_top,max_delays_ns,0.9
 mbc_top,period_ns,0.943
-mbc_top,setup_slack_ns,-0.285135
+mbc_top,setup_slack_ns,-0.210142
 mbc_top,synth_cells,30211
 mbc_top,timed_endpoints,44556
-mbc_top,wire_length_um,1.54441e+06
+mbc_top,wire_length_um,1.5498e+06

@@ -399,3 +399,33 @@ are empty until the stages that measure them run.
      - 0
      -
      - ``top_third_pass.rst``
+   * - first sign-off of the routed top (third pass's database)
+     - ``mbc_top``
+     - sign-off
+     - -285.1
+     - -89.4
+     - -177.2
+     - 0
+     - fail
+     - 9,843
+     - ``top_fourth_pass.rst``
+   * - top global route, leaves cut, callers aligned on global routes
+     - ``mbc_top``
+     - global route
+     - -272.2
+     - -79.8
+     - -48.9
+     - 0
+     -
+     -
+     - ``top_fourth_pass.rst``
+   * - top sign-off, fourth pass
+     - ``mbc_top``
+     - sign-off
+     - -210.1
+     - -64.5
+     - -62.4
+     - 0
+     - pass
+     - 9,882
+     - ``top_fourth_pass.rst``

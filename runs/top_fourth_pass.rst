@@ -134,3 +134,80 @@ disables them until then. With it, gatesim on the top passed all 6 runs (synthes
 starts and all ones). Synthesis of the caller with the flags gives 41,234 cells instead of 41,268, while a synthesis
 of the unchanged RTL gave the committed netlist again, apart from source attributes. The fix changes the caller's
 netlist, so it waits for the caller's next rebuild and is not in the repository.
+
+The pass's run
+--------------
+
+The top was built again from placement with the changes above (flow files of commit f77441a, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - ``repair_tie_fanout`` gave each constant input its own tie cell
+   * - clock tree
+     - 18 leaves cut into 69 groups behind a BUFx8; 528 leaf pads; callers' pins within 5.3 ps at 366.9 ps and the
+       registers 1.4 ps before the callers' mean register arrival after them, at SS on placement estimates; WNS
+       -6.2 ps, TNS -0.01 ns and hold +4.3 ps after repair, on placement estimates
+   * - global route
+     - no overflow, 1,674,119 um, 5 minutes 27 seconds; before alignment setup -272.2 ps and hold -88.8 ps; the
+       callers' pins read 348.8 to 437.0 ps at SS and the registers 77.1 ps late; 28 BUFx12 pads brought the pins to
+       460.1 to 481.4 ps and the offset to -1.8 ps, and hold to -48.9 ps
+   * - detailed route
+     - no violation after 46 minutes 36 seconds, 1,549,803 um
+   * - hold swaps
+     - 1,767 endpoints under the 4 ps target at FF, over the limit of 300: none tried; the flow's extraction read hold
+       -63.8 ps at FF and -53.9 ps at SS, setup -210.1 ps at SS
+   * - GDS
+     - no path end to rewrite in this route
+
+The layout picture is ``runs/mbc_top_routed.png``, drawn by ``flow/scripts/layout_image.py`` from ``6_final.def``
+(``make top-image``).
+
+Sign-off of this database (``signoff run signoff/mbc_top.toml -j 12 --record``, files of commit 1837438):
+SIGNOFF FAIL after 38 minutes, 22 checks passed (lvs and drc among them), gatesim, routing, power, ir and electrical
+failed, slack and clocks open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+   * - slack
+     - setup -210.1 ps at SS in func (769 endpoints, 64.5 ns in all), from ``u_port3/u_sto/head_valid`` into
+       ``u_state_merge/u_out/head_data[82]``; met at TT and FF and in shift. Hold -62.4 ps at FF (1,220 endpoints,
+       16.1 ns), -59.9 ps at TT (580), -53.9 ps at SS (230), in both modes, the worst
+       ``u_pls_in/head_data[20]`` to ``u_pulse_router/u_fanout/out_data[20]``. Pulse width now passes.
+   * - clocks
+     - port skew 141.5 ps at SS (22 of 937 port registers over 47.15 ps), 121.9 ps at TT and 109.2 ps at FF, the
+       worst ``u_state_merge/u_out/head_data[34]``; clock slew 112.3 ps at TT on 38 of 9,774 pins (limit 60 ps)
+   * - electrical
+     - slew 650.9 ps at SS on ``u_dispatch/place40092/A``, 2,322 pins over 150 ps
+   * - routing
+     - every rule passes; the check fails only on the pending row that no longer applies
+   * - lvs
+     - passes
+   * - gatesim
+     - fails as before, on the callers' assertions before their reset
+   * - power, ir
+     - the workload with ``+fast_cfg_ns=10`` passed the bench's watchdog of 160,000 cycles on the final netlist
+       (it takes 556,159 cycles on the RTL); the configuration now gives it ``+watchdog=1000000``, and a run of
+       ``power`` and ``ir`` alone on the same database then passed both: 257.69 mW, static drop 0.57% on VDD and
+       0.53% on VSS with ideal supplies on the M8 pins
+   * - drc
+     - passes, on the deck's 698 sampled windows of 3,486
+
+The project's own checks on this database: SLVT 2.5% of cells; hold buffers 4,270, 311.3 um2, 3.15% of the cell
+area; flat timing (both netlists, sign-off's SPEF of each level) reads setup -210.1 ps and hold -64.3 ps at SS and
+hold -62.4 ps at FF, with the band registers 17.2 ps after the callers' registers at SS and 1.0 ps at FF (69.6 ps at
+SS on the first sign-off's database), and fails on the negative slack; scan shift passes through the 36 chains (71,170 flip-flops) with the
+caller's final netlist.
+
+B0 exposure (``make check-b0-exposure LEVEL=mbc_top B0_SPEF=1``, sign-off's SPEF): in func, 534 hold endpoints
+pass by less than 5 ps at FF beside the 1,221 that fail, 1,289 of 58,828 data nets lie between 120 and 150 ps beside
+2,151 over, and the estimate is 1,823 changes of 59,738 instances (3.05%, budget 2,389 at 4%); in shift, 27
+endpoints under 5 ps beside 59 that fail, and 1,316 changes (2.20%). The estimate is a buffer for each endpoint under
+the margin and a resize for each net between the limits; the endpoints and nets that already miss the A0 constraints
+are A0's to mend and are not in it, so the figure holds only once A0 closes.

@@ -76,7 +76,8 @@ reason = "scan flip-flops and chains are inserted after floorplan and placement"
 
 [power]
 # The bench steps cfg_clk to fast_cfg_ns (0.23 ns by default) inside the workload, which the func mode signs off at 10
-# ns, so the power run keeps the signed-off period.
-workload = "test=workload +fast_cfg_ns=10"
+# ns, so the power run keeps the signed-off period. The run then takes 556,159 cycles instead of 117,853, past the
+# workload's default watchdog of 160,000.
+workload = "test=workload +fast_cfg_ns=10 +watchdog=1000000"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

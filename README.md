@@ -10,35 +10,34 @@ read-staging block's links. Weights, configuration and status go through a reque
 
 The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
 all 27 checks that apply, in both modes at SS and FF, on the database that this checkout's flow builds from a clean
-build folder, with its hold ECO stage (its global route and hold ECO stages ran again after their last script changes
-and gave the same databases; figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top has been
-taken through placement and its clock tree a third time, with the returned words chained through the caller ports
-toward the merges and the callers' clock trunks aligned to their mean register arrival, and through global route,
-which now ends with no overflow (`runs/top_third_pass.rst`). Its detailed route ends with no violation. It has no
-checked GDS or sign-off run yet. The open items stand in `signoff/pending` and below.
+build folder, with its hold ECO stage (figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top
+is routed and has a GDS, and sign-off has run on it in both modes: SIGNOFF FAIL, with every miss in `signoff/pending`
+and below (record in `runs/top_fourth_pass.rst`, figures in `runs/signoff.csv`).
+
+![mbc_top after routing](runs/mbc_top_routed.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top WNS -11.9 ps (TNS -0.09 ns) after its clock tree, with placement parasitics | sign-off, `runs/signoff.csv` (caller); `runs/top_third_pass.rst` (top) |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +3.8 ps after its tree, with placement parasitics | as above |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top not measured on a routed database | sign-off `electrical` |
-| port registers within 5% of the period of the mean arrival | 47 ps | caller passes | sign-off `clocks` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -210.1 ps at SS in func (769 endpoints), met at TT and FF and in shift | sign-off, `runs/signoff.csv` (both levels); `runs/top_fourth_pass.rst` |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top -62.4 ps at FF (1,220 endpoints) and -53.9 ps at SS (230), in both modes | as above |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top 650.9 ps at SS, 2,322 pins over 150 ps | sign-off `electrical` |
+| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 141.5 ps at SS, 22 of 937 port registers over | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
 | top size | 14,000 cells planned, 28,000 ceiling | 30,211 cells after synthesis, within sign-off's `size` check | `signoff run --only size` |
-| SLVT share | at most 35% of cells | caller 4.6%; top 2.0% after the tree | `checks/slvt_share.tcl` |
-| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers); top 3.2% after the tree | `checks/hold_buffers.tcl` |
+| SLVT share | at most 35% of cells | caller 4.6%; top 2.5% after routing | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers); top 3.15% (4,270 buffers) after routing, with no hold ECO | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
-| routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes on the caller | sign-off |
-| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top not run | sign-off `ir` |
-| DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top not run | sign-off `drc`, `lvs` |
+| routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
+| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins), in a run of `power` and `ir` alone after the workload's fix | sign-off `ir` |
+| DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top passes both | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | caller 100% of lines and branches; top 100% of lines and 99.7% of branches | `make coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench | sign-off `mutants` |
-| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures | sign-off `power` |
-| B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top not run | `make check-b0-exposure B0_SPEF=1` |
+| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 257.7 mW, each caller counted at its own 31.38 mW, in the same run of `power` and `ir` alone | sign-off `power` |
+| B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top in func: 534 hold endpoints under 5 ps at FF beside 1,221 that fail, 1,289 nets between 120 and 150 ps beside 2,151 over, about 1,823 changes (3.05% of 59,738) | `make check-b0-exposure B0_SPEF=1` |
 
 ## RTL freeze
 
@@ -47,32 +46,46 @@ signed off on it. Its outline at 54% utilization is 186.1 x 173.1 um (core 183.9
 caller fills 54.6% of its core. From here on, every change to the caller's RTL needs a reason from a report, a
 review or a failing test.
 
-The top's RTL is not frozen. This pass changed its return paths five times on placement reports (the returned words
-chained through the ports, the merges' output stages without clock gates, the call merge's registered chains and
-the ports' own grant and ready copies, `runs/top_third_pass.rst`), and the top has no sign-off run yet, so the report
-that would freeze it has not been read. The top's outline is 826.7 x 413.4 um, a 2:1 rectangle with 11.8 um
-channels between the callers.
+The top's RTL is not frozen, and the caller's needs one more change. The top's first sign-off runs call for two RTL
+changes (`runs/top_fourth_pass.rst`):
+
+- The state merge loads its output stage from the ports' valid in the same cycle. On the routed top that path takes
+  1,111 ps at SS against the 943 ps period before any clock skew (setup -210.1 ps at sign-off), so the state merge
+  needs a register stage between the ports' valid and its output stage, as the call merge has.
+- Gate-level simulation of the top fails on the callers' assertions, which are judged before the callers' reset has
+  acted. A flag in each caller module with assertions, set by the first reset, holds them off until then; with it the
+  top's gatesim passed all six runs, but the caller's synthesis gives 41,234 cells instead of 41,268, so the change
+  waits for the caller's next rebuild, with its sign-off run again.
+
+The top's outline is 826.7 x 413.4 um, a 2:1 rectangle with 11.8 um channels between the callers.
 
 The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
 into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-- The top's first global route on this pass closed M7 over the callers, since M7 was the router's top layer and
-  the caller's abstract blocks M1 to M6, and it ended with 5,242 of overflow after 30 passes. With M8 in the router's
-  range at no capacity, global route ends with no overflow after 12 passes (`runs/top_third_pass.rst`).
-- Timing on the top's global routes reads -281.7 ps of setup (TNS -91.4 ns) and -234.8 ps of hold before repair.
-  The worst hold paths run from the callers into registers of `u_port1` and `u_port5` (-234.8 ps at
-  `u_port1/reg_ack`) and have not been diagnosed. Repair at global route is off at the top (it had not finished
-  `repair_design` in 15 minutes).
-- Detailed route of the top ends with no violation after 42 minutes (`runs/top_third_pass.rst`). On the routed
-  top the flow's extraction reads -175.0 ps of hold at FF at `u_port1/reg_ack`. The hold swap stage was still
-  running when the session stopped, so the top has no final database or GDS yet.
-- The top has no sign-off run. The flat timing check and the top's B0 exposure wait for it. The scan shift
-  through the top's 36 chains (71,170 flip-flops) passes on the netlist after the third pass's tree.
-- The hold ECO stage routes every signal net again after it adds its buffers, which takes about 13 minutes on the
-  caller and would take as long as global and detailed route at the top, so the top's hold is left to the
-  threshold swaps. Incremental routing of the routed database failed (`runs/top_third_pass.rst`).
+Sign-off of the top (`signoff run signoff/mbc_top.toml --record` on commit 1837438, `runs/top_fourth_pass.rst`)
+ends in SIGNOFF FAIL. Every miss has a row in `signoff/pending`:
+
+- Setup -210.1 ps at SS in func on the state merge's output stage and the dispatch's credits: the RTL change above.
+- Hold -62.4 ps at FF (1,220 endpoints) from clock skew that the tree stage does not
+  see: it balances on placement estimates with clock wires at M5's resistance, while the global router gives every net
+  that reaches a register's clock pin the signal layers. Long leaves are now cut (`leaf_split_span`) and the callers'
+  pins are aligned again on global routes (`route_clock_align.tcl`, 28 pads, offset from +77.1 to -1.8 ps at SS);
+  the flat band-to-caller arrival difference is 17.2 ps at SS. The hold swaps stop over 300 misses (1,767 under 4 ps
+  at FF), and the hold ECO, which routes every net again, is not run at the top.
+- Repair on global routes does not run at the top: on a trial database of this pass, `repair_timing -hold` stopped
+  with GRT-0183 (heap underflow in 3D maze routing) on one of its first new nets, and `repair_timing -setup` with
+  EST-0104 after 20 minutes. So the top's long
+  nets keep slews of up to 650.9 ps (2,322 pins over 150 ps) and its clock pins up to 112.3 ps at TT (38 over 60 ps).
+- Port skew 141.5 ps at SS on 22 of the 937 port registers, the worst in the state merge's output stage.
+- Gatesim: the callers' assertions before their reset, above.
+- `power` and `ir` stopped in the recorded run: the workload ran cfg_clk at its fast 0.23 ns, and with
+  `+fast_cfg_ns=10` it passed the bench's watchdog. With `+watchdog=1000000` as well, a run of `power` and `ir` alone
+  on the same database passed both (257.7 mW; 0.57% drop on VDD).
+- The `routing` check failed only on its pending row, which no longer applies and has gone.
+- The flat timing check (`make check-flat-timing`) fails on the negative slack above. The scan shift through the
+  top's 36 chains (71,170 flip-flops) passes on its final netlist with the caller's.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
@@ -82,7 +95,10 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 ## Surviving mutants and known weaknesses
 
 Sign-off's `mutants` check passes on both levels, and these mutants survive the benches. Each needs a better
-test. None has been written yet.
+test. None has been written yet. A read of `IDLE` expecting zero while all eight callers held work was tried against
+`u_port4.reg_idle` stuck at 1 and left it alive: `IDLE` reads `~run & credits_full & caller_idle`, so a caller's
+idle flag shows only while its run bit is clear and its credits are back; the added read also let another mutant
+(`mbc_egress.sv:138`, `in_flight_next[0]` inverted in `u_caller7`) through, and was taken out.
 
 | level | set | mutant |
 | --- | --- | --- |
