@@ -127,7 +127,11 @@ Changes
   for func.
 
 Repair on global routes was tried once more, with ``repair_timing -setup`` alone (no ``repair_design``): it stopped
-after 20 minutes with EST-0104 (inconsistent parasitics state) and is left off at the top.
+after 20 minutes with EST-0104 (inconsistent parasitics state). ``repair_timing -hold`` on the same trial database
+stopped at once with GRT-0183 (heap underflow during 3D maze routing, on a new net of the state merge), also without
+an incremental session, since the resizer routes its new nets itself on global-route parasitics. On the pass's own
+global routes, with M8 taken out of the router's range, it stopped the same way on ``u_port1/u_sto/_175_``. Repair
+on global routes stays off at the top.
 
 The gatesim failure has a fix: a flag in each of the three caller modules with assertions, set by the first reset,
 disables them until then. With it, gatesim on the top passed all 6 runs (synthesis and final netlists, three random
