@@ -337,13 +337,26 @@ module mbc_activation #(
     z_store <= {function_value, z_store[511:8]};
   end
 
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The assertions hold once a reset has acted. Before the first one the registers keep their power-up values, and
+  // at the top the callers' reset arrives a few cycles late through its synchronizer. The flag serves only the
+  // assertions, so it stands with them outside synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !lane_unload || !draining);
 
-  update_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  update_in_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !valid[8] || (update_sum >>> 7 >= -18'sd128 && update_sum >>> 7 <= 18'sd127));
 
-  stores_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  stores_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(valid[5] && row_5[7:6] == KIND_R && valid[1] && row_1[7:6] == KIND_N));
+`endif
 
 endmodule

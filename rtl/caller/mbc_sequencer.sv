@@ -156,14 +156,27 @@ module mbc_sequencer #(
   assign current_from_port = port_delay[2];
   assign engine_idle = !running && !result_pending && !store_open;
 
+`ifndef SYNTHESIS
+  // The assertions hold once a reset has acted. Before the first one the registers keep their power-up values, and
+  // at the top the callers' reset arrives a few cycles late through its synchronizer. The flag serves only the
+  // assertions, so it stands with them outside synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // turn and cycles per pulse
-  turn_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  turn_one_cycle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !$past(output_start) || (running && output_group && column == 7'd12));
 
-  pulse_period: assert property (@(posedge clk) disable iff (!rst_n)
+  pulse_period: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !pulse_end || $past(pulse_take, PULSE_CYCLES));
 
-  store_closed: assert property (@(posedge clk) disable iff (!rst_n)
+  store_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !state_store || !store_open);
+`endif
 
 endmodule

@@ -214,7 +214,20 @@ module mbc_weight_store #(
   assign host_ack = host_delay[2];
   assign host_rdata = bias_data;
 
-  bias_word_stable: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The assertions hold once a reset has acted. Before the first one the registers keep their power-up values, and
+  // at the top the callers' reset arrives a few cycles late through its synchronizer. The flag serves only the
+  // assertions, so it stands with them outside synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  bias_word_stable: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     bias_delay == 3'd0 || (!host_req && bias_word == $past(bias_word)));
+`endif
 
 endmodule
