@@ -25,10 +25,14 @@ module mbc_state_merge (
   logic         first;
   logic         moved;
   logic         finish;
-  logic [127:0] merged_data;
-  logic         merged_last;
-  logic [127:0] header_data;
+  logic         taken_held;
+  logic         first_held;
+  logic         last_held;
+  logic [127:0] data_held;
   logic         space_next;
+  logic         space_held;
+  logic         take_ok;
+  logic [127:0] header_data;
 
   // a beat seen but not taken is still there a cycle later
   always_ff @(posedge clk) begin
@@ -63,11 +67,32 @@ module mbc_state_merge (
   // it on its own last beat, which is the merge's finish, so the copy needs no word from the chain.
   assign start_pick = pick & {8{start}};
 
-  assign {merged_last, merged_data} = west_chain | east_chain;
-
+  // The ports' valid and the chains cross the band, so a beat is held here for a cycle before it reaches the
+  // output stage: nothing that decides a grant, a ready or a push waits on the ports. A beat is taken only on
+  // the output stage's registered promise of space and only when no earlier beat is still on its way, so at most
+  // every third cycle, which a state's five beats in a chunk of pulses leave to spare.
   assign moved = |(caller_valid & caller_ready);
-  assign finish = moved && merged_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_held <= 1'b0;
+      last_held <= 1'b0;
+      space_held <= 1'b0;
+    end else begin
+      taken_held <= moved;
+      last_held <= west_chain[128] | east_chain[128];
+      space_held <= space_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_held <= west_chain[127:0] | east_chain[127:0];
+    first_held <= first;
+  end
+
+  assign finish = taken_held && last_held;
   assign start = !(|grant) && (|candidate);
+  assign take_ok = space_held && !(|caller_ready) && !taken_held;
 
   always_comb begin
     if (start) begin
@@ -79,7 +104,8 @@ module mbc_state_merge (
     end
   end
 
-  // one whole transfer at a time
+  // One whole transfer at a time. A finished transfer's grant falls a cycle after its last beat, and no beat is
+  // taken in between, since one is still on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= '0;
@@ -88,8 +114,8 @@ module mbc_state_merge (
       caller_ready <= '0;
     end else begin
       grant <= grant_next;
-      first <= start || (first && !moved);
-      caller_ready <= grant_next & {8{space_next}};
+      first <= start || (first && !taken_held);
+      caller_ready <= grant_next & {8{take_ok}};
       if (start) begin
         grant_index <= pick_index;
       end
@@ -97,7 +123,7 @@ module mbc_state_merge (
   end
 
   // instance field of the header
-  assign header_data = {merged_data[127:27], grant_index, merged_data[23:0]};
+  assign header_data = {data_held[127:27], grant_index, data_held[23:0]};
 
   mbc_link_out #(
     .WIDTH(129),
@@ -105,8 +131,8 @@ module mbc_state_merge (
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),
-    .push(moved),
-    .push_data({merged_last, first ? header_data : merged_data}),
+    .push(taken_held),
+    .push_data({last_held, first_held ? header_data : data_held}),
     .space_next(space_next),
     .out_valid(sto_valid),
     .out_ready(sto_ready),
