@@ -84,8 +84,10 @@ set hold_swap_setup_floor 0
 set hold_swap_endpoint_limit 300
 
 # The hold ECO routes every signal net again after adding its buffers, which at the top takes about as long as
-# global and detailed route, so the top's hold is left to the swaps.
-set hold_eco_depth 0
+# global and detailed route. The routed top of the fourth pass had 1,341 hold misses at FF, 708 of them worse than
+# -10 ps and 98 worse than -30 ps (worst -62.4 ps), too many for the swaps, so the ECO adds up to six delay buffers
+# in front of each.
+set hold_eco_depth 6
 
 # Pads for the callers' clock pins after global route, in front of each pin's last trunk buffer
 # (flow/scripts/route_clock_align.tcl).
