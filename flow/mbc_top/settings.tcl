@@ -89,6 +89,12 @@ set hold_swap_endpoint_limit 300
 # in front of each.
 set hold_eco_depth 6
 
+# Electrical repair in the hold ECO on the routed database's extracted parasitics (flow/scripts/hold_eco.tcl): the
+# fourth pass's routed top had 2,322 pins over 150 ps at SS, up to 650.9 ps, on nets that cross the callers. A
+# trial of repair_design on that database's parasitics added 3,411 buffers in 6 seconds.
+set eco_repair_options $repair_options
+set eco_max_displacement $max_displacement
+
 # Pads for the callers' clock pins after global route, in front of each pin's last trunk buffer
 # (flow/scripts/route_clock_align.tcl).
 set route_align_pad BUFx12_ASAP7_75t_L

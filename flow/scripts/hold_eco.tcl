@@ -1,6 +1,7 @@
 source $::env(MBC_ROOT)/flow/scripts/setup.tcl
 set level $::env(MBC_LEVEL)
 source $::env(MBC_ROOT)/flow/$level/settings.tcl
+source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 set build $::env(MBC_BUILD)/$level
 open_database_corners $build/5_2_route.odb
 set block [ord::get_db_block]
@@ -72,6 +73,24 @@ proc setup_slack_ps {pin} {
   return [ps [$path slack]]
 }
 
+# Every cell and its master before the ECO's edits: only new and resized cells move in legalization.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Electrical repair on the extracted parasitics, for a level that sets eco_repair_options. Repair on global routes
+# stops at the top with GRT-0183 (heap underflow in the router's incremental 3D maze), and the tree stage's repair
+# sees placement estimates, which miss the detours of nets that cross the callers: the fourth pass's routed top had
+# 2,322 pins over 150 ps at SS. The new buffers' nets are timed without parasitics until the final extraction.
+set repaired 0
+if {[info exists eco_repair_options]} {
+  set count_before [llength [$block getInsts]]
+  repair_design {*}$eco_repair_options
+  set repaired [expr {[llength [$block getInsts]] - $count_before}]
+  puts "hold eco: repair_design added $repaired cells"
+}
+
 # Endpoints that the swaps left under the target get delay buffers in front of their data pin, one at a time,
 # while the setup slack at the slow corner stays above the floor by a buffer's delay there. New wires are timed
 # without parasitics until the final extraction, so the buffers stand next to their pins.
@@ -120,16 +139,25 @@ puts "hold eco: [expr {[llength $buffers] / 2}] buffers for [llength $misses] en
 # Only the new cells move, into the sites that the fillers free. Incremental routing of a database that another
 # session routed left guides that missed the pins of untouched nets, so the signal wires are routed again from the
 # unchanged placement.
-if {[llength $buffers]} {
+if {[llength $buffers] || $repaired} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {(^|/)hold_eco_\d+$} [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
+  # New cells of a fenced level join their nearest fence. Repair may leave a buffer over a block, far from a row,
+  # so a level that repairs here gives the legalizer its reach.
+  join_fences
+  if {[info exists eco_max_displacement]} {
+    detailed_placement -max_displacement $eco_max_displacement
+  } else {
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
