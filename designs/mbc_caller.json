@@ -50,6 +50,7 @@
       "rtl/top/mbc_pulse_router.sv",
       "rtl/top/mbc_reg_fabric.sv",
       "rtl/top/mbc_reset_ctrl.sv",
+      "rtl/top/mbc_reset_stage.sv",
       "rtl/top/mbc_round_robin.sv",
       "rtl/top/mbc_state_merge.sv",
       "rtl/top/mbc_top.sv",

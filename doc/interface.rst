@@ -48,9 +48,10 @@ The 64 cycles cover the synchronizer, the registered reset that is sent to each 
 eight stages in each direction, and two ``cfg_clk`` cycles seen from the core side.
 
 While the core domain is in reset, ``pls_ready`` and ``sti_ready`` are low and ``sto_valid`` and ``call_valid`` are low.
-They reach that state at most three ``clk`` cycles after ``rst_n`` falls. A beat accepted in those cycles is lost with
+They reach that state at most four ``clk`` cycles after ``rst_n`` falls. A beat accepted in those cycles is lost with
 every other chunk, pulse, call record and state held in the core domain. The first beat can be accepted in the first
-cycle after the synchronized reset ends, at most three cycles after ``rst_n`` rises.
+cycle after the synchronized reset ends, at most four cycles after ``rst_n`` rises. The synchronizer's output is
+registered once more for each caller and for each unit of the band, so that every reset net stays within one unit.
 
 A reset of one domain alone leaves the other domain working:
 

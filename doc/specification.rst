@@ -89,8 +89,11 @@ on the tree, halfway along a wire of up to 700 um, left the callers 297 ps late 
 Resets
 ------
 
-The top synchronizes ``rst_n`` and sends each caller a registered synchronous reset. Every flip-flop that needs a reset
-uses it synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. ``cfg_rst_n`` resets only the
+The top synchronizes ``rst_n`` and sends each caller a registered synchronous reset. Each unit of the band (the
+south links, the dispatch, the pulse router, both merges, the configuration core, the register fabric and each port)
+gets a register of its own as well, so every unit and every caller leaves reset in the same cycle, and no reset net
+spans the band. Every flip-flop that needs a reset uses it synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. ``cfg_rst_n`` resets only the
 configuration half of the bridge. Minimum lengths and the effect of each reset alone are in doc/interface.rst.
 
 Test
@@ -152,7 +155,9 @@ registers, so that every chain starts at a register beside it. A port sets its c
 the merge starts its transfer and clears it on its own last beat, which is when the merge clears the grant. The output
 stage of each merge stands near its pins, since it loads on the ready input within that input's budget. The
 ``sto_`` chains end at the second column, below the ``sto_`` pins (ports 0, 4 from the west and 3, 7, 2, 6, 1, 5
-from the east). The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
+from the east). The east chain crosses six ports, so each port's ``sto_`` word enters the chain from a register of
+the port, and the state merge holds the chain's word a cycle more before its output stage. A beat reaches the output
+stage two cycles after it is taken, and the merge takes one at most every fourth cycle. The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
 chain (ports 1, 5, 0, 4) at its output stage and the east chain (3, 7, 2, 6) in the middle of the band, and moves
 a record to its output stage a cycle after it is taken. It therefore takes a record at most every second cycle,
 far above the rate at which the callers return them. The ``reg_`` chains meet in the middle (0, 4, 1, 5 and 3, 7,

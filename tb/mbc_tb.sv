@@ -489,11 +489,11 @@ module mbc_tb;
     else
       reset_edges++;
 
-    // in reset every port must be closed three cycles after rst_n falls
-    if (judge && reset_edges >= 4) begin
+    // in reset every port must be closed four cycles after rst_n falls
+    if (judge && reset_edges >= 5) begin
       if (sti_ready || pls_ready || sto_valid || call_valid)
         fail($sformatf("in reset: sti_ready %0d pls_ready %0d sto_valid %0d call_valid %0d", sti_ready, pls_ready, sto_valid, call_valid));
-      if (reset_edges == 4)
+      if (reset_edges == 5)
         flush_scoreboard();
     end
 

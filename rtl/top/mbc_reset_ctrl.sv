@@ -5,7 +5,8 @@ module mbc_reset_ctrl (
   input  logic       cfg_rst_n,
   output logic       core_reset_n,
   output logic       cfg_reset_n,
-  output logic [7:0] caller_reset_n
+  output logic [7:0] caller_reset_n,
+  output logic [15:0] unit_reset_n
 );
 
   mbc_sync u_core_sync (
@@ -22,9 +23,22 @@ module mbc_reset_ctrl (
     .sync_out(cfg_reset_n)
   );
 
-  // one reset flop per caller
-  always_ff @(posedge clk) begin
-    caller_reset_n <= {8{core_reset_n}};
+  // One reset register for each caller and each unit of the band, each in an instance of its own so that synthesis
+  // does not merge them. The synchronizer's output then reaches 24 registers, and each register only its own unit.
+  for (genvar i = 0; i < 8; i++) begin : g_caller
+    mbc_reset_stage u_stage (
+      .clk(clk),
+      .reset_in_n(core_reset_n),
+      .reset_out_n(caller_reset_n[i])
+    );
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_unit
+    mbc_reset_stage u_stage (
+      .clk(clk),
+      .reset_in_n(core_reset_n),
+      .reset_out_n(unit_reset_n[i])
+    );
   end
 
 endmodule

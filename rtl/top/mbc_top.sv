@@ -33,6 +33,7 @@ module mbc_top (
   logic              core_reset_n;
   logic              cfg_reset_n;
   logic [7:0]        caller_reset_n;
+  logic [15:0]       unit_reset_n;
 
   logic              pls_head_valid;
   logic [128:0]      pls_head_data;
@@ -130,7 +131,8 @@ module mbc_top (
     .cfg_rst_n(cfg_rst_n),
     .core_reset_n(core_reset_n),
     .cfg_reset_n(cfg_reset_n),
-    .caller_reset_n(caller_reset_n)
+    .caller_reset_n(caller_reset_n),
+    .unit_reset_n(unit_reset_n)
   );
 
   // south links
@@ -138,7 +140,7 @@ module mbc_top (
     .WIDTH(129)
   ) u_pls_in (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[0]),
     .scan_en(scan_en),
     .in_valid(pls_valid),
     .in_ready(pls_ready),
@@ -152,7 +154,7 @@ module mbc_top (
     .WIDTH(129)
   ) u_sti_in (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[1]),
     .scan_en(scan_en),
     .in_valid(sti_valid),
     .in_ready(sti_ready),
@@ -164,7 +166,7 @@ module mbc_top (
 
   mbc_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[2]),
     .scan_en(scan_en),
     .head_valid(sti_head_valid),
     .head_data(sti_head_data),
@@ -185,7 +187,7 @@ module mbc_top (
 
   mbc_pulse_router u_pulse_router (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[3]),
     .scan_en(scan_en),
     .head_valid(pls_head_valid),
     .head_data(pls_head_data),
@@ -201,7 +203,7 @@ module mbc_top (
 
   mbc_state_merge u_state_merge (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[4]),
     .caller_valid(port_sto_valid),
     .caller_ready(port_sto_ready),
     .west_chain(sto_chain[1]),
@@ -216,7 +218,7 @@ module mbc_top (
 
   mbc_call_merge u_call_merge (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[5]),
     .caller_valid(port_call_valid),
     .ready_next(call_ready_next),
     .west_chain(call_chain[3]),
@@ -251,7 +253,7 @@ module mbc_top (
 
   mbc_cfg_core u_cfg_core (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[6]),
     .scan_en(scan_en),
     .front_request(front_request),
     .front_we(front_we),
@@ -277,7 +279,7 @@ module mbc_top (
 
   mbc_reg_fabric u_reg_fabric (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[7]),
     .issue(issue),
     .target(target),
     .request_we(request_we),
@@ -303,7 +305,7 @@ module mbc_top (
   // caller ports, each placed in the band below its caller
   mbc_caller_port u_port0 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[8]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[0]),
     .sti_ready(port_sti_ready[0]),
@@ -361,7 +363,7 @@ module mbc_top (
 
   mbc_caller_port u_port1 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[9]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[1]),
     .sti_ready(port_sti_ready[1]),
@@ -419,7 +421,7 @@ module mbc_top (
 
   mbc_caller_port u_port2 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[10]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[2]),
     .sti_ready(port_sti_ready[2]),
@@ -477,7 +479,7 @@ module mbc_top (
 
   mbc_caller_port u_port3 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[11]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[3]),
     .sti_ready(port_sti_ready[3]),
@@ -535,7 +537,7 @@ module mbc_top (
 
   mbc_caller_port u_port4 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[12]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[4]),
     .sti_ready(port_sti_ready[4]),
@@ -593,7 +595,7 @@ module mbc_top (
 
   mbc_caller_port u_port5 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[13]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[5]),
     .sti_ready(port_sti_ready[5]),
@@ -651,7 +653,7 @@ module mbc_top (
 
   mbc_caller_port u_port6 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[14]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[6]),
     .sti_ready(port_sti_ready[6]),
@@ -709,7 +711,7 @@ module mbc_top (
 
   mbc_caller_port u_port7 (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(unit_reset_n[15]),
     .scan_en(scan_en),
     .sti_valid(port_sti_valid[7]),
     .sti_ready(port_sti_ready[7]),

@@ -319,7 +319,7 @@ module mbc_top_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (!dut.core_reset_n) begin
+    if (!dut.unit_reset_n[2]) begin
       for (int i = 0; i < 8; i++) begin
         model_pulse[i] = 128;
         model_well[i] = 64;
@@ -377,7 +377,7 @@ module mbc_top_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (dut.core_reset_n) begin
+    if (dut.unit_reset_n[4]) begin
       if ((dut.u_state_merge.waiting & dut.record_pending) != 0 && dut.u_state_merge.grant == 0) begin
         cover_state_held++;
       end
@@ -460,8 +460,8 @@ module mbc_top_tb;
     rst_n = 0;
     fork
       begin
-        repeat (3) @(posedge clk);
-        for (int k = 3; k < cycles; k++) begin
+        repeat (4) @(posedge clk);
+        for (int k = 4; k < cycles; k++) begin
           @(negedge clk);
           checks++;
           ports_checked_in_reset++;
@@ -474,10 +474,10 @@ module mbc_top_tb;
     join
     rst_n = 1;
     flush_traffic();
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     @(negedge clk);
-    expect_equal("pls_ready three cycles after reset", pls_ready, 1);
-    expect_equal("sti_ready three cycles after reset", sti_ready, 1);
+    expect_equal("pls_ready four cycles after reset", pls_ready, 1);
+    expect_equal("sti_ready four cycles after reset", sti_ready, 1);
   endtask
 
   task automatic start_traffic(input int chunks);
