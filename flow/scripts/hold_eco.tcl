@@ -91,6 +91,13 @@ if {[info exists eco_repair_options]} {
   puts "hold eco: repair_design added $repaired cells"
 }
 
+# Setup repair on the same parasitics, by sizing, threshold swaps and pin swaps, for a level that sets
+# eco_setup_sequence. Sized cells are legalized with the new ones.
+if {[info exists eco_setup_sequence]} {
+  repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence
+  set repaired 1
+}
+
 # Endpoints that the swaps left under the target get delay buffers in front of their data pin, one at a time,
 # while the setup slack at the slow corner stays above the floor by a buffer's delay there. New wires are timed
 # without parasitics until the final extraction, so the buffers stand next to their pins.
