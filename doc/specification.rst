@@ -155,9 +155,8 @@ registers, so that every chain starts at a register beside it. A port sets its c
 the merge starts its transfer and clears it on its own last beat, which is when the merge clears the grant. The output
 stage of each merge stands near its pins, since it loads on the ready input within that input's budget. The
 ``sto_`` chains end at the second column, below the ``sto_`` pins (ports 0, 4 from the west and 3, 7, 2, 6, 1, 5
-from the east). The east chain crosses six ports, so each port's ``sto_`` word enters the chain from a register of
-the port, and the state merge holds the chain's word a cycle more before its output stage. A beat reaches the output
-stage two cycles after it is taken, and the merge takes one at most every fourth cycle. The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
+from the east). The state merge holds the chain's word for a cycle before its output stage, so a beat
+reaches the output stage a cycle after it is taken, and the merge takes one at most every third cycle. The ``call_`` pins are at the west end of the south edge, so the call merge registers the west
 chain (ports 1, 5, 0, 4) at its output stage and the east chain (3, 7, 2, 6) in the middle of the band, and moves
 a record to its output stage a cycle after it is taken. It therefore takes a record at most every second cycle,
 far above the rate at which the callers return them. The ``reg_`` chains meet in the middle (0, 4, 1, 5 and 3, 7,

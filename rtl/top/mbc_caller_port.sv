@@ -64,7 +64,6 @@ module mbc_caller_port (
   logic         response_clk;
   logic         sto_last;
   logic [127:0] sto_data;
-  logic [128:0] sto_word;
   logic [56:0]  call_record;
   logic         reg_err;
   logic [31:0]  reg_rdata;
@@ -193,13 +192,7 @@ module mbc_caller_port (
 
   // Returned words are masked here and ORed along a chain of ports toward the merges, so that one word for each half
   // of the band runs to the middle instead of one for each caller.
-  // The state chain crosses the band, so each port's word enters it from a register. The merge samples the chain a
-  // cycle after the word was taken.
-  always_ff @(posedge clk) begin
-    sto_word <= {sto_last, sto_data} & {129{sto_select}};
-  end
-
-  assign sto_chain_out = sto_chain_in | sto_word;
+  assign sto_chain_out = sto_chain_in | ({sto_last, sto_data} & {129{sto_select}});
   assign call_chain_out = call_chain_in | (call_record & {57{call_ready}});
   assign reg_chain_out = reg_chain_in | ({reg_err, reg_rdata} & {33{reg_ack}});
 

@@ -26,9 +26,7 @@ module mbc_state_merge (
   logic         moved;
   logic         finish;
   logic         taken_held;
-  logic         taken_late;
   logic         first_held;
-  logic         first_late;
   logic         last_held;
   logic [127:0] data_held;
   logic         space_next;
@@ -69,22 +67,19 @@ module mbc_state_merge (
   // it on its own last beat, which is the merge's finish, so the copy needs no word from the chain.
   assign start_pick = pick & {8{start}};
 
-  // The ports' valid and the chain cross the band. A taken beat reaches the chain from its port's register a cycle
-  // later and is held here for another before it enters the output stage, so nothing that decides a grant, a ready
-  // or a push waits on the ports. A beat is taken only on the output stage's registered promise of space and only
-  // when no earlier beat is still on its way, so at most every fourth cycle, which a state's five beats in a chunk
-  // of pulses leave to spare.
+  // The ports' valid and the chains cross the band, so a beat is held here for a cycle before it reaches the
+  // output stage: nothing that decides a grant, a ready or a push waits on the ports. A beat is taken only on
+  // the output stage's registered promise of space and only when no earlier beat is still on its way, so at most
+  // every third cycle, which a state's five beats in a chunk of pulses leave to spare.
   assign moved = |(caller_valid & caller_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_held <= 1'b0;
-      taken_late <= 1'b0;
       last_held <= 1'b0;
       space_held <= 1'b0;
     end else begin
       taken_held <= moved;
-      taken_late <= taken_held;
       last_held <= west_chain[128] | east_chain[128];
       space_held <= space_next;
     end
@@ -93,12 +88,11 @@ module mbc_state_merge (
   always_ff @(posedge clk) begin
     data_held <= west_chain[127:0] | east_chain[127:0];
     first_held <= first;
-    first_late <= first_held;
   end
 
-  assign finish = taken_late && last_held;
+  assign finish = taken_held && last_held;
   assign start = !(|grant) && (|candidate);
-  assign take_ok = space_held && !(|caller_ready) && !taken_held && !taken_late;
+  assign take_ok = space_held && !(|caller_ready) && !taken_held;
 
   always_comb begin
     if (start) begin
@@ -110,7 +104,7 @@ module mbc_state_merge (
     end
   end
 
-  // One whole transfer at a time. A finished transfer's grant falls two cycles after its last beat, and no beat is
+  // One whole transfer at a time. A finished transfer's grant falls a cycle after its last beat, and no beat is
   // taken in between, since one is still on its way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,8 +131,8 @@ module mbc_state_merge (
   ) u_out (
     .clk(clk),
     .rst_n(rst_n),
-    .push(taken_late),
-    .push_data({last_held, first_late ? header_data : data_held}),
+    .push(taken_held),
+    .push_data({last_held, first_held ? header_data : data_held}),
     .space_next(space_next),
     .out_valid(sto_valid),
     .out_ready(sto_ready),
