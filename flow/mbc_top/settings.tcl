@@ -83,21 +83,12 @@ set hold_swap_setup_floor 0
 # with 2,304 misses at FF, the stage had not ended after 13 minutes.
 set hold_swap_endpoint_limit 300
 
-# The hold ECO routes every signal net again after adding its buffers, which at the top takes about as long as
-# global and detailed route. The routed top of the fourth pass had 1,341 hold misses at FF, 708 of them worse than
-# -10 ps and 98 worse than -30 ps (worst -62.4 ps), too many for the swaps, so the ECO adds up to six delay buffers
-# in front of each.
-set hold_eco_depth 6
-
-# Electrical repair in the hold ECO on the routed database's extracted parasitics (flow/scripts/hold_eco.tcl): the
-# fourth pass's routed top had 2,322 pins over 150 ps at SS, up to 650.9 ps, on nets that cross the callers. A
-# trial of repair_design on that database's parasitics added 3,411 buffers in 6 seconds.
-set eco_repair_options $repair_options
-set eco_max_displacement $max_displacement
-
-# Setup repair in the same session. On the fourth pass's routed top, after the slew repair, it took setup at SS from
-# -209.3 to -82.8 ps (795 to 118 endpoints) in three minutes, with 2,361 cells sized or swapped and no new buffers.
-set eco_setup_sequence "sizeup,swap,buffer"
+# The hold ECO routes every signal and clock net again after its edits. On the fifth pass's first rebuild, with slew
+# repair, setup sizing and 4,455 hold buffers on the extracted parasitics (eco_repair_options, eco_setup_sequence),
+# the rerouted top came out at setup -560.9 ps at SS, with slews up to 2.4 ns behind repair buffers that legalization
+# had moved off their nets, and hold -64.0 ps at FF, against -237.3 and -82.3 ps before. The stage is left to the
+# threshold swaps at the top.
+set hold_eco_depth 0
 
 # Pads for the callers' clock pins after global route, in front of each pin's last trunk buffer
 # (flow/scripts/route_clock_align.tcl).
