@@ -429,3 +429,73 @@ are empty until the stages that measure them run.
      - pass
      - 9,882
      - ``top_fourth_pass.rst``
+   * - top, state merge held a cycle (first rebuild)
+     - ``mbc_top``
+     - global route
+     - -246.3
+     - -59.3
+     - -87.5
+     - 0
+     -
+     - 268,053
+     - ``top_fifth_pass.rst``
+   * - first rebuild, hold ECO with slew repair, setup sizing and 4,455 hold buffers, rerouted
+     - ``mbc_top``
+     - final
+     - -560.9
+     - -89.1
+     - -64.0
+     - 0
+     - 3
+     - 268,678
+     - ``top_fifth_pass.rst``
+   * - a register for each port's state word
+     - ``mbc_top``
+     - global route
+     - -774.2
+     - -160.4
+     - -164.1
+     - 170
+     -
+     -
+     - ``top_fifth_pass.rst``
+   * - reset registers for every unit and caller, state merge held a cycle
+     - ``mbc_top``
+     - clock tree
+     - -0.4
+     - 0.0
+     -
+     -
+     -
+     - 268,088
+     - ``top_fifth_pass.rst``
+   * - same, callers aligned on global routes
+     - ``mbc_top``
+     - global route
+     - -164.3
+     - -30.1
+     - -93.1
+     - 0
+     -
+     - 268,096
+     - ``top_fifth_pass.rst``
+   * - same, detailed route
+     - ``mbc_top``
+     - detailed route
+     - -177.5
+     - -29.3
+     - -105.1
+     - 0
+     - 0
+     - 268,096
+     - ``top_fifth_pass.rst``
+   * - top sign-off, fifth pass
+     - ``mbc_top``
+     - sign-off
+     - -177.5
+     - -29.3
+     - -103.7
+     - 0
+     - pass
+     - 9,968
+     - ``top_fifth_pass.rst``

@@ -8,11 +8,12 @@ read-staging block's links. Weights, configuration and status go through a reque
 
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
-The design is not signed off. The caller (above, after routing) is signed off: its sign-off run gives SIGNOFF PASS on
-all 27 checks that apply, in both modes at SS and FF, on the database that this checkout's flow builds from a clean
-build folder, with its hold ECO stage (figures in `runs/signoff.csv`, record in `runs/top_third_pass.rst`). The top
-is routed and has a GDS, and sign-off has run on it in both modes: SIGNOFF FAIL, with every miss in `signoff/pending`
-and below (record in `runs/top_fourth_pass.rst`, figures in `runs/signoff.csv`).
+The design is not signed off. The caller (above, after routing) is signed off: its sign-off run on the frozen RTL gives
+SIGNOFF PASS on all 27 checks that apply, in both modes at SS and FF, on the database that this checkout's flow builds
+from a clean build folder (figures in `runs/signoff.csv`). The top is routed and has a GDS, built from the frozen RTL
+at commit 0de1772, and its sign-off run in both modes ends in SIGNOFF FAIL with 24 checks passed, among them drc,
+lvs, routing, crossings, equiv, bench, coverage, mutants, power and ir. Its slack, clock and slew misses are listed in
+`signoff/pending` and below (record in `runs/top_fifth_pass.rst`, figures in `runs/signoff.csv`).
 
 ![mbc_top after routing](runs/mbc_top_routed.png)
 
@@ -20,83 +21,82 @@ and below (record in `runs/top_fourth_pass.rst`, figures in `runs/signoff.csv`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -210.1 ps at SS in func (769 endpoints), met at TT and FF and in shift | sign-off, `runs/signoff.csv` (both levels); `runs/top_fourth_pass.rst` |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top -62.4 ps at FF (1,220 endpoints) and -53.9 ps at SS (230), in both modes | as above |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top 650.9 ps at SS, 2,322 pins over 150 ps | sign-off `electrical` |
-| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 141.5 ps at SS, 22 of 937 port registers over | sign-off `clocks` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -177.5 ps at SS in func (614 endpoints), met at TT and FF and in shift | sign-off, `runs/signoff.csv` (both levels); `runs/top_fifth_pass.rst` |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top -103.7 ps at FF (1,872 endpoints) and -94.3 ps at SS (769), in both modes, with no hold repair after the tree | as above |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps; top 434.0 ps at SS, 2,306 pins over 150 ps | sign-off `electrical` |
+| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 112.7 ps at SS, 276 of 930 port registers over (13 at TT, 7 at FF); clock slew 145.9 ps at TT on 43 of 9,929 clock pins (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
-| top size | 14,000 cells planned, 28,000 ceiling | 30,211 cells after synthesis, within sign-off's `size` check | `signoff run --only size` |
-| SLVT share | at most 35% of cells | caller 4.6%; top 2.5% after routing | `checks/slvt_share.tcl` |
-| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers); top 3.15% (4,270 buffers) after routing, with no hold ECO | `checks/hold_buffers.tcl` |
+| top size | 14,000 cells planned, 28,000 ceiling | 30,506 cells after synthesis, 29,133 without buffers and ties, within sign-off's `size` check (42,000) | top sign-off |
+| SLVT share | at most 35% of cells | caller 4.6%; top 1.8% after routing | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers); top 2.94% (4,016 buffers) after routing, with no hold ECO | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
-| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins), in a run of `power` and `ir` alone after the workload's fix | sign-off `ir` |
+| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins) | sign-off `ir`; for the top a run of `levels`, `gatesim`, `power` and `ir` alone |
 | DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top passes both | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | caller 100% of lines and branches; top 100% of lines and 99.7% of branches | `make coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench | sign-off `mutants` |
-| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 257.7 mW, each caller counted at its own 31.38 mW, in the same run of `power` and `ir` alone | sign-off `power` |
-| B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top in func: 534 hold endpoints under 5 ps at FF beside 1,221 that fail, 1,289 nets between 120 and 150 ps beside 2,151 over, about 1,823 changes (3.05% of 59,738) | `make check-b0-exposure B0_SPEF=1` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20; caller 29 of 30 and 19 of 20 with its extra bench | sign-off `mutants` |
+| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 258.2 mW, each caller counted at its own 31.38 mW | sign-off `power`; for the top as above (the recorded run's 7.2 mW in `runs/signoff.csv` leaves the callers out) |
+| B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top in func: 354 hold endpoints under 5 ps at FF beside 1,874 that fail, 1,224 nets between 120 and 150 ps beside 2,135 over, about 1,578 changes (2.63% of 59,935); in shift about 1,257 (2.10%) | `make check-b0-exposure B0_SPEF=1` |
 
 ## RTL freeze
 
-The caller's RTL is frozen at commit c7f60da, the last change to `rtl/caller` and `rtl/lib`, and the caller is
-signed off on it. Its outline at 54% utilization is 186.1 x 173.1 um (core 183.9 x 170.9 um), and the routed
-caller fills 54.6% of its core. From here on, every change to the caller's RTL needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit 1a2afb2, the last change to `rtl/`. The caller's last change (8ffa8b2) moved its
+assertions and their reset flag under `ifndef SYNTHESIS`, which left its synthesized netlist unchanged, and the
+caller is signed off on the frozen RTL. The top's last changes came from its sign-off runs and global routes
+(`runs/top_fifth_pass.rst`): the state merge holds each beat a cycle before its output stage, and every band unit and
+every caller has a reset register of its own. A register for each port's state word was tried and taken out again,
+since it congested the band.
 
-The top's RTL is not frozen, and the caller's needs one more change. The top's first sign-off runs call for two RTL
-changes (`runs/top_fourth_pass.rst`):
+| level | outline | notes |
+| --- | --- | --- |
+| `mbc_caller` | 186.1 x 173.1 um | core 183.9 x 170.9 um at 54% utilization; the routed caller fills 54.6% of it |
+| `mbc_top` | 826.7 x 413.4 um | 2:1, with 11.8 um channels between the callers |
 
-- The state merge loads its output stage from the ports' valid in the same cycle. On the routed top that path takes
-  1,111 ps at SS against the 943 ps period before any clock skew (setup -210.1 ps at sign-off), so the state merge
-  needs a register stage between the ports' valid and its output stage, as the call merge has.
-- Gate-level simulation of the top fails on the callers' assertions, which are judged before the callers' reset has
-  acted. A flag in each caller module with assertions, set by the first reset, holds them off until then; with it the
-  top's gatesim passed all six runs, but the caller's synthesis gives 41,234 cells instead of 41,268, so the change
-  waits for the caller's next rebuild, with its sign-off run again.
-
-The top's outline is 826.7 x 413.4 um, a 2:1 rectangle with 11.8 um channels between the callers.
+From here on, every change to the RTL needs a reason from a report, a review or a failing test.
 
 The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
 into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-Sign-off of the top (`signoff run signoff/mbc_top.toml --record` on commit 1837438, `runs/top_fourth_pass.rst`)
-ends in SIGNOFF FAIL. Every miss has a row in `signoff/pending`:
+Sign-off of the top (`signoff run signoff/mbc_top.toml --record` on the database of commit 0de1772,
+`runs/top_fifth_pass.rst`) ends in SIGNOFF FAIL. Every miss of the timing checks has a row in `signoff/pending`:
 
-- Setup -210.1 ps at SS in func on the state merge's output stage and the dispatch's credits: the RTL change above.
-- Hold -62.4 ps at FF (1,220 endpoints) from clock skew that the tree stage does not
-  see: it balances on placement estimates with clock wires at M5's resistance, while the global router gives every net
-  that reaches a register's clock pin the signal layers. Long leaves are now cut (`leaf_split_span`) and the callers'
-  pins are aligned again on global routes (`route_clock_align.tcl`, 28 pads, offset from +77.1 to -1.8 ps at SS);
-  the flat band-to-caller arrival difference is 17.2 ps at SS. The hold swaps stop over 300 misses (1,767 under 4 ps
-  at FF), and the hold ECO, which routes every net again, is not run at the top.
-- Repair on global routes does not run at the top: on a trial database of this pass, `repair_timing -hold` stopped
-  with GRT-0183 (heap underflow in 3D maze routing) on one of its first new nets, and `repair_timing -setup` with
-  EST-0104 after 20 minutes. So the top's long
-  nets keep slews of up to 650.9 ps (2,322 pins over 150 ps) and its clock pins up to 112.3 ps at TT (38 over 60 ps).
-- Port skew 141.5 ps at SS on 22 of the 937 port registers, the worst in the state merge's output stage.
-- Gatesim: the callers' assertions before their reset, above.
-- `power` and `ir` stopped in the recorded run: the workload ran cfg_clk at its fast 0.23 ns, and with
-  `+fast_cfg_ns=10` it passed the bench's watchdog. With `+watchdog=1000000` as well, a run of `power` and `ir` alone
-  on the same database passed both (257.7 mW; 0.57% drop on VDD).
-- The `routing` check failed only on its pending row, which no longer applies and has gone.
-- The flat timing check (`make check-flat-timing`) fails on the negative slack above. The scan shift through the
-  top's 36 chains (71,170 flip-flops) passes on its final netlist with the caller's.
+- Setup -177.5 ps at SS in func (614 endpoints). The worst path runs along the east state chain, from a port's
+  state stage through six ports into the state merge's held beat, with the ports' clock later than the merge's. The
+  dispatch's credit counters and the south links' clock-gate enables follow (-140 to -155 ps on global routes).
+- Hold -103.7 ps at FF (1,872 endpoints) and -94.3 ps at SS. The top has no hold repair after its tree: the hold
+  swaps stop over 300 misses, repair on global routes stops with GRT-0183 (heap underflow in the router's
+  incremental maze, on the first new or moved net), and the hold ECO on extracted parasitics, which routes every net
+  again, made the first rebuild of this pass worse (setup -560.9 ps, `runs/top_fifth_pass.rst`).
+- Both come mostly from clock skew that the tree stage does not see. Above the leaves, the routed tree arrives
+  102 ps later than the tree stage's estimate, with 23 ps of spread, while the leaves themselves agree within 2 ps.
+  The leaf-split buffers of one or two registers arrive up to 150 ps late, which gives the port skew of 112.7 ps
+  at SS (276 of 930 port registers) and clock slews up to 145.9 ps at TT (43 pins over 60 ps). Padding early leaves
+  on global routes was tried and made the total setup miss worse.
+- Data-net slew up to 434.0 ps at SS on 2,306 pins, on long nets of the band and nets into the upper callers, which
+  only the tree stage's repair, on placement estimates, has buffered.
+- `levels` failed in the recorded run, which read the caller's report while the caller's own run was still under
+  way; it also left the callers out of the recorded power (7.2 mW). A run of `levels`, `gatesim`, `power` and `ir`
+  alone on the same database afterwards (`--out build/signoff/top.levels`) passed all four: 258.2 mW with each
+  caller at its own 31.38 mW, 0.57% drop on VDD. `gatesim` failed in the recorded run only on its pending row, which
+  has gone.
+- The flat timing check (`make check-flat-timing`) fails on the negative slack above: setup -177.5 ps at SS, hold
+  -116.9 ps at SS and -106.5 ps at FF. The band registers stand 14.9 ps after the callers' registers at SS and 0.1 ps
+  before them at FF. The scan shift through the top's 36 chains (71,325 flip-flops) passes on its final netlist with
+  the caller's, and so do the four-state check, the SLVT share and the hold-buffer share.
 - The B0 ECO has not been written. Its configurations (`signoff/*_b0.toml`) exist, and an early run of each on the A0
   constraints fails `sdc`, as it must (`runs/b0_configuration.rst`).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
-  script changes, even for a setting or a branch that only the other level or a later stage reads. A change to the
-  top's clock tree script reruns the caller's tree stage, which gives the same database.
+  script changes, even for a setting or a branch that only the other level or a later stage reads.
 
 ## Surviving mutants and known weaknesses
 
-Sign-off's `mutants` check passes on both levels, and these mutants survive the benches. Each needs a better
-test. None has been written yet. A read of `IDLE` expecting zero while all eight callers held work was tried against
-`u_port4.reg_idle` stuck at 1 and left it alive: `IDLE` reads `~run & credits_full & caller_idle`, so a caller's
+Sign-off's `mutants` check passes on both levels, and these mutants survive the benches. The top's five still need
+better tests, and none has been written yet; the caller's two are explained below the table. A read of `IDLE`
+expecting zero while all eight callers held work was tried against `u_port4.reg_idle` stuck at 1 and left it alive: `IDLE` reads `~run & credits_full & caller_idle`, so a caller's
 idle flag shows only while its run bit is clear and its credits are back; the added read also let another mutant
 (`mbc_egress.sv:138`, `in_flight_next[0]` inverted in `u_caller7`) through, and was taken out.
 
@@ -104,12 +104,26 @@ idle flag shows only while its run bit is clear and its credits are back; the ad
 | --- | --- | --- |
 | top | all | `rtl/caller/mbc_weight_store.sv:107`, `bias_word[1]` stuck at 1 in `bias_macro == 2` (`u_caller5`) |
 | top | all | `rtl/top/mbc_caller_port.sv`, `u_port4.reg_idle` stuck at 1 |
-| top | all | `rtl/lib/mbc_pulse_ram.sv:11`, `write_pointer[6]` stuck at 0 at the macro's `waddr_in` (`u_caller3`) |
 | top | control | `rtl/caller/mbc_weight_store.sv:156`, `enable && !write` stuck at 1 in `read_done` (`u_caller6`) |
 | top | control | `rtl/caller/mbc_sequencer.sv:124`, the activation unit's `rst_n` stuck at 1 in `state_store` (`u_caller3`) |
 | top | control | `rtl/caller/mbc_caller_regs.sv:207`, `pulses_finished[9]` stuck at 0 (`u_caller2`) |
 | caller | all | `rtl/caller/mbc_sequencer.sv:69`, `running` stuck at 1 in `running && group_end` |
 | caller | control | `rtl/caller/mbc_skid_buffer.sv:24`, `in_ready` stuck at 1 in `in_valid & in_ready` of the pulse link |
+
+The caller's two survivors cannot be caught at its ports by a sender that keeps to the specification:
+
+- `mbc_sequencer.sv:69` acts only while the engine is idle after a pulse's last column, where it moves `column` and
+  `group` on. Every output that reads them is gated by `running`, and the next pulse's first column clears the
+  lanes, so the idle engine looks to the lanes like two pulses back to back. A side-by-side proof of the original and
+  the mutated sequencer, each with a state register and a lane and with free inputs (SymbiYosys, k-induction to
+  depth 12, in a scratch harness that is not in the repository), found every output that leaves them equal; the
+  same harness fails on a real fault (`running` taken out of `unload_delay`). The bench's port traces of both were
+  equal with and without random back-pressure.
+- `mbc_skid_buffer.sv:24`: `in_ready` equals `~skid_valid` in every cycle but the first after the caller's reset,
+  so the mutant shows only when `pls_valid` is high in that cycle. `doc/interface.rst` keeps the link valids low for
+  two cycles after `rst_n` rises, and the top does. A trial bench that raised `pls_valid` one cycle after the release
+  caught the mutant (the pulse was taken twice); one that kept to the rule did not. Holding `pls_valid` against a
+  low `pls_ready`, which the bench already does for 367,508 cycles, cannot catch it, since the skid is then full.
 
 The design simulates at about 3,300 cycles a second, so gate-level simulation is slow. The lanes' 8 x 8
 multiply closes only through threshold swaps. The caller's reset fans out from one register.
