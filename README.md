@@ -11,7 +11,7 @@ read-staging block's links. Weights, configuration and status go through a reque
 The design is not signed off. The caller (above, after routing) is signed off: its sign-off run on the frozen RTL gives
 SIGNOFF PASS on all 27 checks that apply, in both modes at SS and FF, on the database that this checkout's flow builds
 from a clean build folder (figures in `runs/signoff.csv`). The top is routed and has a GDS, built from the frozen RTL
-at commit 0de1772, and its sign-off run in both modes ends in SIGNOFF FAIL with 24 checks passed, among them drc,
+by the flow of commit 0de1772, and its sign-off run in both modes ends in SIGNOFF FAIL with 24 checks passed, among them drc,
 lvs, routing, crossings, equiv, bench, coverage, mutants, power and ir. Its slack, clock and slew misses are listed in
 `signoff/pending` and below (record in `runs/top_fifth_pass.rst`, figures in `runs/signoff.csv`).
 
