@@ -5,16 +5,22 @@ ECO_CONSTRAINTS := $(wildcard $(FLOW_DIR)/constraints/*.sdc)
 eco_session = cd $(MBC_ROOT) && ulimit -s 262144 && $(5) MBC_LEVEL=$(1) ECO_SETTINGS=$(2) MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) \
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) $(if $(4),-log $(4)) $(ECO_DIR)/$(3)
 
+# a source database and its parasitics, with % in the parasitics' name standing for each corner
+eco_source_files = $(firstword $(1)) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(word 2,$(1)))))
+
 # An ECO on a level's routed database. $(1) level, $(2) settings, $(3) result folder under the level, $(4) the
-# level's constraint files and other inputs. The settings name the source database, the constraints and the margins.
+# level's constraint files and other inputs, $(5) the source database and its parasitics under the level, as the
+# settings' eco_source names them (6_final by default). The settings name the source database, the constraints and
+# the margins.
 define eco_stage
-$(eval $(call stamp,$(1)/$(2),$(MBC_BUILD)/$(1)/6_final.odb $(MBC_BUILD)/$(1)/6_final.spef \
+$(eval $(call stamp,$(1)/$(2),$(addprefix $(MBC_BUILD)/$(1)/,$(call eco_source_files,$(or $(5),6_final.odb 6_final.spef))) \
 	$(addprefix $(ECO_DIR)/,eco.tcl libraries.tcl $(2).tcl) \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl $(1)/settings.tcl) $(4)))
 
 $(MBC_BUILD)/$(1)/$(3)/7_eco.odb: $(MBC_BUILD)/stamps/$(1)/$(2).sha256
 	mkdir -p $$(dir $$@)
-	$$(call eco_session,$(1),$(2),eco.tcl,$(MBC_BUILD)/$(1)/$(3)/7_eco.log)
+	set -o pipefail; $$(call eco_session,$(1),$(2),eco.tcl,$(MBC_BUILD)/$(1)/$(3)/7_eco.log,ECO_STDOUT=$(MBC_BUILD)/$(1)/$(3)/7_eco.out) \
+	  | tee $(MBC_BUILD)/$(1)/$(3)/7_eco.out
 
 $(MBC_BUILD)/$(1)/$(3)/7_eco.def $(MBC_BUILD)/$(1)/$(3)/7_eco.v: $(MBC_BUILD)/$(1)/$(3)/7_eco.odb
 
@@ -27,7 +33,8 @@ $(MBC_BUILD)/$(1)/$(3)/7_eco_TT.spef $(MBC_BUILD)/$(1)/$(3)/7_eco_FF.spef: $(MBC
 $(MBC_BUILD)/$(1)/$(3)/before_%.log: $(MBC_BUILD)/stamps/$(1)/$(2).sha256 $(ECO_DIR)/report.tcl $(ECO_CONSTRAINTS)
 	mkdir -p $$(dir $$@)
 	$$(call eco_session,$(1),$(2),report.tcl,$$@,ECO_MODE=$$* ECO_LABEL=before \
-	  ECO_DATABASE=$(MBC_BUILD)/$(1)/6_final.odb ECO_SPEF=$(MBC_BUILD)/$(1)/6_final.spef)
+	  ECO_DATABASE=$(MBC_BUILD)/$(1)/$(or $(firstword $(5)),6_final.odb) \
+	  ECO_SPEF=$(MBC_BUILD)/$(1)/$(or $(word 2,$(5)),6_final.spef))
 
 $(MBC_BUILD)/$(1)/$(3)/after_%.log: $(MBC_BUILD)/$(1)/$(3)/7_eco_SS.spef $(ECO_DIR)/report.tcl $(ECO_CONSTRAINTS)
 	$$(call eco_session,$(1),$(2),report.tcl,$$@,ECO_MODE=$$* ECO_LABEL=after \
@@ -89,10 +96,10 @@ $(TOP_A0_ECO)/7_eco.gds: $(TOP_A0_ECO)/7_eco.def $(CALLER)/6_final.gds $(FLOW_DI
 top-a0-eco: $(TOP_A0_ECO)/7_eco.odb $(TOP_A0_ECO)/7_eco.gds $(TOP_A0_ECO)/7_eco_SS.spef \
 	$(foreach label,before after,$(foreach mode,func shift,$(TOP_A0_ECO)/$(label)_$(mode).log))
 
-# top B0 on the routed A0 top, with the caller's B0 views
+# top B0 on the routed A0 top as its A0 repair left it, the database that A0 signs off, with the caller's B0 views
 TOP_B0 := $(TOP)/eco
 $(eval $(call eco_stage,mbc_top,mbc_top_b0,eco,$(CALLER_B0_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top_b0.flow.sdc \
-	mbc_top.flow.sdc mbc_top.func.sdc)))
+	mbc_top.flow.sdc mbc_top.func.sdc),a0_eco/7_eco.odb a0_eco/7_eco_%.spef))
 
 .PHONY: top-b0
 top-b0: $(TOP_B0)/7_eco.odb $(TOP_B0)/7_eco.gds $(TOP_B0)/7_eco_SS.spef $(foreach label,before after,$(foreach mode,func shift,$(TOP_B0)/$(label)_$(mode).log))

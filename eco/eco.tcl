@@ -47,8 +47,13 @@ if {[info exists eco_new_nets] && $eco_new_nets eq "placement"} {
 # Extracted parasitics of the routed database at each corner, read after the global-route estimate so that they
 # stand on every net that the repair leaves alone. A net that the repair changes is estimated again from its
 # incremental global route.
+# A source that an ECO wrote has a file a corner; the flow's routed database has one.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/$eco_source.spef
+  set spef $build/${eco_source}_$corner.spef
+  if {![file exists $spef]} {
+    set spef $build/$eco_source.spef
+  }
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(MBC_ROOT)/flow/constraints/$eco_constraints.flow.sdc
@@ -223,7 +228,62 @@ set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 if {![info exists detail_route_iterations]} {
   set detail_route_iterations 64
 }
-detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+# The detailed router can stop with DRT-1231 on a pin of a net that the repair did not touch, whose old wires leave
+# the pin no access point beside new cells (at the top: a scan enable pin of u_port3). That net loses its wires
+# too, gets guides again from an incremental global route, and the router runs again, at most eco_access_retries
+# times.
+if {![info exists eco_access_retries]} {
+  set eco_access_retries 4
+}
+set access_nets {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+    break
+  }
+  # The error carries only its number; the pin stands in the session's output, which the stage writes to a file.
+  if {$message ne "DRT-1231"} {
+    error "eco: detailed route stopped: $message"
+  }
+  if {![info exists ::env(ECO_STDOUT)]} {
+    error "eco: DRT-1231, and no ECO_STDOUT to read its pin from"
+  }
+  set file [open $::env(ECO_STDOUT)]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "eco: DRT-1231, and no pin for it in $::env(ECO_STDOUT)"
+  }
+  set pin_name [lindex $pins end]
+  if {$attempt >= $eco_access_retries} {
+    error "eco: detailed route stopped with DRT-1231 after $attempt retries: $message"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set term_name [string range $pin_name [expr {$split + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL" || [[$inst findITerm $term_name] getNet] eq "NULL"} {
+    error "eco: DRT-1231 names $pin_name, which is no connected pin of the database"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: DRT-1231 on the clock net [$net getName], whose routes the stage keeps"
+  }
+  lappend access_nets [$net getName]
+  puts "eco detailed route: DRT-1231 at $pin_name, net [$net getName] loses its wires and is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $out/7_eco_congestion_access_$attempt.rpt
+  set file [open $out/7_eco_nets.txt a]
+  puts $file [$net getName]
+  close $file
+}
+puts "eco detailed route: [llength $access_nets] untouched nets routed again after DRT-1231: $access_nets"
 set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 step_time "detailed_route"
