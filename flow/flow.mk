@@ -206,7 +206,7 @@ $(TOP)/4_cts.odb: $(MBC_BUILD)/stamps/mbc_top/cts.sha256
 	$(call openroad_stage,mbc_top,cts.tcl,$(TOP)/4_cts.log)
 
 $(eval $(call stamp,mbc_top/grt,$(TOP)/4_cts.odb $(CALLER_VIEWS) \
-	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/global_route.tcl mbc_top/settings.tcl \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl scripts/global_route.tcl scripts/route_clock_align.tcl mbc_top/settings.tcl \
 	constraints/mbc_top.flow.sdc constraints/mbc_top.func.sdc)))
 
 $(TOP)/5_1_grt.odb: $(MBC_BUILD)/stamps/mbc_top/grt.sha256

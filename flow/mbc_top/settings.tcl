@@ -112,3 +112,9 @@ set hold_eco_depth 0
 # Pads for the callers' clock pins after global route, in front of each pin's last trunk buffer
 # (flow/scripts/route_clock_align.tcl).
 set route_align_pad BUFx12_ASAP7_75t_L
+
+# Taps of the trunk aligned again on global-route parasitics (flow/scripts/route_clock_align.tcl): pads in front of a
+# tap short by more than twice trunk_tolerance, then the tap buffer's size among these for the rest. On the sixth
+# pass's second layout the taps' spread went from 36.5 ps to 16.9 ps with pads and to 10.1 ps with sizes down to BUFx8.
+set route_align_tap_pad BUFx12_ASAP7_75t_L
+set route_align_tap_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

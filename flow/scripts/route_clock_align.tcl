@@ -77,6 +77,154 @@ foreach inst [$block getInsts] {
 }
 set align_callers [lsort $align_callers]
 set inner [align_caller_inner_ps]
+
+# Taps of the balanced trunk (flow/scripts/cts.tcl), aligned again on global-route parasitics. The tree stage pads each
+# tap to the latest on placement estimates, but on the sixth pass's global routes the taps' registers still stood up
+# to 22 ps apart, since the trunk's 100 um segments route on the upper layers and the estimate does not know which.
+# A tap whose sampled registers' mean arrival falls short of the latest tap's by more than twice the tolerance gets
+# pads of route_align_tap_pad in front of its buffer: one first, which gives the tap's step, then as many as the
+# rest of the shortfall rounds to. A pad takes about 20 ps, so a tap that is then still short by more than the
+# tolerance takes the size of tap buffer, from route_align_tap_sizes, that brings it nearest the latest tap.
+proc align_tap_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        set pins [concat $pins [align_tap_registers [$output getNet]]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc align_tap_means {samples} {
+  estimate_parasitics -global_routing
+  set means {}
+  dict for {index sample} $samples {
+    set sum 0
+    foreach pin $sample {
+      set sum [expr {$sum + [align_arrival_ps $pin]}]
+    }
+    dict set means $index [expr {$sum / [llength $sample]}]
+  }
+  return $means
+}
+
+proc align_tap_report {label means} {
+  set values [dict values $means]
+  set latest [tcl::mathfunc::max {*}$values]
+  set earliest [tcl::mathfunc::min {*}$values]
+  puts [format "clock align: taps %s %.1f to %.1f ps at SS, spread %.1f ps" $label $earliest $latest \
+    [expr {$latest - $earliest}]]
+  dict for {index mean} $means {
+    puts [format "clock align:   clock_tap_%d %.1f ps" $index $mean]
+  }
+  return [expr {$latest - $earliest}]
+}
+
+if {[info exists clock_taps] && [info exists route_align_tap_pad]} {
+  set samples {}
+  set tap_ends {}
+  for {set index 0} {$index < $clock_taps} {incr index} {
+    set tap_net [$block findNet clock_tap_${index}_clk]
+    set tap_inst [$block findInst clock_tap_$index]
+    if {$tap_net eq "NULL" || $tap_inst eq "NULL"} {
+      error "clock align: no clock_tap_$index in the database"
+    }
+    set pins [align_tap_registers $tap_net]
+    if {![llength $pins]} {
+      error "clock align: clock_tap_$index reaches no register"
+    }
+    set sample {}
+    for {set position 0} {$position < [llength $pins]} {incr position 7} {
+      lappend sample [lindex $pins $position]
+    }
+    dict set samples $index $sample
+    dict set tap_ends $index [$tap_inst findITerm A]
+  }
+  set means [align_tap_means $samples]
+  align_tap_report "after global route:" $means
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set tap_steps {}
+  set tap_pads 0
+  for {set round 0} {$round < 2} {incr round} {
+    set before $means
+    set added {}
+    dict for {index mean} $means {
+      set short [expr {$latest - $mean}]
+      if {$round == 0} {
+        set number [expr {$short > 2 * $trunk_tolerance ? 1 : 0}]
+      } elseif {[dict exists $tap_steps $index]} {
+        set number [expr {int(round($short / [dict get $tap_steps $index]))}]
+      } else {
+        set number 0
+      }
+      for {set count 0} {$count < $number} {incr count} {
+        dict set tap_ends $index [align_pad [dict get $tap_ends $index] $route_align_tap_pad \
+          clock_tap_${index}_route_pad_$tap_pads]
+        incr tap_pads
+        dict incr added $index
+      }
+    }
+    if {![dict size $added]} {
+      break
+    }
+    set means [align_tap_means $samples]
+    if {$round == 0} {
+      dict for {index number} $added {
+        set step [expr {([dict get $means $index] - [dict get $before $index]) / $number}]
+        if {$step < 1} {
+          error [format "clock align: a %s in front of clock_tap_%d adds only %.2f ps" $route_align_tap_pad $index $step]
+        }
+        dict set tap_steps $index $step
+      }
+    }
+  }
+  align_tap_report "after $tap_pads pads at the taps:" $means
+
+  # sizes of the tap buffers, all short taps at once, since each tap buffer loads only its own trunk end
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set short_taps {}
+  dict for {index mean} $means {
+    if {$latest - $mean > $trunk_tolerance} {
+      lappend short_taps $index
+    }
+  }
+  if {[llength $short_taps]} {
+    set best {}
+    foreach index $short_taps {
+      set master [[[$block findInst clock_tap_$index] getMaster] getName]
+      dict set best $index [list [expr {abs($latest - [dict get $means $index])}] $master]
+    }
+    foreach master $route_align_tap_sizes {
+      foreach index $short_taps {
+        [$block findInst clock_tap_$index] swapMaster [[ord::get_db] findMaster $master]
+      }
+      set trial [align_tap_means $samples]
+      foreach index $short_taps {
+        set miss [expr {abs($latest - [dict get $trial $index])}]
+        if {$miss < [lindex [dict get $best $index] 0]} {
+          dict set best $index [list $miss $master]
+        }
+      }
+    }
+    foreach index $short_taps {
+      [$block findInst clock_tap_$index] swapMaster [[ord::get_db] findMaster [lindex [dict get $best $index] 1]]
+      puts [format "clock align: clock_tap_%d takes %s" $index [lindex [dict get $best $index] 1]]
+    }
+    set means [align_tap_means $samples]
+    align_tap_report "after sizing the taps:" $means
+  }
+}
+
 set arrivals [align_measure]
 align_report "after global route:" $arrivals $inner
 
