@@ -47,14 +47,18 @@ early: caller-place top-synth
 
 ci: model-test vectors-check mutants coverage caller-check early
 
-# Every level from a clean checkout to GDS, then sign-off of each level and the project's own checks. It runs for
-# hours, outside CI, and goes on past a failure so that every miss is reported.
-signoff: caller-final top-final top-a0-eco
+# Every level from a clean checkout to GDS, both B0 ECOs, sign-off of the four configurations and the project's own
+# checks on the A0 and B0 databases of both levels. It runs for hours, outside CI, and goes on past a failure so
+# that every miss is reported. A0 signs off the caller's routed database and the top as its repair stage left it.
+SIGNOFF_CONFIGS := mbc_caller mbc_top mbc_caller_b0 mbc_top_b0
+signoff: caller-final top-final top-a0-eco caller-b0 caller-b0-abstract top-b0
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --record || status=1; \
 	done; \
-	$(MAKE) -k caller-check-final top-check-final checks || status=1; \
+	$(MAKE) -k caller-check-final top-check-final || status=1; \
+	$(MAKE) -k checks-a0 || status=1; \
+	$(MAKE) -k checks-b0 || status=1; \
 	$(MAKE) check-b0-exposure B0_SPEF=1 || status=1; \
 	exit $$status
 

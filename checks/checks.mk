@@ -13,6 +13,8 @@ HOLD_BUFFER_LIMIT_PCT := 10
 CHECK_LEVELS = $(or $(LEVEL),mbc_caller mbc_top)
 CHECK_STAGE ?= 6_final
 check_database = $(or $(CHECK_DATABASE),$(MBC_BUILD)/$(1)/$(CHECK_STAGE).odb)
+# the caller's database that the top's scan chains run through
+CHECK_CALLER_DATABASE ?= $(MBC_BUILD)/mbc_caller/$(CHECK_STAGE).odb
 
 .PHONY: check-four-state check-scan-shift check-slvt check-hold-buffers check-flat-timing checks
 
@@ -22,7 +24,7 @@ check-four-state:
 # The top's chains run through the callers, so the caller's netlist of the same stage is linked in.
 check-scan-shift:
 	for level in $(CHECK_LEVELS); do \
-	  caller=$$([ $$level = mbc_top ] && echo "--caller $(MBC_BUILD)/mbc_caller/$(CHECK_STAGE).odb"); \
+	  caller=$$([ $$level = mbc_top ] && echo "--caller $(CHECK_CALLER_DATABASE)"); \
 	  FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS_DIR)/scan_shift.py $$level $(call check_database,$$level) $$caller \
 	    --work $(CHECKS_BUILD)/scan_shift || exit 1; \
 	done
@@ -44,13 +46,14 @@ FLAT_TOP_NETLIST ?= $(CHECKS_SIGNOFF)/mbc_top/layout/final.v
 FLAT_CALLER_NETLIST ?= $(CHECKS_SIGNOFF)/mbc_caller/layout/final.v
 FLAT_TOP_SPEF ?= $(CHECKS_SIGNOFF)/mbc_top/parasitics/%.spef
 FLAT_CALLER_SPEF ?= $(CHECKS_SIGNOFF)/mbc_caller/parasitics/%.spef
+FLAT_CONSTRAINTS ?= mbc_top
 
 check-flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat_timing
 	status=0; \
 	for corner in SS FF; do \
 	  for mode in func shift; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_WORK=$(CHECKS_BUILD)/flat_timing \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_WORK=$(CHECKS_BUILD)/flat_timing FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 	    MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_CALLER_NETLIST=$(FLAT_CALLER_NETLIST) \
 	    FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) FLAT_CALLER_SPEF=$(subst %,$$corner,$(FLAT_CALLER_SPEF)) \
@@ -92,3 +95,32 @@ check-b0-exposure:
 	    done; \
 	  done; \
 	done
+
+# The own checks on the databases that each configuration signs off: A0 on the routed caller and the top as its
+# repair stage left it, B0 on both levels' ECO results. Flat timing reads each configuration's sign-off folder.
+A0_CALLER_DATABASE := $(MBC_BUILD)/mbc_caller/6_final.odb
+A0_TOP_DATABASE := $(MBC_BUILD)/mbc_top/a0_eco/7_eco.odb
+B0_CALLER_DATABASE := $(MBC_BUILD)/mbc_caller/eco/7_eco.odb
+B0_TOP_DATABASE := $(MBC_BUILD)/mbc_top/eco/7_eco.odb
+LEVEL_CHECKS := check-scan-shift check-slvt check-hold-buffers
+
+.PHONY: checks-a0 checks-b0
+checks-a0:
+	status=0; \
+	$(MAKE) check-four-state || status=1; \
+	$(MAKE) -k $(LEVEL_CHECKS) LEVEL=mbc_caller CHECK_DATABASE=$(A0_CALLER_DATABASE) || status=1; \
+	$(MAKE) -k $(LEVEL_CHECKS) LEVEL=mbc_top CHECK_DATABASE=$(A0_TOP_DATABASE) \
+	  CHECK_CALLER_DATABASE=$(A0_CALLER_DATABASE) || status=1; \
+	$(MAKE) check-flat-timing || status=1; \
+	exit $$status
+
+checks-b0:
+	status=0; \
+	$(MAKE) -k $(LEVEL_CHECKS) LEVEL=mbc_caller CHECK_DATABASE=$(B0_CALLER_DATABASE) || status=1; \
+	$(MAKE) -k $(LEVEL_CHECKS) LEVEL=mbc_top CHECK_DATABASE=$(B0_TOP_DATABASE) \
+	  CHECK_CALLER_DATABASE=$(B0_CALLER_DATABASE) || status=1; \
+	$(MAKE) check-flat-timing CHECKS_BUILD=$(CHECKS_BUILD)/b0 FLAT_CONSTRAINTS=mbc_top_b0 \
+	  FLAT_TOP_NETLIST=$(CHECKS_SIGNOFF)/mbc_top_b0/layout/final.v FLAT_CALLER_NETLIST=$(CHECKS_SIGNOFF)/mbc_caller_b0/layout/final.v \
+	  FLAT_TOP_SPEF=$(CHECKS_SIGNOFF)/mbc_top_b0/parasitics/%.spef \
+	  FLAT_CALLER_SPEF=$(CHECKS_SIGNOFF)/mbc_caller_b0/parasitics/%.spef || status=1; \
+	exit $$status

@@ -4,7 +4,12 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set caller_netlist $::env(FLAT_CALLER_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set caller_spef $::env(FLAT_CALLER_SPEF)
-set sdc $::env(MBC_ROOT)/flow/constraints/mbc_top.$mode.sdc
+# B0 is timed on its own constraints (FLAT_CONSTRAINTS=mbc_top_b0)
+set constraints mbc_top
+if {[info exists ::env(FLAT_CONSTRAINTS)]} {
+  set constraints $::env(FLAT_CONSTRAINTS)
+}
+set sdc $::env(MBC_ROOT)/flow/constraints/$constraints.$mode.sdc
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macro_dir $::env(MBC_BUILD)/macros
 set macros {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64}

@@ -1,5 +1,5 @@
 # source and result, under build/flow/mbc_top
-set eco_source 6_final
+set eco_source a0_eco/7_eco
 set eco_folder eco
 set eco_constraints mbc_top_b0
 
