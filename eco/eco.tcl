@@ -93,6 +93,68 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# Nets kept from repair (at the top the runs over the lower callers, flow/scripts/caller_nets.tcl) are skipped by
+# repair_design. A kept net whose far end misses eco_kept_net_slew (ps, at SS) on the routed parasitics gets the
+# weakest driver of eco_kept_net_drivers that meets it, or the strongest, and is routed again as a resized cell's net.
+proc kept_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+if {[info exists eco_kept_net_drivers]} {
+  set kept 0
+  set sized 0
+  set still {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr kept
+    set before [kept_net_slew $net]
+    if {$before <= $eco_kept_net_slew} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "eco: kept net [$net getName] at [format %.1f $before] ps has no buffer driving it"
+    }
+    set old [$driver getMaster]
+    set chosen $old
+    set chosen_slew $before
+    foreach master $eco_kept_net_drivers {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      set slew [kept_net_slew $net]
+      if {$slew < $chosen_slew} {
+        set chosen [$driver getMaster]
+        set chosen_slew $slew
+      }
+      if {$slew <= $eco_kept_net_slew} {
+        break
+      }
+    }
+    $driver swapMaster $chosen
+    if {$chosen ne $old} {
+      incr sized
+    }
+    if {$chosen_slew > $eco_kept_net_slew} {
+      lappend still [format "%s %.1f ps" [$net getName] $chosen_slew]
+    }
+  }
+  puts [format "eco kept nets: %d kept from repair, %d drivers sized, %d still over %.1f ps%s" $kept $sized \
+    [llength $still] $eco_kept_net_slew [expr {[llength $still] ? ": [lrange $still 0 9]" : ""}]]
+  step_time "kept nets"
+}
+
 # slew
 repair_design -slew_margin $eco_slew_margin {*}$repair_options
 step_time "repair_design"

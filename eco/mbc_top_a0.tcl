@@ -8,8 +8,13 @@ set eco_constraints mbc_top
 set eco_slew_margin 5
 set eco_hold_margin 4
 set eco_hold_buffer_percent 6
-set eco_setup_sequence "vt_swap,swap"
+set eco_setup_sequence "vt_swap,sizeup,swap"
 set eco_max_displacement {40 20}
 
 # The top's guides miss pins on some nets (RSZ-0074), so its new nets are estimated on placement.
 set eco_new_nets placement
+
+# The runs over the lower callers are kept from repair (flow/scripts/caller_nets.tcl). One whose far end misses 5%
+# under the limit on the routed parasitics takes a stronger driver, weakest first.
+set eco_kept_net_slew 142.5
+set eco_kept_net_drivers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
