@@ -15,10 +15,10 @@ mbc_caller,setup_slack_ns,0.005404
 mbc_caller,synth_cells,41268
 mbc_caller,timed_endpoints,33852
 mbc_caller,wire_length_um,320092
-mbc_caller_b0,bench_cycles,117937
+mbc_caller_b0,bench_cycles,118362
 mbc_caller_b0,bench_pulses_per_ms,8692
-mbc_caller_b0,bench_window_end_ns,63010
-mbc_caller_b0,bench_window_start_ns,57511
+mbc_caller_b0,bench_window_end_ns,63029
+mbc_caller_b0,bench_window_start_ns,57548
 mbc_caller_b0,cell_area_um2,7721.51
 mbc_caller_b0,core_area_um2,31434.5
 mbc_caller_b0,die_area_um2,32205.6
@@ -27,7 +27,7 @@ mbc_caller_b0,excepted_endpoints,0
 mbc_caller_b0,exceptions,2
 mbc_caller_b0,hold_slack_ns,0.004056
 mbc_caller_b0,period_ns,0.943
-mbc_caller_b0,power_mw,31.3828
+mbc_caller_b0,power_mw,31.3754
 mbc_caller_b0,setup_slack_ns,0.005481
 mbc_caller_b0,synth_cells,41268
 mbc_caller_b0,timed_endpoints,33852
