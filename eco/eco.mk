@@ -111,3 +111,11 @@ $(TOP_B0)/7_eco.gds: $(TOP_B0)/7_eco.def $(CALLER_B0)/7_eco.gds $(FLOW_DIR)/scri
 	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_top -rd in_def=$(TOP_B0)/7_eco_stream.def -rd in_files="$(CELL_GDS) $(CALLER_B0)/7_eco.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_B0)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TOP_B0)/7_eco_gds.log 2>&1 || (tail $(TOP_B0)/7_eco_gds.log; rm -f $@; exit 1)
+
+# picture of the routed top as its A0 repair left it
+$(TOP_A0_ECO)/routed.png: $(TOP_A0_ECO)/7_eco.def $(CALLER_VIEWS)
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< \
+	  -rd lefs="$(IMAGE_LEFS) $(CALLER)/abstract/mbc_caller.lef" -rd image=$@ -rd width=1000
+
+.PHONY: top-a0-image
+top-a0-image: $(TOP_A0_ECO)/routed.png

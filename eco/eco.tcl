@@ -93,9 +93,26 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# slew
+repair_design -slew_margin $eco_slew_margin {*}$repair_options
+step_time "repair_design"
+
+# setup, only where the database misses it
+if {[worst_slack max SS] < 0 || [worst_slack max FF] < 0} {
+  repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence
+  step_time "repair_timing -setup"
+}
+
+# hold
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+step_time "repair_timing -hold"
+report_slacks "after repair, new nets on global routes"
+
 # Nets kept from repair (at the top the runs over the lower callers, flow/scripts/caller_nets.tcl) are skipped by
 # repair_design. A kept net whose far end misses eco_kept_net_slew (ps, at SS) on the routed parasitics gets the
 # weakest driver of eco_kept_net_drivers that meets it, or the strongest, and is routed again as a resized cell's net.
+# The drivers are sized after the repair: a master swapped on a net with extracted parasitics ahead of repair_design
+# stopped it with EST-0104 (inconsistent parasitics state).
 proc kept_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -154,21 +171,6 @@ if {[info exists eco_kept_net_drivers]} {
     [llength $still] $eco_kept_net_slew [expr {[llength $still] ? ": [lrange $still 0 9]" : ""}]]
   step_time "kept nets"
 }
-
-# slew
-repair_design -slew_margin $eco_slew_margin {*}$repair_options
-step_time "repair_design"
-
-# setup, only where the database misses it
-if {[worst_slack max SS] < 0 || [worst_slack max FF] < 0} {
-  repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence
-  step_time "repair_timing -setup"
-}
-
-# hold
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
-step_time "repair_timing -hold"
-report_slacks "after repair, new nets on global routes"
 
 # A register of another size would change its clock net, whose route the stage keeps, so a register that the repair
 # resized takes its old master again (a threshold swap keeps the outline and stays).
