@@ -14,7 +14,7 @@ eco_source_files = $(firstword $(1)) $(sort $(foreach corner,SS FF,$(subst %,$(c
 # the margins.
 define eco_stage
 $(eval $(call stamp,$(1)/$(2),$(addprefix $(MBC_BUILD)/$(1)/,$(call eco_source_files,$(or $(5),6_final.odb 6_final.spef))) \
-	$(addprefix $(ECO_DIR)/,eco.tcl libraries.tcl $(2).tcl) \
+	$(addprefix $(ECO_DIR)/,eco.tcl cleanup.tcl libraries.tcl $(2).tcl) \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl $(1)/settings.tcl) $(4)))
 
 $(MBC_BUILD)/$(1)/$(3)/7_eco.odb: $(MBC_BUILD)/stamps/$(1)/$(2).sha256

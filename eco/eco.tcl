@@ -25,15 +25,24 @@ open_database_corners $build/$eco_source.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# global routes of the routed database, for the new nets' parasitics
+# global routes of the routed database, for the new nets' parasitics, with the ceiling layer that keeps M7 open
+# over the callers (flow/scripts/global_route.tcl); every later incremental global route takes the same layers
 set ceiling [expr {[info exists global_route_ceiling] ? $global_route_ceiling : $max_routing_layer}]
-set_routing_layers -signal M2-$ceiling -clock M4-$ceiling
-foreach {layers adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layers $adjustment
+proc eco_global_layers {} {
+  global ceiling routing_adjustment max_routing_layer
+  set_routing_layers -signal M2-$ceiling -clock M4-$ceiling
+  foreach {layers adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  if {$ceiling ne $max_routing_layer} {
+    set_global_routing_layer_adjustment $ceiling 1.0
+  }
 }
-if {$ceiling ne $max_routing_layer} {
-  set_global_routing_layer_adjustment $ceiling 1.0
+proc eco_detail_layers {} {
+  global max_routing_layer
+  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 }
+eco_global_layers
 # A level whose guides no longer reach every pin of some net (RSZ-0074 at the top) estimates the new nets on
 # placement instead.
 remove_fillers
@@ -288,7 +297,7 @@ if {[llength $clock_nets]} {
 global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
 step_time "global_route -end_incremental"
 
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+eco_detail_layers
 if {![info exists detail_route_iterations]} {
   set detail_route_iterations 64
 }
@@ -338,11 +347,13 @@ for {set attempt 0} {1} {incr attempt} {
   }
   lappend access_nets [$net getName]
   puts "eco detailed route: DRT-1231 at $pin_name, net [$net getName] loses its wires and is routed again"
+  eco_global_layers
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -congestion_report_file $out/7_eco_congestion_access_$attempt.rpt
+  eco_detail_layers
   set file [open $out/7_eco_nets.txt a]
   puts $file [$net getName]
   close $file
@@ -351,6 +362,11 @@ puts "eco detailed route: [llength $access_nets] untouched nets routed again aft
 set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 step_time "detailed_route"
+
+# reroute rounds for what the detailed route left (eco/cleanup.tcl)
+if {$violations} {
+  source $::env(MBC_ROOT)/eco/cleanup.tcl
+}
 
 # fill as in the routing stage
 set fillers {}
