@@ -80,7 +80,12 @@ The builder's own distribution ran as a chain of buffers along the band, and its
 on global routes than estimated (runs/top_clock_distribution.rst). With the trunk, the routed arrivals stay within
 a standard deviation of 11.6 ps of the estimate. The tree stage estimates clock wires at 0.040 kohm/um and
 0.25 fF/um, the values that fitted the routed tree, since the global router leaves about a quarter of the wires above
-the leaves on M2 and M3 although its clock layers start at M4.
+the leaves on M2 and M3 although its clock layers start at M4. The trunk's segments route on the upper layers and come
+out 65 to 93 ps faster than that estimate, by different amounts for different taps, so the global-route stage
+measures each tap's registers again on global-route parasitics and pads a tap that is short of the latest by more than
+12 ps with BUFx12 buffers in front of it, then gives each tap still short by more than 6 ps the buffer size (BUFx16f
+to BUFx6f) that brings it nearest. On the seventh pass this took the taps' spread from 38.8 to 10.3 ps, and port skew
+came out at 27.7 ps at SS (runs/top_seventh_pass.rst).
 
 The builder's registers behind no clock gate come out well before the gated ones, so each such leaf buffer whose
 registers arrive more than 15 ps before the registers' 75% point gets BUFx4 pads in front of it, and each clock gate

@@ -17,6 +17,6 @@ set eco_max_displacement {20 10}
 # The top's guides miss pins on some nets (RSZ-0074), so its new nets are estimated on placement.
 set eco_new_nets placement
 
-# kept runs over the lower callers, 5% under B0's limit (eco/mbc_top_a0.tcl)
-set eco_kept_net_slew 114.0
-set eco_kept_net_drivers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The kept runs over the lower callers are not sized at B0: on the seventh pass 979 of the 2,180 stayed over 114 ps
+# with drivers up to BUFx24, and legalization could not place a sized band driver (DPL-0017 at crossing_band45635).
+# Their transition waits for the next layout's wider M7 (runs/top_seventh_pass.rst).

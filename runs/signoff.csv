@@ -32,20 +32,20 @@ mbc_caller_b0,setup_slack_ns,0.005481
 mbc_caller_b0,synth_cells,41268
 mbc_caller_b0,timed_endpoints,33852
 mbc_caller_b0,wire_length_um,320177
-mbc_top,bench_cycles,117937
+mbc_top,bench_cycles,118362
 mbc_top,bench_pulses_per_ms,8692
-mbc_top,bench_window_end_ns,63010
-mbc_top,bench_window_start_ns,57511
-mbc_top,cell_area_um2,9968.23
+mbc_top,bench_window_end_ns,63029
+mbc_top,bench_window_start_ns,57548
+mbc_top,cell_area_um2,9666.66
 mbc_top,core_area_um2,329218
 mbc_top,die_area_um2,341750
 mbc_top,excepted_endpoints,424
 mbc_top,exceptions,16
-mbc_top,hold_slack_ns,-0.103733
+mbc_top,hold_slack_ns,0.003202
 mbc_top,max_delays_ns,0.9
 mbc_top,period_ns,0.943
-mbc_top,power_mw,7.15814
-mbc_top,setup_slack_ns,-0.177481
-mbc_top,synth_cells,30506
-mbc_top,timed_endpoints,45176
-mbc_top,wire_length_um,1.5332e+06
+mbc_top,power_mw,259.381
+mbc_top,setup_slack_ns,-0.04641
+mbc_top,synth_cells,31012
+mbc_top,timed_endpoints,46390
+mbc_top,wire_length_um,1.31921e+06

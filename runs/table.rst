@@ -569,3 +569,53 @@ are empty until the stages that measure them run.
      - 0
      - 267,417
      - ``top_sixth_pass.rst``
+   * - seventh pass (RTL 35f4891, taps aligned at global route), placement
+     - ``mbc_top``
+     - placement
+     - +2.1
+     - 0
+     -
+     -
+     -
+     - 266,509
+     - ``top_seventh_pass.rst``
+   * - same, tree
+     - ``mbc_top``
+     - clock tree
+     - -14.6
+     - -0.056
+     - +3.5
+     -
+     -
+     - 267,505
+     - ``top_seventh_pass.rst``
+   * - same, global route, taps and callers aligned
+     - ``mbc_top``
+     - global route
+     - -115.4
+     - -3.8
+     - -45.0
+     - 0
+     -
+     - 267,518
+     - ``top_seventh_pass.rst``
+   * - same, detailed route (extracted, hold-swap stage)
+     - ``mbc_top``
+     - detailed route
+     - -108.4
+     - -0.92
+     - -28.3
+     - 0
+     - 0
+     - 267,518
+     - ``top_seventh_pass.rst``
+   * - same, repair stage and its reroute rounds, sign-off
+     - ``mbc_top``
+     - sign-off
+     - -46.4
+     - -0.20
+     - +3.2
+     - 0
+     - 1
+     - 267,795
+     - ``top_seventh_pass.rst``

@@ -9,17 +9,18 @@ read-staging block's links. Weights, configuration and status go through a reque
 ![mbc_caller after routing](runs/mbc_caller_routed.png)
 
 The design is not signed off. The caller (above, after routing) is signed off in both revisions: its A0 sign-off
-run on this checkout gives SIGNOFF PASS on all 28 checks that apply, in both modes at SS and FF, on the database that this checkout's
-flow builds from a clean build folder, and its B0 ECO on that database gives SIGNOFF PASS on 29 checks with 0.16% of
-its instances changed (`runs/caller_b0_eco.rst`; figures in `runs/signoff.csv`). The top is not signed off. Two
-layouts of its sixth pass, from the RTL of commit 21c63e1, were routed without a violation
-(`runs/top_sixth_pass.rst`). The first, by the flow of commit 3bbdad9, went through every sign-off check: 25 pass,
-among them drc, lvs, gatesim, equiv, bench, coverage, mutants, power and ir, and slack, clocks and electrical stay
-open. The second (below), by the flow of commit 4cd20c4, has the buffered nets to the upper callers and the shorter
-clock trunk, and its timing checks leave setup at -87.6 ps at SS, hold at -14.6 ps at FF, port skew at 63.3 ps and
-1,026 pins over the transition limit. The misses are in `signoff/pending` and under Open items.
+run gives SIGNOFF PASS on all 28 checks that apply, in both modes at SS and FF, on the database that the flow builds
+from a clean build folder, and its B0 ECO on that database, run again on this checkout, gives SIGNOFF PASS on 29
+checks with 0.16% of its instances changed (`runs/caller_b0_eco.rst`; figures in `runs/signoff.csv`). The top is not
+signed off. Its seventh pass (below), from the RTL of commit 35f4891 through the flow of commit 2df372f and the
+repair stage of commits 87bad2a and 3a6607d, ends in SIGNOFF OPEN (`signoff run signoff/mbc_top.toml -j 10 --record`,
+`runs/top_seventh_pass.rst`): 26 checks pass, drc, lvs, gatesim, equiv, bench, coverage, mutants, power, ir and
+levels among them, and slack, clocks and electrical stay open on the pending list. Hold is met at every corner and port skew at every corner; setup misses by 46.4 ps at SS
+on 25 endpoints, four clock pins have 76.2 ps of clock slew at TT, and 956 pins exceed the 150 ps transition limit,
+880 of them at the far ends of the runs over the lower callers. The misses are in `signoff/pending` and under Open
+items. The top's B0 has not been run.
 
-![mbc_top after routing](runs/mbc_top_routed.png)
+![mbc_top after routing and its repair stage (seventh pass)](runs/mbc_top_routed.png)
 
 ![the top's clock tree in the band, stretched upright four times: trunk red, taps orange, callers' trunks blue](runs/mbc_top_clock_band.png)
 
@@ -27,26 +28,26 @@ clock trunk, and its timing checks leave setup at -87.6 ps at SS, hold at -14.6 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top, second layout -87.6 ps at SS in func (220 endpoints, -3.8 ns in all), first layout -131.8 ps (479), met at TT and FF and in shift | sign-off, `runs/signoff.csv` (caller); `runs/top_sixth_pass.rst` (top) |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top, second layout -14.6 ps at FF (117 endpoints) and -0.9 ps at SS (1), first layout -65.4 ps at FF, both before their repair stage | as above |
-| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top not run | caller B0 sign-off, `runs/caller_b0_eco.rst` |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top, second layout 638.5 ps at SS on 1,026 pins over 150 ps, first layout 503.1 ps on 2,451 | sign-off `electrical` |
-| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top, second layout 63.3 ps at SS (258 of 930 port registers over), 48.6 ps at TT, met at FF; clock slew 285.4 ps at TT on the 104 pins of `cfg_clk`, which has no tree in either layout (limit 60 ps) | sign-off `clocks` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -46.4 ps at SS in func (25 endpoints, -0.20 ns in all) after its repair stage, met at TT and FF and in shift | sign-off, `runs/signoff.csv` |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +3.2 ps at FF and +8.3 ps at SS after its repair stage | sign-off `slack` |
+| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top -1.8 ps at FF on its repaired A0 database, +4.0 ps on the B0 ECO's estimates, not routed (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst`; the top's B0 ECO log |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 928.1 ps at SS on 956 pins over 150 ps, the far ends of the runs over the lower callers | sign-off `electrical` |
+| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 27.7 ps at SS, 22.6 ps at TT, 19.9 ps at FF; clock slew 76.2 ps at TT on 4 of 10,232 clock pins (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
-| top size | 14,000 cells planned, 28,000 ceiling | 30,723 cells after synthesis of the sixth pass's RTL (31,012 for this checkout's RTL), within sign-off's `size` check (42,000) | top sign-off |
-| SLVT share | at most 35% of cells | caller 4.6%; top 1.2% after placement of the sixth pass | `checks/slvt_share.tcl`, the placement log |
-| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top not measured on the sixth pass | `checks/hold_buffers.tcl` |
+| top size | 14,000 cells planned, 28,000 ceiling | 31,012 cells after synthesis, within sign-off's `size` check (42,000) | top sign-off |
+| SLVT share | at most 35% of cells | caller 4.6%; top 2.1% on its repaired A0 database | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.22% on its repaired A0 database (5,592 buffers, 407.7 of 9,666.7 um2 of the top's own cells) | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
-| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins) | sign-off `ir`; for the top a run of `levels`, `gatesim`, `power` and `ir` alone |
+| static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins) | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top passes both | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | caller 100% of lines and branches; top 99.8% of lines (934 of 936) and 99.7% of branches (378 of 379), all that a legal sender reaches | `make coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20 with the west pulse stage (28 of 30 before it, with the counter phase of the credits run); caller 29 of 30 and 19 of 20 with its extra bench, 28 of 30 and 19 of 20 with the top's bench alone | sign-off `mutants` |
-| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 258.2 mW on the fifth pass, each caller counted at its own 31.38 mW | sign-off `power`, `top.levels` run of the fifth pass |
+| power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 259.4 mW, each caller counted at its own 31.37 mW | sign-off `power` |
 | B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top not measured on the sixth pass (fifth pass 2.63% in func) | `make check-b0-exposure B0_SPEF=1` |
-| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top not run | caller B0 sign-off goal `eco_changed_pct` |
+| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top not finished | caller B0 sign-off goal `eco_changed_pct` |
 
 ## RTL freeze
 
@@ -72,45 +73,51 @@ routes with the balanced clock trunk, the state merge sends its start to the por
 callers 0 and 4 pass a register stage of one beat (`u_pls_west`) on their way west. A state transfer then starts a
 cycle later and pulses reach callers 0 and 4 a cycle later (`doc/interface.rst`, Latency). Synthesis gives 31,012
 cells and 10,232 flip-flops against 30,723 and 10,092 before, and the workload still gives 8,692 pulses a ms. The
-routed top and its figures above still come from the frozen RTL.
+routed top and its figures above come from this RTL (seventh pass).
 
 The south edge's pin order, which is the read-staging block's, is recorded in `doc/integration.rst` and generated
 into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-The top is not signed off. The first layout of the sixth pass went through every check (`signoff run
-signoff/mbc_top.toml --out build/signoff/top.a6` on the database of commit 3bbdad9's flow) and ended in SIGNOFF FAIL
-with 25 checks passed, and the second through its timing and layout checks (`--only slack,clocks,electrical,...`, on
-the database of commit 4cd20c4's flow). Every miss has a row in `signoff/pending`:
+The top is not signed off. Its seventh pass went through every check (`signoff run signoff/mbc_top.toml -j 10
+--record` on the repaired database `build/flow/mbc_top/a0_eco/7_eco.odb`) and ended in SIGNOFF OPEN, 26 checks passed. Every miss has
+a row in `signoff/pending`:
 
-- Setup at SS, -87.6 ps on the second layout (220 endpoints), -131.8 ps on the first (479). The worst paths cross
-  the band in one cycle after logic: the state merge's start from its round robin to the far ports' select, and the
-  pulse router's fanout to ports 0 and 4. This checkout's RTL (commit 35f4891) registers both and has not been
-  placed yet.
-- Hold at FF, -14.6 ps on the second layout (117 endpoints, most of them the outer lower callers' inputs) and
-  -65.4 ps on the first. Neither database has been through the repair stage to the end. On the second layout the
-  stage brought setup to +0.3 ps and hold at FF to +4.0 ps on its estimates, with 600 cells added and 1,207 nets to
-  route again, and detailed routing then stopped with DRT-1231 on the scan enable pin of an untouched flip-flop,
-  whose known cure (routing that pin's net again too) the stage does not have yet.
-- Port skew 63.3 ps at SS on the second layout (74.7 ps on the first), the latest being `u_sti_in`'s spare registers
-  behind their clock gate. The balanced trunk holds the routed arrivals within 11.6 ps (standard deviation) of the
-  tree stage's estimate, against 29.3 ps before (`runs/top_clock_distribution.rst`), and the taps' differences of up
-  to 22 ps remain.
-- `cfg_clk` has no tree in either layout: with a list of nets, the builder built only those of `clk`, so the port
-  drives 97 registers, which fails `clocks` (tree, 285 ps of clock slew at TT) and `electrical` (`port_buffers`).
-  The tree stage now lists every clock's port net; neither layout was built with it.
-- Data-net transition: 1,026 pins over 150 ps on the second layout (2,451 on the first). The worst are the inputs
-  of the buffers in the channel between the rows, at the far end of the runs over the lower callers (638.5 ps),
-  where the run left M7.
-- `levels` failed on the first layout because the caller's own run predates a change to the caller's file list,
-  and `record` because the run was not recorded. The caller's sign-off, run again with `--record` on this checkout,
-  gives SIGNOFF PASS on 28 checks with the same timing, and 31.37 mW in the slightly moved workload window.
-- The flat timing check, the scan shift, the four-state check and the SLVT and hold-buffer shares were not run on
-  the sixth pass's databases.
-- The top's B0 has not been run, and release 1.0 is not declared.
+- Setup at SS, -46.4 ps on 25 endpoints. The repair stage took the routed database from -108.4 ps (115 endpoints)
+  to +0.05 ps on its estimates, and routing 3,019 nets again gave back 46 ps. The worst paths end at
+  `u_reg_fabric/response_rdata[0]` and `[1]`, `u_call_merge/east_held` and the clock-gate enable of
+  `u_port3/u_sto/u_spare_gate`, whose clock arrives about 220 ps ahead of its launching register's, since a gate
+  sits at the head of its leaf tree.
+- Clock slew: 76.2 ps at TT on 4 of 10,232 clock pins (limit 60 ps), at `u_dispatch/u_fanout/out_data[57]` and its
+  neighbours. Port skew, which missed on every earlier pass, is met at every corner (27.7 ps at SS against 47.15),
+  since the global-route stage now aligns the trunk's taps on global-route parasitics (spread 38.8 to 10.3 ps), and
+  `cfg_clk` has its tree.
+- Data-net transition: 956 pins over 150 ps at SS, the worst 928.1 ps. A count on the same parasitics with the
+  flow's constraints finds 954, 880 of them the far ends of the runs between the band and the channel between the
+  rows, and 74 on other nets, at most 193 ps. Runs near the side channels and the outer edges climb the lower row on M3 and
+  M5, and 175 um runs on M7 stay over 142.5 ps even with a BUFx24 driver; closing M3 and M5 beside the lower callers
+  in global routing halved the worst but left 208 runs over. The next layout needs wider M7 for these runs or
+  repeaters over the lower callers (`runs/top_seventh_pass.rst`).
+- The repair stage's detailed route settled at 665 violations with the untouched nets' wires in the way; its new
+  reroute rounds took that to 1 (a run's M6 wire against `u_caller3`'s obstruction at its east edge), and they were
+  run in a session of their own on the stage's database, which the stage now does itself.
+- The tree stage's estimate of the clock arrivals misses its goal: on this pass's global routes the registers came
+  out 81.4 ps earlier than estimated on average, with a standard deviation of 12.4 ps (goals 10 and 5 ps). Below the
+  taps the estimate holds; the trunk is estimated at the signal layers' resistance and routes on the upper layers.
+- The project's own checks on the repaired A0 top: scan shift passes (36 chains, 71,628 flip-flops with the callers'
+  netlist), SLVT 2.1%, hold buffers 4.22%; on the caller's A0 and B0 databases all pass (four-state, scan shift,
+  SLVT 4.6%, hold buffers 3.34% and 3.41%). The flat timing check was not run on this pass, since the top misses
+  setup on its own.
+- The top's B0 ECO (`make top-b0`, from the repaired A0 database with the caller's B0 views) found setup -46.4 ps
+  and hold -1.8 ps at FF, and brought them to +0.4 and +4.0 ps on its estimates; its first run then stopped in
+  legalization (DPL-0017), unable to place a band driver of a run over the lower callers that it had sized up, with
+  979 of the 2,180 runs still over 114 ps. B0 now leaves those drivers alone, and its second run had not finished
+  when these figures were written. The top's B0 is not signed off, and release 1.0 is not declared. The caller's B0
+  is signed off.
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
-  script changes, even for a setting or a branch that only the other level or a later stage reads.
+  script changes, even for a setting or a branch that only the other level or a later stage reads. Stamps renewed
+  by hand for such changes must have their outputs touched in order too, or make rebuilds the stages below.
 
 ## Surviving mutants and known weaknesses
 
@@ -225,7 +232,8 @@ all with it, against 46 s before.
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, and the project's own checks; several hours |
+| `make signoff` | both levels from a clean checkout to GDS, the top's A0 repair stage, both B0 ECOs, `signoff run --record` on the four configurations and the project's own checks on the A0 and B0 databases (`checks-a0`, `checks-b0`); several hours |
+| `make top-a0-eco`, `top-a0-image` | the top's repair stage on its routed database (A0, in `build/flow/mbc_top/a0_eco/`), and its layout picture |
 | `make bench`, `make coverage` | the testbench and its coverage on the RTL through `signoff`, both levels |
 | `make caller-place`, `caller-cts`, `caller-grt`, `caller-route`, `caller-hold-swap`, `caller-final` | the caller through each stage, in `build/flow/mbc_caller/` |
 | `make caller-abstract` | the caller's LEF and one Liberty view a corner, each written in its own session |
