@@ -230,6 +230,19 @@ and goals (die area 341,750 um2 against 341,760). The router violation that the 
 ``(803.38, 116.22)`` on M6 is not among the deck's markers; whether one of the drawn windows covers that point was
 not checked, and sign-off's router count reads 0. It stays listed here until a layout routes without it. The run is recorded in ``runs/signoff.csv``.
 
+Flat timing (``make check-flat-timing``, the top's and the caller's final netlists with their sign-off parasitics, one
+session a corner and mode) fails, as the top's own setup miss makes it:
+
+.. code-block:: text
+
+   flat_timing SS func setup_wns_ps -46.4 setup_tns_ps -4349.9 hold_wns_ps -10.1 hold_tns_ps -41.2
+   clock_arrival SS func band_ps 894.3 caller_ps 920.2 difference_ps -25.8 (5728 band and 61472 caller registers)
+   flat_timing FF func setup_wns_ps 0.0 setup_tns_ps 0.0 hold_wns_ps -4.4 hold_tns_ps -31.1
+   clock_arrival FF func band_ps 560.0 caller_ps 583.8 difference_ps -23.8 (5728 band and 61472 caller registers)
+
+The hold misses (at most -10.1 ps) are not seen by the run on the callers' timing views, which meets hold; the
+check does not print its paths, and they were not read. The FF shift session gave the same figures as FF func.
+
 A count of the pins over 150 ps at SS on the same parasitics with the flow's constraints found 954: 880 at the far
 ends of the kept runs and 74 on other nets, the worst of those 193 ps (``port_sti_data[67]``).
 
@@ -251,6 +264,15 @@ caller's B0 views, first with the kept runs' drivers sized toward 114 ps:
    eco: 3 resized registers restored
    [ERROR DPL-0017] cannot place instance crossing_band45635.
 
-Legalization found no room in the band for a sized driver. B0's settings no longer size the kept runs' drivers, and
-the second run started at 16:38; it had not finished when this record was written. The B0 transition limit of
-120 ps on the kept runs waits for the next layout.
+Legalization found no room in the band for a sized driver. B0's settings no longer size the kept runs' drivers. The
+second run repaired to the same figures on its estimates and stopped in legalization too:
+
+.. code-block:: text
+
+   eco: 3 resized registers restored
+   [ERROR DPL-0017] cannot place instance u_port6/u_pls/head_data\[122\]$_DFF_P_.
+
+The register lies in a port fence that the repair's sizing (B0's sequence is ``sizeup,swap``) had filled, the case
+that kept sizing out of the A0 repair on the sixth pass; why the legalizer tried to place a register whose master the
+stage had given back was not read. The top's B0 has no database on this pass, and its transition limit of 120 ps on
+the kept runs waits for the next layout.

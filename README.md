@@ -30,7 +30,7 @@ items. The top's B0 has not been run.
 | --- | --- | --- | --- |
 | core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -46.4 ps at SS in func (25 endpoints, -0.20 ns in all) after its repair stage, met at TT and FF and in shift | sign-off, `runs/signoff.csv` |
 | hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +3.2 ps at FF and +8.3 ps at SS after its repair stage | sign-off `slack` |
-| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top -1.8 ps at FF on its repaired A0 database, +4.0 ps on the B0 ECO's estimates, not routed (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst`; the top's B0 ECO log |
+| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top -1.8 ps at FF on its repaired A0 database, +4.0 ps on the B0 ECO's estimates; both B0 runs stopped in legalization (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst`; the top's B0 ECO log |
 | data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 928.1 ps at SS on 956 pins over 150 ps, the far ends of the runs over the lower callers | sign-off `electrical` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 27.7 ps at SS, 22.6 ps at TT, 19.9 ps at FF; clock slew 76.2 ps at TT on 4 of 10,232 clock pins (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
@@ -107,13 +107,17 @@ a row in `signoff/pending`:
   taps the estimate holds; the trunk is estimated at the signal layers' resistance and routes on the upper layers.
 - The project's own checks on the repaired A0 top: scan shift passes (36 chains, 71,628 flip-flops with the callers'
   netlist), SLVT 2.1%, hold buffers 4.22%; on the caller's A0 and B0 databases all pass (four-state, scan shift,
-  SLVT 4.6%, hold buffers 3.34% and 3.41%). The flat timing check was not run on this pass, since the top misses
-  setup on its own.
+  SLVT 4.6%, hold buffers 3.34% and 3.41%). The flat timing check (`make check-flat-timing`, both netlists with
+  their sign-off parasitics) fails: setup -46.4 ps at SS (-4.35 ns in all, against -0.20 ns on the callers' views),
+  hold -10.1 ps at SS and -4.4 ps at FF, which the run on the callers' views sees met; flat, the callers' registers
+  arrive 25.8 ps after the band's at SS and 23.8 ps at FF.
 - The top's B0 ECO (`make top-b0`, from the repaired A0 database with the caller's B0 views) found setup -46.4 ps
   and hold -1.8 ps at FF, and brought them to +0.4 and +4.0 ps on its estimates; its first run then stopped in
   legalization (DPL-0017), unable to place a band driver of a run over the lower callers that it had sized up, with
-  979 of the 2,180 runs still over 114 ps. B0 now leaves those drivers alone, and its second run had not finished
-  when these figures were written. The top's B0 is not signed off, and release 1.0 is not declared. The caller's B0
+  979 of the 2,180 runs still over 114 ps. B0 now leaves those drivers alone; its second run then stopped in
+  legalization too (DPL-0017 at `u_port6/u_pls/head_data[122]`, a register in a full port fence, one of 3 that the
+  repair had resized and the stage gave back their old master), the case that kept sizing out of the A0 repair on
+  the sixth pass. The top's B0 is not signed off, and release 1.0 is not declared. The caller's B0
   is signed off.
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
   script changes, even for a setting or a branch that only the other level or a later stage reads. Stamps renewed
