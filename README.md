@@ -15,10 +15,11 @@ checks with 0.16% of its instances changed (`runs/caller_b0_eco.rst`; figures in
 signed off. Its seventh pass (below), from the RTL of commit 35f4891 through the flow of commit 2df372f and the
 repair stage of commits 87bad2a and 3a6607d, ends in SIGNOFF OPEN (`signoff run signoff/mbc_top.toml -j 10 --record`,
 `runs/top_seventh_pass.rst`): 26 checks pass, drc, lvs, gatesim, equiv, bench, coverage, mutants, power, ir and
-levels among them, and slack, clocks and electrical stay open on the pending list. Hold is met at every corner and port skew at every corner; setup misses by 46.4 ps at SS
-on 25 endpoints, four clock pins have 76.2 ps of clock slew at TT, and 956 pins exceed the 150 ps transition limit,
-880 of them at the far ends of the runs over the lower callers. The misses are in `signoff/pending` and under Open
-items. The top's B0 has not been run.
+levels among them, and slack, clocks and electrical stay open on the pending list. Hold and port skew are met at
+every corner; setup misses by 46.4 ps at SS on 25 endpoints, four clock pins have 76.2 ps of clock slew at TT, and
+956 pins exceed the 150 ps transition limit, 880 of the 954 in a count on the same parasitics at the far ends of the
+runs over the lower callers. The misses are in `signoff/pending` and under Open items. The top's B0 ECO stopped in
+legalization on both of its runs, so the top has no B0 database.
 
 ![mbc_top after routing and its repair stage (seventh pass)](runs/mbc_top_routed.png)
 
