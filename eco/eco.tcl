@@ -80,6 +80,113 @@ proc report_slacks {label} {
 }
 report_slacks "before repair"
 
+# A leaf net of a clock tree (one that drives no cell that passes the clock on) with a sink over
+# eco_clock_reroute_slew (ps, at SS) on the source's parasitics, where its route took a detour, loses its wires and
+# is routed again like a touched net. Every other clock net keeps its routes, the trunk and the taps among them.
+proc clock_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set reroute_clock_nets {}
+if {[info exists eco_clock_reroute_slew]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![clock_leaf_net $net]} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    if {$worst > $eco_clock_reroute_slew} {
+      dict set reroute_clock_nets [$net getName] [format "%s %.1f ps" $worst_pin $worst]
+    }
+  }
+  puts "eco clock nets over $eco_clock_reroute_slew ps at SS, routed again: [dict size $reroute_clock_nets]"
+  dict for {name text} $reroute_clock_nets {
+    puts "  $name: $text"
+  }
+}
+
+# Signal nets that the source's detailed route left in a violation (its ${eco_source}_drc.rpt) are routed again.
+# Where the violation is against a block's obstruction, a keep-out of eco_block_keepout um on that layer lines the
+# block's edge beside it, within 1 um of the violation along the edge, for this stage's routing only.
+set reroute_violation_nets {}
+set keepouts {}
+if {[info exists eco_reroute_source_violations] && $eco_reroute_source_violations} {
+  set report $build/${eco_source}_drc.rpt
+  if {![file exists $report]} {
+    error "eco: no violation report $report of the source"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach {match srcs x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    incr count
+    set blocks {}
+    foreach {item kind name} [regexp -all -inline {(inst|net):(\S+)} $srcs] {
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "eco: the source's violation report names $name, which is no net of the database"
+        }
+        if {[$net getSigType] eq "SIGNAL"} {
+          dict set reroute_violation_nets [$net getName] 1
+        }
+      } else {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          lappend blocks $inst
+        }
+      }
+    }
+    foreach inst $blocks {
+      set box [$inst getBBox]
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set keep [expr {round($eco_block_keepout * $dbu)}]
+      set vx0 [expr {round($x0 * $dbu)}]
+      set vy0 [expr {round($y0 * $dbu)}]
+      set vx1 [expr {round($x1 * $dbu)}]
+      set vy1 [expr {round($y1 * $dbu)}]
+      set margin $dbu
+      # the edge nearest the violation
+      set edges [list [list [expr {abs($vx1 - [$box xMax])}] east] [list [expr {abs($vx0 - [$box xMin])}] west] \
+        [list [expr {abs($vy1 - [$box yMax])}] north] [list [expr {abs($vy0 - [$box yMin])}] south]]
+      set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+      switch $edge {
+        east {set rect [list [$box xMax] [expr {$vy0 - $margin}] [expr {[$box xMax] + $keep}] [expr {$vy1 + $margin}]]}
+        west {set rect [list [expr {[$box xMin] - $keep}] [expr {$vy0 - $margin}] [$box xMin] [expr {$vy1 + $margin}]]}
+        north {set rect [list [expr {$vx0 - $margin}] [$box yMax] [expr {$vx1 + $margin}] [expr {[$box yMax] + $keep}]]}
+        south {set rect [list [expr {$vx0 - $margin}] [expr {[$box yMin] - $keep}] [expr {$vx1 + $margin}] [$box yMin]]}
+      }
+      lappend keepouts [odb::dbObstruction_create $block $layer {*}$rect]
+      puts "eco keep-out on $layer_name beside the $edge edge of [$inst getName]: [lmap v $rect {format %.3f [expr {double($v) / $dbu}]}]"
+    }
+  }
+  puts "eco source violations: $count in $report, [dict size $reroute_violation_nets] signal nets routed again, [llength $keepouts] keep-outs"
+}
+
 # cells, places and pins before the repair
 set masters {}
 set places {}
@@ -277,16 +384,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+foreach name [concat [dict keys $reroute_clock_nets] [dict keys $reroute_violation_nets]] {
+  dict set touched $name [$block findNet $name]
+}
 set clock_nets {}
 dict for {name net} $touched {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $reroute_clock_nets $name]} {
     lappend clock_nets $name
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco nets: [dict size $touched] to route again, [llength $clock_nets] of them clock nets"
+puts "eco nets: [dict size $touched] to route again, [dict size $reroute_clock_nets] clock nets among them, [llength $clock_nets] other clock nets"
 set file [open $out/7_eco_nets.txt w]
 puts $file [join [lsort [dict keys $touched]] \n]
 close $file
@@ -366,6 +476,11 @@ step_time "detailed_route"
 # reroute rounds for what the detailed route left (eco/cleanup.tcl)
 if {$violations} {
   source $::env(MBC_ROOT)/eco/cleanup.tcl
+}
+
+# the keep-outs served this stage's routing only
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # fill as in the routing stage

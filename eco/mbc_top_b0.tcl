@@ -1,5 +1,5 @@
 # source and result, under build/flow/mbc_top
-set eco_source a0_eco/7_eco
+set eco_source a0_eco_2/7_eco
 set eco_folder eco
 set eco_constraints mbc_top_b0
 
@@ -12,7 +12,7 @@ set eco_slew_margin 5
 set eco_hold_margin 4
 set eco_hold_buffer_percent 3
 set eco_setup_sequence "sizeup,swap"
-set eco_max_displacement {20 10}
+set eco_max_displacement {40 20}
 
 # The top's guides miss pins on some nets (RSZ-0074), so its new nets are estimated on placement.
 set eco_new_nets placement
