@@ -62,8 +62,11 @@ A reset of one domain alone leaves the other domain working:
   ``cfg_req`` low, so a request that was answered during the reset is never performed.
 - ``cfg_rst_n`` alone: ``cfg_ack``, ``cfg_rdata`` and ``cfg_err`` are low from the fourth ``cfg_clk`` edge after
   ``cfg_rst_n`` falls. The core domain and its traffic carry on. An access in flight may have taken effect, and its
-  acknowledge is not given. After the reset, the next access starts once the core half has dropped its own
-  acknowledge, which it does when it sees the request low.
+  acknowledge is not given. After the reset, the next access starts once the core half has finished any access it
+  holds and has seen the request low.
+- Both together: each domain is cleared as above. Which reset ends first is free. An access whose request is taken
+  before the configuration half sees ``rst_n`` high ends with ``cfg_err`` and no effect, and every later access is
+  performed.
 
 Links
 -----
@@ -233,6 +236,9 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
        room only with that credit is chosen from the fourth cycle after the return.
    * - credits returned in one cycle by several callers, or a pulse and a well credit by one caller
      - each counter takes its own return in that cycle, and none is lost
+   * - a credit returning in the cycle in which a chunk is dispatched to the same caller
+     - the counter takes both in that cycle: the return adds one, and the dispatch takes the chunk's length of pulse
+       credits and one well credit
    * - a caller stopped (``RUN`` cleared) with chunks in it
      - it receives no new chunk from the next dispatch decision on, finishes every chunk it holds and then reports
        idle; chunks already decided for it are delivered and finished
@@ -418,27 +424,33 @@ caller, unless all eight are stopped and idle.
    * - 0x008 to 0x00B
      - ``WDATA0`` to ``WDATA3``
      - read, write, both guarded
-     - 0
+     - see below
      - parts 0 to 3 (bits 31:0 to 127:96) of a weight word
    * - 0x010
      - ``PULSES``
      - read
      - 0
-     - pulses finished, modulo 2^32
+     - pulses finished, blank or not, modulo 2^32
    * - 0x011
      - ``CALLS``
      - read
      - 0
-     - call records sent, modulo 2^32
+     - call records that have left the caller, modulo 2^32
    * - 0x012
      - ``CHUNKS``
      - read
      - 0
-     - chunks finished (states sent), modulo 2^32
+     - states that have left the caller, modulo 2^32
 
 A write to ``WDATAp`` stores part p in a holding register. A write to ``WDATA3`` then writes the word made of the four
 held parts at ``WADDR`` and increments ``WADDR``, wrapping from 1023 to 0. A read of ``WDATAp`` returns part p of the
-stored word at ``WADDR`` and leaves ``WADDR`` alone. A read of ``SHIFT`` is not guarded.
+stored word at ``WADDR`` and leaves ``WADDR`` alone. The holding registers of parts 0 to 2 are cleared by ``rst_n``,
+and the weight store keeps its contents through it, so a read after reset returns the word stored before. A read of
+``SHIFT`` is not guarded.
+
+The caller counts a record in ``CALLS`` in the cycle after it moves on the caller's ``call_`` link, and a state in
+``CHUNKS`` in the cycle after its last beat moves on the caller's ``sto_`` link, so either can count a record or a
+state that is still in the top.
 
 Weights and ``SHIFT`` are guarded because the lanes read one weight word in every cycle of a pulse and requantize every
 row with ``SHIFT``. A change in mid-pulse would mix old and new values in one well's state, which then carries into every
@@ -458,6 +470,10 @@ Configuration cases
      - refused with ``cfg_err``; no caller is changed
    * - a broadcast read
      - refused with ``cfg_err``
+   * - the eight responses of a broadcast write
+     - the access ends once every caller has acknowledged, in whatever order they do. ``cfg_err`` is set if any
+       caller refused it. Every writable caller register is guarded, so the eight callers either all perform the
+       write or all refuse it
    * - a ``RUN`` write while chunks flow
      - a dispatch decision uses ``RUN`` as it stood before the edge that writes it. A chunk whose header beat is
        accepted after the write's ``cfg_ack`` never goes to a caller whose bit the write cleared, and may go to a
@@ -580,3 +596,5 @@ Scan
      - chain k of caller i on bit 4i + k; bits 32 to 34 the top's ``clk`` chains, bit 35 its ``cfg_clk`` chain
 
 Every flip-flop but the synchronizer stages is on a chain. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high.
+``scan_en`` also opens every clock gate, so it must be low in ``func``. After a shift the flip-flops hold the shifted
+data, so both resets must be applied before traffic.
