@@ -47,8 +47,10 @@ Timing at the boundary
 ----------------------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip's clock must reach the staging
-block's registers at that arrival. The ``clk`` tree inside the block is balanced across its port, band and caller
-registers.
+block's registers at that arrival at every corner. The ``clk`` tree inside the block is balanced across its port,
+band and caller registers. On the seventh pass's repaired top, the top's registers arrive 894.3 ps after the ``clk``
+port at SS and 560.0 ps at FF on average (``make check-flat-timing``, ``runs/top_seventh_pass.rst``). The arrival at
+TT has not been measured, and the figures will move with the top's next layout.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +84,9 @@ Caller abstract
 
 The top sees each caller only through its abstract, written from the caller's routed database by
 ``flow/scripts/abstract.tcl`` (``make caller-abstract``) for the top's flow, and again by the hand-off targets below.
+The figures below are those of the views written from the signed-off A0 caller. The B0 views
+(``make caller-b0-abstract``) have the same LEF, and their mean register arrivals lie within 0.02 ps of A0's
+(``runs/caller_b0_eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +113,15 @@ clock-to-output, which hides hold at the top. A driving cell on the clock port i
 written one corner a session from constraints without ``set_driving_cell``. The SRAM macros inside a caller have
 only a typical Liberty view and an empty layout in the kit, so the caller's GDS holds no SRAM geometry and its timing
 through the SRAMs rests on the typical view with a 10% derate. Every figure that goes through an SRAM is therefore
-an estimate.
+an estimate, and so is the top's timing of every path into or out of a caller, which the top reads through these
+views.
 
 Revisions
 ---------
 
-A0 and B0 are the same design. B0 is a timing ECO on each level's routed A0 database (``eco/7_eco.odb``), made
-because aging guidance after netlist freeze tightened two margins. Everything at the boundary stays as A0 has it.
+A0 and B0 are the same design. B0 is a timing ECO on each level's routed A0 database, made because aging guidance
+after netlist freeze tightened two margins. Everything at the boundary stays as A0 has it, and B0 changes no file
+of the A0 flow or its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +137,26 @@ because aging guidance after netlist freeze tightened two margins. Everything at
      - 120 ps
    * - constraints
      - ``flow/constraints/LEVEL.MODE.sdc``
-     - ``flow/constraints/LEVEL_b0.MODE.sdc``, the A0 file with the two figures above replaced
-   * - database
-     - ``6_final.odb``
-     - ``eco/7_eco.odb``, at most 4% of the A0 instances added or resized, existing cells moved only to legalize
+     - ``flow/constraints/LEVEL_b0.MODE.sdc``, which source the A0 file of the mode and replace the two figures
+       above; ``LEVEL_b0.flow.sdc`` drives the ECO's own repair
+   * - flow
+     - ``flow/`` from synthesis to ``6_final.odb``. The top then runs its repair stage on that database
+       (``make top-a0-eco``, ``eco/eco.tcl`` with ``eco/mbc_top_a0.tcl`` and the A0 constraints) into
+       ``a0_eco/7_eco.odb``.
+     - ``eco/eco.tcl`` with ``eco/mbc_caller_b0.tcl`` or ``eco/mbc_top_b0.tcl``, its reroute rounds
+       (``eco/cleanup.tcl``), extraction (``eco/extract.tcl``), reports (``eco/report.tcl``) and the caller's views
+       for the top (``eco/abstract.tcl``), all run from ``eco/eco.mk`` (``make caller-b0``, ``caller-b0-abstract``,
+       ``top-b0``). The top of B0 links the caller's B0 views (``eco/libraries.tcl``).
+   * - database signed off
+     - caller ``6_final.odb``, top ``a0_eco/7_eco.odb``
+     - ``eco/7_eco.odb`` of each level, made from the A0 database above, with at most 4% of the A0 instances added
+       or resized and existing cells moved only to legalize
+   * - sign-off configuration
+     - ``signoff/LEVEL.toml``, with the A0 limits
+     - ``signoff/LEVEL_b0.toml``, with the ``_base`` limits, the B0 targets, a ``[frozen]`` table and the 4% goal
    * - logic, pins and pin order, outline, floorplan, macros, power grid and clock tree
      - as built
-     - unchanged, held by the ``[frozen]`` table of ``signoff/*_b0.toml``
+     - unchanged, held by the ``[frozen]`` table
    * - LEF
      - as written
      - the same outline and pins
@@ -144,13 +164,36 @@ because aging guidance after netlist freeze tightened two margins. Everything at
      - A0's
      - rewritten, since buffers are added and cells resized
 
-The setup uncertainty (28 ps), the port budgets and every other constraint are those of A0 in both revisions.
+The setup uncertainty (28 ps), the port budgets and every other constraint are those of A0 in both revisions. Note
+that ``eco/eco.tcl`` serves the top's A0 repair stage as well as both B0 ECOs, so a change made to it for B0 also
+reruns the top's A0 repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and revision
+     - state
+     - record
+   * - ``mbc_caller`` A0
+     - SIGNOFF PASS, 28 checks
+     - ``runs/signoff.csv``
+   * - ``mbc_caller`` B0
+     - SIGNOFF PASS, 29 checks, 82 cells added and 1 resized (0.16% of the instances)
+     - ``runs/caller_b0_eco.rst``
+   * - ``mbc_top`` A0
+     - not signed off. The seventh pass ends in SIGNOFF OPEN with slack, clocks and electrical open.
+     - ``runs/top_seventh_pass.rst``
+   * - ``mbc_top`` B0
+     - no database. Both runs of ``make top-b0`` stopped in legalization (DPL-0017).
+     - ``runs/top_seventh_pass.rst``
 
 Hand-off views
 --------------
 
-``make handoff-A0`` and ``make handoff-B0`` write every view of both levels from the routed databases, under
-``build/handoff/REVISION/LEVEL/``. ``make handoff-A0-mbc_caller`` and the like write one level. The targets follow
+``make handoff-A0`` and ``make handoff-B0`` write every view of both levels under ``build/handoff/REVISION/LEVEL/``,
+A0 from each level's ``6_final.odb`` and B0 from each level's ``eco/7_eco.odb``. Note that the top's A0 sign-off
+reads the database after its repair stage (``a0_eco/7_eco.odb``), so the top's A0 views are not yet written from the
+database that is signed off. ``make handoff-A0-mbc_caller`` and the like write one level. The targets follow
 the content of their inputs like the rest of the flow, so a view is rewritten only when its database, constraints
 or script changes. The top's views of a revision are written against the caller's views of the same revision.
 ``HANDOFF_SOURCE`` names the folder of the routed databases (default ``build/flow``), which is then only read. No
@@ -202,152 +245,55 @@ view is committed.
 A0 results
 ----------
 
-``make handoff-A0`` was run on the routed databases that the last sign-off run of each level judged (the top's is
-that of ``runs/top_fifth_pass.rst``), with two sessions at a time and one thread each. It took 9 min 25 s, of which the
-top's IR session took 4 min 44 s and the caller's 1 min 44 s. Every other session took 19 to 47 s. A second run
-after a change to the timing script reran only the twelve timing sessions (2 min 29 s), and a third reran nothing.
-The hand-off GDS equals the flow's in size at both levels. No B0 view has been written, since the B0 ECO has not
-produced its databases yet.
+``make handoff-A0`` was run once, with two sessions at a time and one thread each, on the caller's routed database
+and on the top of ``runs/top_fifth_pass.rst``. It took 9 min 25 s. A second run after a change to the timing script
+reran only the twelve timing sessions, and a third reran nothing. The caller's hand-off GDS equals the flow's in size.
+The top's views of that run came from a database that the seventh pass has replaced, and its figures are not given
+here. No view has been written for the seventh pass's top, and no B0 hand-off view has been written.
 
-Timing from ``timing.txt``, in ps. Setup and hold are the worst slacks, and the counts are failing endpoints. The
-worst slacks agree with the sign-off runs of both levels within 2.1 ps, except the caller's setup slack in ``shift``,
-which reads up to 9.5 ps lower on a margin of 6.6 ns.
+The caller's timing from ``timing.txt``, in ps. Setup and hold are the worst slacks, and no endpoint fails. The worst
+slacks agree with the caller's sign-off run within 2.1 ps, except setup in ``shift``, which reads up to 9.5 ps lower
+on a margin of 6.6 ns. Paths through the SRAMs rest on their typical-only view, so the figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - mode
+   * - mode
      - corner
      - setup
-     - setup TNS
-     - failing
      - hold
-     - hold TNS
-     - failing
-   * - ``mbc_caller``
-     - ``func``
+   * - ``func``
      - SS
      - 5.4
-     - 0
-     - 0
      - 12.3
-     - 0
-     - 0
-   * - ``mbc_caller``
-     - ``func``
+   * - ``func``
      - TT
      - 179.5
-     - 0
-     - 0
      - 7.1
-     - 0
-     - 0
-   * - ``mbc_caller``
-     - ``func``
+   * - ``func``
      - FF
      - 233.0
-     - 0
-     - 0
      - 1.4
-     - 0
-     - 0
-   * - ``mbc_caller``
-     - ``shift``
+   * - ``shift``
      - SS, TT, FF
      - 6,644.5 or more
-     - 0
-     - 0
      - 12.3, 7.1, 1.4
-     - 0
-     - 0
-   * - ``mbc_top``
-     - ``func``
-     - SS
-     - -177.5
-     - -29,891.6
-     - 620
-     - -94.3
-     - -18,805.6
-     - 769
-   * - ``mbc_top``
-     - ``func``
-     - TT
-     - 35.0
-     - 0
-     - 0
-     - -96.6
-     - -31,201.8
-     - 1,248
-   * - ``mbc_top``
-     - ``func``
-     - FF
-     - 93.9
-     - 0
-     - 0
-     - -103.7
-     - -46,152.1
-     - 1,872
-   * - ``mbc_top``
-     - ``shift``
-     - SS
-     - 161.1
-     - 0
-     - 0
-     - -94.3
-     - -18,828.9
-     - 770
-   * - ``mbc_top``
-     - ``shift``
-     - TT
-     - 231.8
-     - 0
-     - 0
-     - -96.6
-     - -31,911.3
-     - 1,291
-   * - ``mbc_top``
-     - ``shift``
-     - FF
-     - 272.4
-     - 0
-     - 0
-     - -103.7
-     - -46,649.8
-     - 1,876
 
-The top's misses are those of its sign-off run and are listed in ``signoff/pending``. In ``shift`` the timing
-sessions move the ``scan_en`` case analysis from the port to the flip-flops' scan enables, because OpenSTA passes no
-clock edge through a clock gate whose SE is held at 1 and would leave every gated register untimed (the first run,
-with the case analysis on the port, read hold -5.5 ps on 3 endpoints at SS for the top). The handed-off
-``shift`` SDC keeps the case analysis on the port, as sign-off reads it.
+In ``shift`` the timing sessions move the ``scan_en`` case analysis from the port to the flip-flops' scan enables,
+because OpenSTA passes no clock edge through a clock gate whose SE is held at 1 and would leave every gated register
+untimed. The handed-off ``shift`` SDC keeps the case analysis on the port, as sign-off reads it.
 
-IR from ``ir.txt``, at TT and 0.7 V. These figures are estimates: the SRAM power is the specification's, and the
-cell power is vectorless, about three times the 31.4 mW that sign-off's ``power`` check finds for a caller in the
-testbench's workload.
+The caller's IR from ``ir.txt``, at TT and 0.7 V, is an estimate: the SRAM power is the specification's, and the cell
+power is vectorless, about three times the 31.4 mW that sign-off's ``power`` check finds for a caller in the
+testbench's workload. The drop is 15.3 mV (2.19%) on ``VDD`` and 14.6 mV (2.09%) on ``VSS`` at 102.3 mW, of which
+13.0 mW in SRAMs, over the caller's 1% share. Sign-off's ``ir`` check, at the workload's power, reads 0.50% on each
+rail (``runs/signoff.csv``) and judges the limit. Since the drop is nearly proportional to the current, the
+vectorless drop scaled to 31.4 mW would be about 0.7%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - power
-     - worst drop on ``VDD``
-     - worst drop on ``VSS``
-     - share of the 3% limit
-   * - ``mbc_caller``
-     - 102.3 mW, of which 13.0 mW in SRAMs
-     - 15.3 mV (2.19%)
-     - 14.6 mV (2.09%)
-     - 1%
-   * - ``mbc_top``
-     - 858.8 mW, each caller at 102.3 mW
-     - 13.0 mV (1.86%)
-     - 12.1 mV (1.73%)
-     - 2%
-
-The caller's vectorless drop is over its 1% share. Sign-off's ``ir`` check, at the workload's power, reads 0.50% on
-each rail of the caller and 0.57% on ``VDD`` of the top, and judges the limit. Since the drop is nearly
-proportional to the current, the caller's drop at its workload power of 31.4 mW would be about 0.7%.
+The top's latest figures are those of its seventh pass (``runs/top_seventh_pass.rst``): setup -46.4 ps at SS in
+``func`` on 25 endpoints, hold +3.2 ps at FF and +8.3 ps at SS, 956 pins over the 150 ps transition limit, and a
+static drop of 0.57% on ``VDD`` and 0.53% on ``VSS``. Paths into and out of the callers are timed on the callers'
+views, and the power counts the SRAMs at the specification's figures, so those figures are estimates.
 
 Test
 ----
