@@ -3,9 +3,15 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the level boundary and the corners, the clock and power plans, and the design's own
-hazards. The R findings were fixed in the plan before design work, and the C findings come from the same kind of
-review of later changes. The last column names the test or run that covers each finding and says how it ended. Where
-no such run exists yet, or where it fails, the column says so.
+hazards. The R findings were fixed in the plan before design work, and C1 to C15 come from the same kind of review of
+later changes. C16 to C29 are the failing cases that the closure runs found, taken from their run records. They
+changed the design or stay open, and they were not put through such a review. Faults of the flow that a run found
+and the flow then fixed (tie cells, GDS path ends, router patches, tool errors) stay in the run records.
+
+The last column names the test or run that covers each finding and says how it ended. Where no such run exists yet,
+or where it fails, the column says so. The top's figures are those of its seventh pass (``runs/top_seventh_pass.rst``)
+unless another record is named. The top reads each caller through the caller's timing views, and the SRAMs have only
+a typical Liberty view, so timing figures on paths into or out of a caller, or through an SRAM, are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +30,8 @@ no such run exists yet, or where it fails, the column says so.
      - The locked limits are split into a ``_base`` file for both revisions and an A0 file. The B0 configurations
        include only ``_base`` and add the B0 targets.
      - early runs of both B0 configurations on the A0 constraints, which fail ``sdc`` as they must
-       (``runs/b0_configuration.rst``). The B0 sign-off runs are missing, since the B0 ECO has not been written.
+       (``runs/b0_configuration.rst``), and the caller's B0 sign-off, which passes 29 checks
+       (``runs/caller_b0_eco.rst``). The top's B0 sign-off has not run, since the top has no B0 database.
    * - R2
      - ``rst_n`` is released while the host still holds ``cfg_req`` for an access already answered with ``cfg_err``
        during reset. The core half performs it and sends a stray acknowledge, which ends the host's next access with
@@ -40,34 +47,36 @@ no such run exists yet, or where it fails, the column says so.
      - Every ``cfg_`` input and output is a ``cfg_clk`` flip-flop cleared by ``cfg_rst_n``. Only those flip-flops cross
        to ``clk``.
      - sign-off ``crossings`` and ``constrained`` at the top, which pass, and the ``cfg_rst_n`` sweep in phase
-       ``reload`` of bench run ``test=workload``, which passes. Sign-off ``slack`` at the top is open on other
-       paths. In ``shift``, where those paths are not timed, its worst setup path is the ``rst_n`` bound at
-       +161 ps at SS, so every 0.9 ns bound holds there.
+       ``reload`` of bench run ``test=workload``, which passes. Sign-off ``slack`` at the top is open, with its
+       misses on other paths (-46.4 ps at SS in ``func``, met in ``shift``).
    * - R4
      - A0 closed at its own margins leaves B0 over its 4% budget: about 4,000 hold buffers on macro inputs per caller,
        half of the repaired endpoints under 5 ps, and about 2,000 nets over a lower caller at 110 to 140 ps.
      - high
      - Macro clock pins lead their driving registers by planned skew. Drivers of crossing nets are sized for 120 ps at
        the far end. A0 hold repair keeps a margin. The first full pass reports the B0 exposure and counts a trial ECO.
-     - ``make check-hold-buffers`` (caller 3.3%, top 2.94%) and ``make check-b0-exposure B0_SPEF=1`` (caller
-       about 8 changes, top about 2.63% in ``func``), both run on the routed A0 databases. The B0 ``frozen``
-       figures against 4% are missing, since the B0 ECO has not been written.
+     - ``make check-hold-buffers``: caller 3.3% in A0 and 3.41% in B0 (``runs/caller_b0_eco.rst``), top 4.22% on
+       the seventh pass's repaired database (given in ``README.md``, not in the pass's record). ``make
+       check-b0-exposure B0_SPEF=1``: caller 22 changes (0.04%, ``runs/b0_configuration.rst``), top 2.63% in
+       ``func`` on the fifth pass (``runs/top_fifth_pass.rst``), not run since. The caller's B0 ``frozen`` and goal
+       figures pass at 0.16% (82 added, 1 resized). The top has none, since its B0 ECO stopped (C28).
    * - R5
      - The top balanced its band registers against the callers' clock pins, but caller flip-flops clock later by their
        own insertion delay. At FF, hold from a band register into a caller misses by about 45 ps on about 2,500 inputs.
      - high
      - The top's tree clocks the band registers at the callers' mean register arrival at each corner, taken from the
        callers' timing views.
-     - ``make check-flat-timing`` at SS and FF, which fails: hold -116.9 ps at SS and -106.5 ps at FF, with the
-       band registers 14.9 ps after the callers' registers at SS and 0.1 ps before them at FF
-       (``runs/top_fifth_pass.rst``). ``make check-hold-buffers`` at the top passes at 2.94%.
+     - ``make check-flat-timing`` at SS and FF, which fails: hold -10.1 ps at SS and -4.4 ps at FF, with the callers'
+       registers 25.8 ps after the band's at SS and 23.8 ps at FF. Sign-off on the callers' views meets hold (+3.2 ps
+       at FF, an estimate). ``make check-hold-buffers`` at the top gives 4.22% (see R4).
    * - R6
      - The stages gave a turn of 14 cycles at 16 lanes, over the 12 allowed.
      - medium
      - The output group reads the next-state register in column order, so it needs only bytes finished in earlier
        groups and starts in the next cycle. The turn is one cycle.
-     - the sequencer's assertions and the schedule check of bench run ``test=workload``, which measures 976.00
-       cycles a pulse on every caller and 8,692 pulses a millisecond
+     - the sequencer's assertions ``turn_one_cycle`` and ``pulse_period`` in every bench run, and the schedule check
+       of bench run ``test=workload``, which measures 976.00 cycles a pulse on every caller and
+       ``FIGURE pulses_per_ms`` 8,692 (``runs/signoff.csv``)
    * - R7
      - With no gap between groups, the next group's first product overwrites the accumulators one cycle after the last
        accumulate, and an activation unit taking one row a cycle loses most of a group.
@@ -86,17 +95,18 @@ no such run exists yet, or where it fails, the column says so.
        understates both IR checks.
      - medium
      - The caller is tested where it stands by the top's workload.
-     - sign-off ``power`` at both levels on the workload window, which passes. The top's recorded run left the
-       callers out (7.2 mW), and a run of ``levels``, ``gatesim``, ``power`` and ``ir`` alone then counted each
-       caller at its own 31.38 mW (258.2 mW in all).
+     - sign-off ``power`` at both levels on the workload window from 57,548 to 63,029 ns (``runs/signoff.csv``),
+       which passes with every pin annotated: 31.37 mW for the caller and 259.4 mW for the top, each caller counted
+       at its own figure. Both rest on the specification's SRAM figures and are estimates.
    * - R10
      - Sign-off adds the specified macro power to the macro views' own 1.345 pJ a clock edge, so a caller would count
        about 42 mW of macro power instead of 13 mW.
      - medium
      - The flow writes run-time copies of the three views without power tables, and the sign-off configuration names
        them.
-     - ``power/instances.tsv`` of the caller's sign-off run, in which every SRAM has zero internal power and only
-       the switching of its pins
+     - ``power/instances.tsv`` of the caller's A0 sign-off run, in which every SRAM has zero internal power and only
+       the switching of its pins (at most 0.017 mW). The 2.0, 1.5 and 1.0 mW are not listed there. The run's macro
+       power of 13.05 mW is the specification's 13.0 mW and that switching.
    * - R11
      - ``cells`` is locked at twice the estimates, and the size check allows 1.5 times that, so an 81,000-cell caller
        would pass.
@@ -111,8 +121,8 @@ no such run exists yet, or where it fails, the column says so.
      - No change. Port budgets count from the mean clock arrival at the top's registers (``at_mean_arrival``), the
        chip's convention for a balanced clock, so insertion delay is not part of the budget. The port registers stay
        on the balanced tree, since sign-off holds registers on port paths to within 30 ps of the mean.
-     - sign-off ``slack`` and ``clocks`` at the top, which are open: port skew 112.7 ps at SS against 47 ps, on
-       276 of 930 port registers (``runs/top_fifth_pass.rst``)
+     - sign-off ``clocks`` at the top, whose port skew passes at 27.7 ps at SS, 22.6 ps at TT and 19.9 ps at FF
+       against 47 ps. The check is open on clock slew (C27).
    * - C2
      - A register read of a weight word, or a ``SHIFT`` write, reaches a running caller while its lanes read weights
        every cycle. One side gets the wrong word, or a pulse is requantized with two shifts.
@@ -168,8 +178,8 @@ no such run exists yet, or where it fails, the column says so.
        to the wanted time. The registers are aligned to the callers' mean register arrival, which the caller's
        abstract stage writes for each corner (293.9 ps at SS). The clock tree stage failed when either spread was over
        6 ps, and now fails over 12 ps, since the global-route stage aligns the pins again. The third pass's tree put the pins within 5.2 ps at 366.2 ps, and the registers 1.7 ps early against
-       the callers' registers, at SS with placement parasitics (``runs/top_third_pass.rst``). On the routed top,
-       flat timing puts the registers 14.9 ps after the callers' registers at SS and 0.1 ps before them at FF.
+       the callers' registers, at SS with placement parasitics (``runs/top_third_pass.rst``). On the seventh pass's
+       repaired top, flat timing puts the callers' registers 25.8 ps after the band's at SS and 23.8 ps at FF.
      - the top's clock tree log, one line for each caller after the last step; ``make check-flat-timing`` at SS and
        FF, which fails on hold (see R5)
    * - C8
@@ -180,7 +190,8 @@ no such run exists yet, or where it fails, the column says so.
        outputs into the band need that much more hold delay.
      - high
      - Open. The alignment should be checked at FF as well as SS in the tree and global-route stages.
-     - sign-off hold at FF on caller-to-band paths and ``make check-flat-timing`` at FF
+     - sign-off hold at FF, met at +3.2 ps after the repair stage (an estimate), and ``make check-flat-timing`` at
+       FF, which fails at -4.4 ps. The alignment at FF is not in the flow yet.
    * - C9
      - The registers at the south pins stand at the callers' pins plus the callers' mean register arrival, about
        900 ps at SS, and the port budgets count from the mean register arrival. The read-staging block then has to
@@ -188,7 +199,9 @@ no such run exists yet, or where it fails, the column says so.
      - high
      - Open. The integration notes are to state the clock latency of the south-edge registers at SS, TT and FF as a
        requirement on the staging block.
-     - an integration-note review; sign-off's port-register skew check covers the spread, not the latency
+     - partly fixed. The integration notes give the top's mean register arrival at SS and FF from
+       ``make check-flat-timing`` (894.3 and 560.0 ps). TT is not measured. Sign-off's port-register skew check
+       covers the spread, not the latency.
    * - C10
      - The two centre sections of the trunk share only its root, so registers a micrometre apart across the clock
        port have the whole trunk as non-common path: about 33 ps of derate at SS and 25 ps at FF, where sections 0 and
@@ -196,38 +209,157 @@ no such run exists yet, or where it fails, the column says so.
      - medium
      - Open. Hold across the centre is repaired by the tree stage and the ECO stage; a shared branch for the centre
        sections or a region for each band unit would remove it.
-     - sign-off hold at FF, grouped by section
+     - sign-off hold at FF, met on the repaired top (+3.2 ps). It has not been grouped by section.
    * - C11
      - The routed arrivals stay within 11.6 ps (standard deviation) of the tree stage's estimate, which predicts a
        range of about 33 ps among the eight callers' pins after detailed route, where no stage measures them.
      - medium
      - Open. The spread of the callers' pins is measured on global routes only.
-     - the flat timing check on the final database reports the band-to-caller offset at SS and FF
+     - ``make check-flat-timing`` on the final database, which reports the offset of the callers' registers
+       against the band's (25.8 ps at SS, 23.8 ps at FF), not the pins' range
    * - C12
      - The upper callers' clock trunks run about 180 um on M7 over the lower callers, past the 120 um spacing, and are
        estimated at the wire values fitted to the tree on M2 to M4. On global routes the callers' pins arrived
        about 125 ps earlier than estimated, and the global-route stage put 44 to 58 pads on their trunks.
      - medium
      - Open. The M7 runs want an estimate of their own.
-     - the global-route stage's clock alignment lines (``runs/top_sixth_pass.rst``)
+     - the global-route stage's clock alignment lines: 85.0 ps before and -5.9 ps after 44 pads on the seventh pass.
+       No estimate of its own has been written.
    * - C13
      - The 2,180 M7 runs to the upper callers are kept from repair and sized for 120 ps on estimates, so a run that
        lands between 120 and 150 ps passes A0 and falls to B0, where the top may change at most 4% of its instances.
      - medium
      - Open. On global routes 1,938 runs meet 120 ps and 242 do not (``runs/top_caller_nets.rst``), and after
        detailed routing the far ends of some reach 638.5 ps at SS (``runs/top_sixth_pass.rst``).
-     - sign-off ``electrical`` on A0 and ``make check-b0-exposure`` on the routed top
+     - sign-off ``electrical`` on A0, which is open (C26), and ``make check-b0-exposure``, not run on the top since
+       the fifth pass
    * - C14
      - M7 is given to the global router at its full capacity, while the top's supply straps also use M7 over the
        callers, so the router may promise tracks that detailed routing then lacks.
      - medium
      - None needed. The router reads the straps as obstructions, so only its reserve for detailed routing is gone,
        and the second layout of the sixth pass routed with no violation.
-     - detailed route violations of the top (``runs/top_sixth_pass.rst``)
+     - detailed route violations of the top: none on the sixth pass's second layout (``runs/top_sixth_pass.rst``) and
+       on the seventh pass's routed database. After the repair stage's reroute rounds one short is left, a run's
+       M6 wire against ``u_caller3``'s obstruction. It is not among sign-off's DRC markers, whose sampled windows
+       were not checked for that point, and sign-off's router count reads 0.
    * - C15
      - Hold repaired to A0's 5 ps uncertainty leaves every path within 5 ps of it for B0, which has 10 ps and a 4%
        limit on changed instances.
      - high
      - Partly. The ECO stage repairs hold at FF to 4 ps above the level's uncertainty; repairing A0 against 10 ps
        would leave B0 only the transition limit.
-     - ``make check-b0-exposure B0_SPEF=1`` on each routed A0 database
+     - the caller's B0 ECO: A0 missed hold at 10 ps by 3.6 ps on four scan inputs, and 76 hold buffers and 6 slew
+       buffers closed it (``runs/caller_b0_eco.rst``). ``make check-b0-exposure B0_SPEF=1`` has not run on the
+       repaired top.
+   * - C16
+     - Every caller pin stood 30 nm off the top's M5 tracks, since the callers were placed at x = 5.022 um and the
+       tracks lie on a 0.048 um pitch from 0.012 um. Detailed routing stopped in pin access on every caller
+       (DRT-0073, ``runs/top_second_pass.rst``).
+     - high
+     - The callers stand on multiples of 0.432 um, the least common multiple of the M5 pitch and the site width.
+     - pin access, which completes for every pin, and sign-off ``routing`` at the top, which passes
+   * - C17
+     - The merges and the register fabric drew the returned words of all eight ports to the middle of the band, and
+       global route overflowed there (353,511 with no overflow pass, ``runs/top_second_pass.rst``).
+     - high
+     - Each port masks its word and ORs it into a chain toward the merge, and one fabric request register serves
+       every port (``runs/top_third_pass.rst``).
+     - global route of the top, with no overflow on the layouts of the fourth to seventh passes
+   * - C18
+     - The merges' output stages were clock gated, and the gates are clocked 155 ps before their registers, so the
+       ``call_ready`` and ``sto_ready`` inputs had to settle that much earlier than their 420 ps budget allows
+       (``runs/top_second_pass.rst``).
+     - medium
+     - The output stages have no clock gates.
+     - sign-off ``slack`` at SS, which is open. Four of its 25 missing endpoints are loaded from ``sto_ready`` into the
+       state merge's output stage, by at most 6.3 ps.
+   * - C19
+     - The global router gives no M7 capacity over a block that is obstructed on M6, so the nets to the upper
+       callers could not cross the lower row on M7 and overflowed on M3 and M5 (``runs/top_third_pass.rst``).
+     - high
+     - The top's global route takes M8 into its range at no capacity, and detailed routing stays on M2 to M7.
+     - global route of the top, with no overflow on the layouts of the fourth to seventh passes
+   * - C20
+     - The state merge loaded its output stage from the ports' valid along the band, a data path of 1,111 ps
+       (``runs/top_fourth_pass.rst``), and the east state chain ran through six ports into the merge (-177.5 ps,
+       ``runs/top_fifth_pass.rst``).
+     - high
+     - The merge holds each beat a cycle before its output stage, and the east chain has a register between ports
+       6 and 1. A state now reaches ``sto_`` one or two cycles later (``doc/interface.rst``, Latency).
+     - sign-off ``slack`` at the top, in which neither path is among the misses. The top's developer bench
+       (``tests/top``) checks the latencies; no result of it is recorded.
+   * - C21
+     - The reset synchronizer's output reached the band registers through about 980 ps of buffers, and synthesis
+       merged the callers' eight reset registers into one (``runs/top_fifth_pass.rst``).
+     - high
+     - Each band unit and each caller has a reset register of its own, in an instance of its own. Every unit leaves
+       reset in the same cycle, four cycles after ``rst_n``.
+     - sign-off ``slack`` at the top, in which no reset path is among the misses, ``make check-four-state``, which
+       passes, and bench run ``test=reset_handshake``
+   * - C22
+     - Single-cycle paths across the band missed setup on global routes: the ports' credit returns into the dispatch
+       counters (-123.9 ps), a port's ready into the south links' clock-gate enables (-140.6 ps), the state merge's
+       start to the far ports (-95.7 ps) and the pulse router to the west ports (-93.3 ps)
+       (``runs/top_sixth_pass.rst``).
+     - high
+     - The dispatch registers the returns and judges the room a cycle ahead, the dispatch and the router send a beat
+       only into an empty register, the state merge's start leaves from a register, and pulses for callers 0 and 4
+       pass a one-beat stage. A credit now counts from the fourth cycle, and the latencies grow by a cycle.
+     - ``make model`` (``dispatch.m``, within the limits that ``doc/protocol.rst`` gives), test
+       ``proto_pulse_credits`` in sign-off's ``bench``, and sign-off ``slack`` at the top, in which none of these
+       paths is among the misses
+   * - C23
+     - The builder's clock distribution ran as a chain of buffers along the band. On global routes the registers
+       arrived 99.7 ps later than estimated on average, with a standard deviation of 29.3 ps that no uniform
+       correction of the estimate removed (``runs/top_clock_distribution.rst``).
+     - high
+     - A balanced trunk feeds eight taps, each through the same four repeaters (``doc/specification.rst``, Clocks).
+     - the distribution measurements of ``runs/top_clock_distribution.rst`` (standard deviation 11.6 ps) and sign-off
+       port skew, which passes on the seventh pass
+   * - C24
+     - The tree stage estimates the trunk at the signal layers' resistance, while it routes on the upper layers. On
+       the seventh pass's global routes the registers arrived 81.4 ps earlier than estimated, with a standard
+       deviation of 12.4 ps, against goals of 10 and 5 ps, and the taps spread by 38.8 ps.
+     - medium
+     - Partly. The global-route stage aligns the taps again on global-route parasitics, which took the spread to
+       10.3 ps. That step was not reviewed by concrete cases, and the estimate itself still misses its goals.
+     - sign-off port skew, which passes (27.7 ps at SS). No run checks the estimate against the goals.
+   * - C25
+     - A clock gate sits at the head of its leaf tree, so its clock arrives about 220 ps before that of the register
+       that launches its enable. An enable that crosses the band then misses setup, as at
+       ``u_port3/u_sto/u_spare_gate`` (-108.4 ps before the repair stage, -27.0 ps after).
+     - high
+     - Open. No fix has been tried.
+     - sign-off ``slack`` at SS, which is open (-46.4 ps on 25 endpoints, the enable among them)
+   * - C26
+     - The runs over the lower callers reach 150 ps by their wire, not their driver: 749 of the 781 runs over
+       142.5 ps stayed over with drivers up to BUFx24, and 191 runs near the side channels and the outer edges climb
+       the lower row on M3 and M5. Closing those layers beside the lower callers left 208 runs over 150 ps.
+     - high
+     - Open. The next layout needs a wider M7 rule for these runs or repeaters over the lower callers, where the top
+       has no rows.
+     - sign-off ``electrical``, which is open: 956 pins over 150 ps at SS, the worst 928.1 ps, 880 of them at the far
+       ends of these runs
+   * - C27
+     - The builder left 18 leaves of over 50 um (384 registers), with up to 512 ps of clock slew and hold misses of
+       up to 177 ps at FF (``runs/top_fourth_pass.rst``).
+     - high
+     - A leaf that spreads over more than 50 um is cut into groups, each behind a BUFx8 at its centre.
+     - sign-off ``clocks`` at TT, which is open: 76.2 ps on 4 of 10,232 clock pins against 60 ps, at
+       ``u_dispatch/u_fanout/out_data[57]`` and its neighbours
+   * - C28
+     - A cell that the top's repair sizes up or adds cannot always be legalized in the full port fences or near its
+       net. Legalization stopped with DPL-0017 on the sixth pass, buffers moved off their nets over the callers made
+       the fifth pass's ECO worse than its input, and both runs of the top's B0 ECO stopped with DPL-0017.
+     - high
+     - Partly. The A0 repair keeps to threshold and pin swaps and gives resized registers their old master. B0 no
+       longer sizes the drivers of the runs over the lower callers. Its second run still stopped at
+       ``u_port6/u_pls/head_data[122]``, in a full port fence.
+     - ``make top-b0``, which has produced no database, so the top's B0 sign-off has not run
+   * - C29
+     - The repair stage judges setup on estimates for the nets that it routes again. It reached +0.05 ps on them,
+       and after 3,019 nets were routed again the extracted top read -46.4 ps.
+     - medium
+     - Open. The stage's reroute rounds are in the flow; the estimate is not corrected.
+     - sign-off ``slack`` at SS after the repair stage, which is open
