@@ -52,7 +52,7 @@ Requantization and activation
 rq(a, s) = sat8((a + 2^(s - 1)) >> s) for s above 0, and sat8(a) for s = 0. The shift is arithmetic, and sat8 clamps
 to -128 and 127. The input of both functions below is read as a value with four fraction bits.
 
-The sigmoid returns 0 to 128, where 128 stands for 1.0. With a = |q| (0 to 128):
+The sigmoid returns 0 to 128, where 128 stands for 1.0. With a = abs(q) (0 to 128):
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +68,9 @@ The sigmoid returns 0 to 128, where 128 stands for 1.0. With a = |q| (0 to 128):
    * - 0 to 15
      - 64 + 2a
 
-sig(q) = f(|q|) for q at or above 0, and 128 - f(|q|) below. The table is applied to values up to 256 for tanh.
+sig(q) = f(abs(q)) for q at or above 0, and 128 - f(abs(q)) below. The table is applied to values up to 256 for tanh.
 
-The tanh returns -127 to 127, where 128 would stand for 1.0. With b = 2|q| (0 to 256), g(b) = min(2 f(b) - 128, 127),
+The tanh returns -127 to 127, where 128 would stand for 1.0. With b = 2 abs(q) (0 to 256), g(b) = min(2 f(b) - 128, 127),
 and tanh(q) = g(b) for q at or above 0, and -g(b) below.
 
 GRU step
