@@ -60,7 +60,8 @@ delay buffers. The macro read paths gain the same time, which suits the 240 ps m
 The SRAM clock pins are taken off ``clk`` before the tree is built. Each SRAM then gets a BUFx4 beside its clock pins,
 fed from a tree net that no clock gate drives, so that the pins are clocked 80 ps before the mean register arrival at
 SS. The skew is kept below the SRAM clock-to-output at FF less the register hold, so that the paths out of the SRAMs
-keep their hold margin.
+keep their hold margin. Both SRAM figures come from the typical-only view with its 10% derate, so these margins are
+estimates.
 
 The top's tree clocks its band registers at the callers' mean register arrival at each corner, taken from the callers'
 timing views, because the top times each caller through a view that includes the caller's own insertion delay. The
@@ -78,7 +79,8 @@ its tap, the length at which the routed leaves of the builder's own tree still a
 repeaters keep the non-common part of a path between two taps short, since the 5% derates count it on both sides.
 The builder's own distribution ran as a chain of buffers along the band, and its far end arrived up to 110 ps later
 on global routes than estimated (runs/top_clock_distribution.rst). With the trunk, the routed arrivals stay within
-a standard deviation of 11.6 ps of the estimate. The tree stage estimates clock wires at 0.040 kohm/um and
+a standard deviation of 12.4 ps of the estimate on the seventh pass, but all of them come 81.4 ps early, which is the
+trunk's share (runs/top_seventh_pass.rst). The tree stage estimates clock wires at 0.040 kohm/um and
 0.25 fF/um, the values that fitted the routed tree, since the global router leaves about a quarter of the wires above
 the leaves on M2 and M3 although its clock layers start at M4. The trunk's segments route on the upper layers and come
 out 65 to 93 ps faster than that estimate, by different amounts for different taps, so the global-route stage
@@ -128,7 +130,8 @@ Timing budgets
 
 The period is 943 ps. Setup uncertainty is 28 ps, the on-chip variation derate 5% on cells and nets, and the
 typical-only macro views take 10%. A register-to-register stage keeps about 780 ps for logic and wire at the slow
-corner once clock-to-output, setup and derate are taken off. The macro clock-to-output of 218 ps becomes 240 ps, so
+corner once clock-to-output, setup and derate are taken off. The macro clock-to-output of 218 ps in the typical-only
+view becomes 240 ps with its derate, an estimate, so
 every macro output goes straight into a register near its pins.
 
 .. list-table::
@@ -257,7 +260,9 @@ channels of 11.8 um between them, so four callers of 186.1 um and three channels
 caller stands on a multiple of 0.432 um, the least common multiple of the M5 pitch and the site width, so that its M5
 pins lie on the top's tracks. A south band of 45.1 um holds the port registers, the caller ports below their columns,
 dispatch, both merges and the clock entry, with the configuration bridge at its east end. The band's height sets the
-die, and the width that the 2:1 outline then leaves goes to margins of 23.5 um beside the callers. A band of 27 um
+die: 5 um edges, the band, two callers of 173.1 um and a channel of about 12 um between the rows give 413.4 um once
+each is rounded to the 0.27 um row height. The width that the 2:1 outline then leaves goes to margins of 23.5 um beside the
+callers. A band of 27 um
 overflowed by 420,961 at global route, because over the callers the top has only M7, which runs north-south, so
 every east-west bus uses the band or the channel between the rows (runs/top_first_route.rst). The caller ports stand
 in the top 14 um of the band, each column's two below it, and the rest of the top's cells fill the band below and
@@ -265,9 +270,10 @@ between them. Repeaters and clock buffers go to the channels. The staging block 
 ``pls_``, ``sti_``, ``sto_`` and ``call_`` pins lie there in the staging block's order (doc/integration.rst). ``cfg_``
 and ``scan_`` pins are on the east edge.
 
-Each caller is 183.9 x 170.9 um, so that its cells and macros fill 54% of the core. The caller synthesizes to
-about 41,300 cells and 5,350 um2 of standard cells at 16 lanes, well above the 27,000 cells first estimated, because
-the flow maps without ABC to meet the clock (runs/trial_synthesis.rst). Its macros take 9,292 um2:
+Each caller's core is 183.9 x 170.9 um, within an outline of 186.1 x 173.1 um, so that its cells and macros fill
+54% of the core. The caller synthesizes to 41,268 cells at 16 lanes (runs/signoff.csv), about 5,350 um2 of standard
+cells before scan and repair, well above the 27,000 cells first estimated, because the flow maps without ABC to meet
+the clock (runs/trial_synthesis.rst). Its macros take 9,292 um2:
 four ``fakeram_256x128`` of 16.72 x 84 um, two ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeregfile_128x64``
 of 8.36 x 33.6 um. All caller pins are on the south edge on M5. The lower row connects from the band. Each net
 between the band and an upper caller crosses the lower caller straight up on M7, which no caller uses, between two
