@@ -288,7 +288,7 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
      - The merge holds each beat a cycle before its output stage, and the east chain has a register between ports
        6 and 1. A state now reaches ``sto_`` one or two cycles later (``doc/interface.rst``, Latency).
      - sign-off ``slack`` at the top, in which neither path is among the misses. The top's developer bench
-       (``tests/top``) checks the latencies; no result of it is recorded.
+       (``tests/top``) checks the latencies, and no result of it is recorded.
    * - C21
      - The reset synchronizer's output reached the band registers through about 980 ps of buffers, and synthesis
        merged the callers' eight reset registers into one (``runs/top_fifth_pass.rst``).
@@ -361,5 +361,5 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
      - The repair stage judges setup on estimates for the nets that it routes again. It reached +0.05 ps on them,
        and after 3,019 nets were routed again the extracted top read -46.4 ps.
      - medium
-     - Open. The stage's reroute rounds are in the flow; the estimate is not corrected.
+     - Open. The stage now has reroute rounds, but its estimate is not corrected.
      - sign-off ``slack`` at SS after the repair stage, which is open

@@ -138,7 +138,7 @@ of the A0 flow or its constraints.
    * - constraints
      - ``flow/constraints/LEVEL.MODE.sdc``
      - ``flow/constraints/LEVEL_b0.MODE.sdc``, which source the A0 file of the mode and replace the two figures
-       above; ``LEVEL_b0.flow.sdc`` drives the ECO's own repair
+       above. ``LEVEL_b0.flow.sdc`` drives the ECO's own repair.
    * - flow
      - ``flow/`` from synthesis to ``6_final.odb``. The top then runs its repair stage on that database
        (``make top-a0-eco``, ``eco/eco.tcl`` with ``eco/mbc_top_a0.tcl`` and the A0 constraints) into
