@@ -113,7 +113,7 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
      - medium
      - No change. ``cells`` is a ceiling against runaway synthesis. The estimate is held by choosing ``LANES`` at trial
        synthesis, by the reported count and by the utilization check.
-     - the counts of ``runs/trial_synthesis.rst`` and the run table, and ``make caller-check-final``, which passes at
+     - the counts of ``runs/trial_synthesis.rst`` and the run table, and ``make caller-check-final``, which reads
        54.6% of the core (given in ``README.md``, not in a run record)
    * - C1
      - An output register clocked at the callers' mean register arrival leaves too little of the 445 ps for the
