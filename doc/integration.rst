@@ -116,6 +116,15 @@ through the SRAMs rests on the typical view with a 10% derate. Every figure that
 an estimate, and so is the top's timing of every path into or out of a caller, which the top reads through these
 views.
 
+A third limit remains in the views themselves. ``write_timing_model`` keeps one delay for each clock-to-output arc,
+taken from the late analysis, and ignores the derates (views written with and without them are identical). The top
+derates that delay like any cell's, so its early arrival at a caller output is 0.95 of the late one, later than the
+caller's own early path. On ``u_caller3/sto_data[43]`` at SS the view gave 409 ps to the pin and the top 388 ps
+early, where flat timing of both netlists gave 358 ps (``runs/top_repair_rounds.rst``). Hold at the registers that
+take caller outputs therefore reads up to about 30 ps better at SS, and 15 ps at FF, through the views than flat.
+The top's repair takes the callers' early delays at 0.87 of the view (``eco_caller_early_derate``), and an integrator
+who times hold through these views needs the same allowance, or flat timing.
+
 Revisions
 ---------
 

@@ -67,6 +67,13 @@ foreach corner {SS FF} {
 set ::clock_tree_built 1
 read_constraints $::env(MBC_ROOT)/flow/constraints/$eco_constraints.flow.sdc
 set_propagated_clock [all_clocks]
+
+# A caller's timing view keeps one delay for each clock-to-output arc, from the late analysis, so the early arrival
+# that the top derives from it is later than the caller's own early path, and hold at the registers behind the
+# callers is judged too kindly. The repair takes the callers' early delays at eco_caller_early_derate instead.
+if {[info exists eco_caller_early_derate]} {
+  set_timing_derate -early $eco_caller_early_derate -cell_delay [get_cells -filter "ref_name == mbc_caller" *]
+}
 step_time "open and parasitics"
 
 proc worst_slack {delay corner} {
@@ -213,9 +220,13 @@ foreach net [$block getNets] {
 repair_design -slew_margin $eco_slew_margin {*}$repair_options
 step_time "repair_design"
 
-# setup, only where the database misses it
-if {[worst_slack max SS] < 0 || [worst_slack max FF] < 0} {
-  repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence
+# Setup, only where the database misses it. A margin (eco_setup_margin, ps) allows for the routes of the nets that
+# the repair changes, which are estimated on placement until they are routed again.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
+if {[worst_slack max SS] < $eco_setup_margin || [worst_slack max FF] < $eco_setup_margin} {
+  repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence -setup_margin $eco_setup_margin
   step_time "repair_timing -setup"
 }
 

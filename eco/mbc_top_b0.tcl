@@ -1,5 +1,5 @@
 # source and result, under build/flow/mbc_top
-set eco_source a0_eco_2/7_eco
+set eco_source a0_eco_3/7_eco
 set eco_folder eco
 set eco_constraints mbc_top_b0
 
@@ -12,6 +12,8 @@ set eco_slew_margin 5
 set eco_hold_margin 4
 set eco_hold_buffer_percent 3
 set eco_setup_sequence "sizeup,swap"
+# With a window of 20 by 10 um one of the 330 new cells in port2's fence found no site, and the legalizer then placed
+# the whole fence again and stopped (DPL-0017 at u_port6/u_pls/head_data[122]); the A0 rounds' window serves.
 set eco_max_displacement {40 20}
 
 # The top's guides miss pins on some nets (RSZ-0074), so its new nets are estimated on placement.
@@ -20,3 +22,7 @@ set eco_new_nets placement
 # The kept runs over the lower callers are not sized at B0: on the seventh pass 979 of the 2,180 stayed over 114 ps
 # with drivers up to BUFx24, and legalization could not place a sized band driver (DPL-0017 at crossing_band45635).
 # Their transition waits for the next layout's wider M7 (runs/top_seventh_pass.rst).
+
+# Hold behind the callers as in the third A0 round (eco/mbc_top_a0_3.tcl): the callers' early clock-to-output delays
+# at 0.87 of their views' late delay.
+set eco_caller_early_derate 0.87
