@@ -104,6 +104,7 @@ proc clock_leaf_net {net} {
   return 1
 }
 set reroute_clock_nets {}
+set clock_split_pins {}
 if {[info exists eco_clock_reroute_slew]} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![clock_leaf_net $net]} {
@@ -111,6 +112,7 @@ if {[info exists eco_clock_reroute_slew]} {
     }
     set worst 0.0
     set worst_pin ""
+    set over {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -119,15 +121,43 @@ if {[info exists eco_clock_reroute_slew]} {
           set worst $slew
           set worst_pin [get_full_name $pin]
         }
+        if {$slew > $eco_clock_reroute_slew} {
+          lappend over $iterm
+        }
       }
     }
     if {$worst > $eco_clock_reroute_slew} {
       dict set reroute_clock_nets [$net getName] [format "%s %.1f ps" $worst_pin $worst]
+      dict set clock_split_pins [$net getName] $over
     }
   }
   puts "eco clock nets over $eco_clock_reroute_slew ps at SS, routed again: [dict size $reroute_clock_nets]"
   dict for {name text} $reroute_clock_nets {
     puts "  $name: $text"
+  }
+}
+
+# With eco_clock_split_buffer, the sinks over the slew also get a buffer of their own beside them: a leaf net that
+# was routed again on the second A0 round took the same detour round the band's congestion, so its far sinks are fed
+# from a buffer at their centre, and the detour then drives one input.
+if {[info exists eco_clock_split_buffer]} {
+  dict for {name iterms} $clock_split_pins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set cell [insert_buffer -load_pins $pins -buffer_cell $eco_clock_split_buffer -location $location \
+      -buffer_name eco_clock_split -net_name eco_clock_split]
+    set new_net [[sta::sta_to_db_pin [get_pins [get_full_name $cell]/Y]] getNet]
+    $new_net setSigType CLOCK
+    dict set reroute_clock_nets [$new_net getName] "split from $name"
+    puts [format "eco clock split: %s drives %d sinks of %s at (%.2f, %.2f)" [get_full_name $cell] [llength $pins] \
+      $name {*}$location]
   }
 }
 

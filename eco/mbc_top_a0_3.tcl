@@ -28,3 +28,8 @@ set eco_new_nets placement
 # violations that the second round's detailed route may have left
 set eco_reroute_source_violations 1
 set eco_block_keepout 0.3
+
+# The second round's reroute of two leaf clock nets took the same detour (75.5 and 63.9 ps at TT after it), so the
+# far sinks get a buffer of their own beside them.
+set eco_clock_reroute_slew 65
+set eco_clock_split_buffer BUFx4_ASAP7_75t_L
