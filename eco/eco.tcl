@@ -137,6 +137,65 @@ if {[info exists eco_clock_reroute_slew]} {
   }
 }
 
+# The legalizer left the inserted clock buffers where insert_buffer put them, off the sites (DPL-0006, then
+# DPL-0033 in check_placement), so such a buffer takes the free site nearest to it itself, within five rows.
+proc place_on_free_site {inst} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set nearby {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set bounds [$other getBBox]
+    if {[$bounds xMax] > $x - $reach && [$bounds xMin] < $x + $reach && [$bounds yMax] > $y - $reach && [$bounds yMin] < $y + $reach} {
+      lappend nearby [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > 5 * [[$row getSite] getHeight] || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach bounds $nearby {
+      lassign $bounds x0 y0 x1 y1
+      if {$y1 > [$box yMin] && $y0 < [$box yMax]} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    set start [expr {[$box xMin] + max(0, ($x - $reach - [$box xMin]) / $site) * $site}]
+    for {set left $start} {$left + $width <= min([$box xMax], $x + $reach)} {incr left $site} {
+      set free 1
+      foreach interval $taken {
+        if {$left < [lindex $interval 1] && $left + $width > [lindex $interval 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set cost [expr {abs($left - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $left [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free site within reach of [$inst getName]"
+  }
+  lassign $best cost left bottom orient
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus LOCKED
+  lappend ::site_placed $inst
+}
+set site_placed {}
+
 # With eco_clock_split_buffer, the sinks over the slew also get a buffer of their own beside them: a leaf net that
 # was routed again on the second A0 round took the same detour round the band's congestion, so its far sinks are fed
 # from a buffer at their centre, and the detour then drives one input.
@@ -155,6 +214,7 @@ if {[info exists eco_clock_split_buffer]} {
       -buffer_name eco_clock_split -net_name eco_clock_split]
     set new_net [[sta::sta_to_db_pin [get_pins [get_full_name $cell]/Y]] getNet]
     $new_net setSigType CLOCK
+    place_on_free_site [$block findInst [get_full_name $cell]]
     dict set reroute_clock_nets [$new_net getName] "split from $name"
     puts [format "eco clock split: %s drives %d sinks of %s at (%.2f, %.2f)" [get_full_name $cell] [llength $pins] \
       $name {*}$location]
@@ -369,7 +429,7 @@ foreach inst [concat $added $resized] {
 }
 join_fences
 detailed_placement -max_displacement $eco_max_displacement
-foreach inst $locked {
+foreach inst [concat $locked $site_placed] {
   $inst setPlacementStatus PLACED
 }
 check_placement

@@ -12,14 +12,16 @@ set eco_constraints mbc_top
 set eco_caller_early_derate 0.87
 
 # The second round repaired setup to +0.57 ps on estimates and came out at -22.7 ps at SS once its 80 nets were routed
-# again, the first from +0.05 to -46.4 ps, so this round repairs to a margin.
-set eco_setup_margin 15
+# again, the first from +0.05 to -46.4 ps. A first try of this round with sizing and a 15 ps margin resized 246 cells
+# and left -17.9 ps on its estimates. Threshold swaps keep every cell's outline and route, so their slack is the one
+# on the extracted parasitics, and this round repairs setup by swaps alone, to a small margin.
+set eco_setup_margin 5
 
 # the other margins of the first two rounds
 set eco_slew_margin 5
 set eco_hold_margin 4
 set eco_hold_buffer_percent 6
-set eco_setup_sequence "vt_swap,sizeup,swap"
+set eco_setup_sequence "vt_swap"
 set eco_max_displacement {40 20}
 
 # The top's guides miss pins on some nets (RSZ-0074), so its new nets are estimated on placement.
