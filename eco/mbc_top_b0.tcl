@@ -1,5 +1,5 @@
 # source and result, under build/flow/mbc_top
-set eco_source a0_eco_3/7_eco
+set eco_source a0_eco_4/7_eco
 set eco_folder eco
 set eco_constraints mbc_top_b0
 

@@ -5,8 +5,8 @@ patience = 4
 # the routed top after its A0 repair on extracted parasitics (eco/mbc_top_a0.tcl)
 [files]
 synth = "build/flow/mbc_top/1_synth.v"
-odb = "build/flow/mbc_top/a0_eco_3/7_eco.odb"
-gds = "build/flow/mbc_top/a0_eco_3/7_eco.gds"
+odb = "build/flow/mbc_top/a0_eco_4/7_eco.odb"
+gds = "build/flow/mbc_top/a0_eco_4/7_eco.gds"
 
 [[mode]]
 name = "func"

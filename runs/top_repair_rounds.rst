@@ -1,0 +1,85 @@
+Repair rounds of the seventh pass
+=================================
+
+The seventh pass's first repair round (``runs/top_seventh_pass.rst``) left the routed top at -46.4 ps of setup at
+SS, four clock pins over the clock slew limit and one router short. Two more rounds of the same stage
+(``eco/eco.tcl``) ran on the database and the extracted parasitics of the round before, with eight threads
+(``make top-a0-eco-2 top-a0-eco-3 FLOW_THREADS=8``, flow of commit 5af63d1). The first round's own log was
+overwritten when a stale stamp started it again; that rerun repeated its repair to the same figures (452 cells
+added, 789 resized, 119 threshold swaps, 2,465 nets to route again) before it was stopped in detailed routing, and
+its database was kept.
+
+Second round
+------------
+
+``eco/mbc_top_a0_2.tcl``: setup by threshold swaps, sizing and pin swaps, hold to 4 ps, and two targeted reroutes.
+
+- Leaf clock nets with a sink over 65 ps at SS are routed again. Two leaves of ``u_dispatch/u_fanout`` qualified
+  (79.6 and 69.8 ps at SS, 76.2 and 65.9 ps at TT); every other register clock pin was under 60 ps at SS.
+  ``clknet_4_0__leaf_u_dispatch/u_fanout/data_clk`` ran from its buffer at (494, 36) down to the rows at y = 10 um,
+  east on M2 to x = 511 um and up again on M3 to ``out_data[55]`` and ``[57]``.
+- Nets in the first round's violation report are routed again, with a 0.3 um keep-out on the violation's layer
+  beside the caller edge that it touched. ``crossing_run49030`` had left an M6 short against ``u_caller3``'s
+  obstruction at (803.38, 116.22), and a keep-out on M6 from x = 803.412 to 803.712 um took it away.
+
+.. code-block:: text
+
+   eco cells: 36 added, 2 resized, 19 threshold swaps, 0 unchanged cells moved, largest legalization move 22.87 um
+   eco nets: 80 to route again, 2 clock nets among them, 0 other clock nets
+   eco detailed route: 0 violations
+   eco time detailed_route: 1526.8 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage reports, extracted parasitics)
+     - after the first round
+     - after the second round
+   * - setup at SS, func
+     - -46.4 ps, 25 endpoints, -195.4 ps
+     - -22.7 ps, 8 endpoints, -63.2 ps
+   * - hold at SS / FF, func
+     - +8.3 / +3.2 ps
+     - +8.3 / +3.2 ps
+   * - data nets over 150 ps at SS
+     - 913
+     - 907
+   * - router violations
+     - 1
+     - 0
+
+The repair judged +0.57 ps on its estimates. The worst paths after it are ``u_call_merge/east_held[16]`` (-22.7 ps),
+fed through seven BUFx3 repeaters along the band from ``u_port2/call_ready``, and ``u_state_merge/u_out/spare_data[0]``
+(-14.0 ps). The reroute of the two clock leaves took the same detour: at TT ``out_data[55]`` and ``[57]`` read
+75.4 ps and ``[39]`` and ``[40]`` 63.9 ps.
+
+Hold behind the callers
+-----------------------
+
+Flat timing of both netlists on the first round's sign-off parasitics (``checks/flat_timing.tcl`` with its paths
+printed, in a scratch copy) found hold misses that the run on the callers' views did not show, all at registers that
+take a caller output:
+
+.. code-block:: text
+
+   SS  u_port3/u_sto/spare_data[43]/D   flat -10.07 ps   views +20.1 ps
+   SS  u_port3/u_call/head_data[35]/D   flat  -8.19 ps   views +22.6 ps
+   FF  u_port3/u_call/head_data[35]/D   flat  -4.36 ps   views +13.5 ps
+
+On the first of them flat timing clocks ``u_caller3/u_egress/sto_data[43]`` at 820.9 ps and the data reach the port
+register at 929.4 ps, 358.2 ps after the caller's clock pin (571.2 ps). The view's arc from ``clk`` to
+``sto_data[43]`` is 409 ps at that load, which the top derates to 388.0 ps as the early delay. ``write_timing_model``
+keeps one delay for each arc, from the late analysis: the caller alone gives 360.3 ps early and 425.6 ps late to that
+output, and views written with and without the derates came out identical. With the callers' early delays at 0.87
+of the view's, the top's run on the views gave -12.6 ps and -9.3 ps at SS on the two paths and -5.9 ps at FF on the
+third, a little harsher than flat timing; 0.88 gave -8.5, -5.3 and -3.4 ps.
+
+Third round
+-----------
+
+``eco/mbc_top_a0_3.tcl``: the callers' early delays at 0.87 (``eco_caller_early_derate``), setup by threshold swaps
+alone to a 5 ps margin, hold to 4 ps, and a BUFx4 beside the far sinks of each leaf clock net over 65 ps at SS
+(``eco_clock_split_buffer``), placed on the nearest free site by the stage itself, since the legalizer had left such
+a buffer off the sites in a first attempt (DPL-0006, then DPL-0033 in ``check_placement``). A second attempt with
+sizing and a 15 ps margin had resized 246 cells and still left -17.9 ps on its estimates; it was stopped before
+legalization.
