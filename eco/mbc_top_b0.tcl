@@ -21,7 +21,9 @@ set eco_new_nets placement
 
 # The kept runs over the lower callers are not sized at B0: on the seventh pass 979 of the 2,180 stayed over 114 ps
 # with drivers up to BUFx24, and legalization could not place a sized band driver (DPL-0017 at crossing_band45635).
-# Their transition waits for the next layout's wider M7 (runs/top_seventh_pass.rst).
+# Wider M7 was not tried: the layer's width table allows 0.032 um and then 0.16 um, five tracks a run, and the
+# extraction rules list M7's resistance for the 0.032 um width alone. Their transition waits for a floorplan in which
+# they do not cross the callers (runs/top_floorplan_comparison.rst).
 
 # Hold behind the callers as in the third A0 round (eco/mbc_top_a0_3.tcl): the callers' early clock-to-output delays
 # at 0.87 of their views' late delay.
