@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/floorplan_compare.mk
 include flow/handoff.mk
 include eco/eco.mk
 include model/model.mk

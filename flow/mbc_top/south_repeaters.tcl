@@ -1,0 +1,119 @@
+source $::env(MBC_ROOT)/flow/scripts/setup.tcl
+source $::env(MBC_ROOT)/flow/mbc_top/settings_middle_repeaters.tcl
+source $::env(MBC_ROOT)/flow/scripts/fences.tcl
+set build $::env(MBC_BUILD)/mbc_top
+open_database $::env(MBC_PLACED)
+read_constraints $::env(MBC_ROOT)/flow/constraints/mbc_top.flow.sdc
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# lower row and the channels beside it
+set lower {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    lappend lower [$inst getBBox]
+  }
+}
+set row_bottom [tcl::mathfunc::min {*}[lmap box $lower {$box yMin}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $lower {$box yMax}]]
+set channel [$block findRegion channel]
+set gaps {}
+foreach box [$channel getBoundaries] {
+  if {[$box yMin] <= $row_bottom && [$box yMax] >= $row_top} {
+    lappend gaps [list [$box xMin] [$box xMax]]
+  }
+}
+if {![llength $gaps]} {
+  error "no channel beside the lower callers"
+}
+if {![llength [$channel getGroups]]} {
+  odb::dbGroup_create $channel channel
+}
+set channel_group [lindex [$channel getGroups] 0]
+
+# nets with ends on both sides of the lower row, clock nets left to ideal clocks
+proc side {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$y < $::row_bottom} {
+    return south
+  } elseif {$y > $::row_top} {
+    return band
+  }
+  return middle
+}
+
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[get_property [get_pins [$iterm getName]] is_clock]} {
+      set loads {}
+      break
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || [side $driver] eq "middle"} {
+    continue
+  }
+  set far [lmap load $loads {expr {[side $load] ni [list [side $driver] middle] ? $load : [continue]}}]
+  if {[llength $far]} {
+    lappend crossings [list $net $driver $far]
+  }
+}
+puts "south repeaters: [llength $crossings] nets cross the lower callers"
+
+# Each net takes the channel that adds the least to its path, and its repeaters stand evenly up the channel.
+set count [expr {int(ceil(double($row_top - $row_bottom) / $micron / $south_repeater_spacing))}]
+set step [expr {double($row_top - $row_bottom) / $count}]
+set inserted 0
+set per_gap {}
+foreach crossing $crossings {
+  lassign $crossing net driver far
+  set driver_x [lindex [$driver getAvgXY] 1]
+  set far_x [expr {([join [lmap load $far {lindex [$load getAvgXY] 1}] +]) / [llength $far]}]
+  set best ""
+  foreach gap $gaps {
+    set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
+    set cost [expr {abs($driver_x - $middle) + abs($far_x - $middle)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $middle]
+    }
+  }
+  set x [expr {double([lindex $best 1]) / $micron}]
+  dict incr per_gap [format %.1f $x]
+
+  # from the far end back to the driver, each repeater driving the one after it
+  set upward [expr {[side $driver] eq "south"}]
+  set pins [get_pins [lmap load $far {$load getName}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set position [expr {$upward ? $count - 1 - $index : $index}]
+    set y [expr {($row_bottom + ($position + 0.5) * $step) / $micron}]
+    set repeater [insert_buffer -load_pins $pins -buffer_cell $south_repeater -location [list $x $y] \
+      -buffer_name south_repeater -net_name south_run]
+    $channel_group addInst [$block findInst [get_full_name $repeater]]
+    set pins [get_pins [get_full_name $repeater]/A]
+    incr inserted
+  }
+}
+puts "south repeaters: $inserted repeaters, nets by channel x: $per_gap"
+
+# the ends of the runs repaired as in placement, then legal again
+estimate_parasitics -placement
+repair_design -buffer_gain 4.0 {*}$repair_options
+join_fences
+detailed_placement -max_displacement $max_displacement
+check_placement
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_design_area
+
+write_db $build/3_place.odb
