@@ -1,6 +1,10 @@
 source $::env(MBC_ROOT)/flow/scripts/setup.tcl
 set level $::env(MBC_LEVEL)
-source $::env(MBC_ROOT)/flow/$level/settings.tcl
+set settings settings.tcl
+if {[info exists ::env(MBC_SETTINGS)]} {
+  set settings $::env(MBC_SETTINGS)
+}
+source $::env(MBC_ROOT)/flow/$level/$settings
 set build $::env(MBC_BUILD)/$level
 open_database $build/2_floorplan.odb
 read_constraints $::env(MBC_ROOT)/flow/constraints/$level.flow.sdc
@@ -10,9 +14,9 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_placement -density $place_density -overflow 0.3
 source $::env(MBC_ROOT)/flow/scripts/scan_stitch.tcl
 
-# The timing-driven placer keeps the buffers of its trial repairs in the fence that it places when it repairs,
-# and with a fence as lightly filled as the middle floorplan's south strip that fence took all 9,399 of them.
-# Here the placer keeps none, for both floorplans, and repair_design buffers the placed design as before.
+# The timing-driven placer keeps the buffers of its trial repairs, and with the middle floorplan's fences it put
+# all 9,399 of them in the south strip, which left setup at -1.28 ns. Here it keeps none, for every floorplan,
+# and repair_design buffers the placed design.
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 
 # Synthesis leaves one tie cell for each constant, whatever its fanout: at the top one TIELO drove 438 inputs in three
@@ -28,6 +32,9 @@ source $::env(MBC_ROOT)/flow/scripts/fences.tcl
 buffer_ports
 if {[info exists crossing_buffers]} {
   source $::env(MBC_ROOT)/flow/scripts/caller_nets.tcl
+}
+if {[info exists south_repeater]} {
+  source $::env(MBC_ROOT)/flow/mbc_top/south_repeaters.tcl
 }
 repair_design -buffer_gain 4.0 {*}$repair_options
 join_fences

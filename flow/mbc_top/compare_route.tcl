@@ -71,8 +71,10 @@ set hold [sta::worst_slack_cmd min]
 set setup_total [sta::total_negative_slack_cmd max]
 
 # A net crosses a caller row when its guides reach past both edges of the row, over a caller or up a side
-# channel. Callers' outlines less a margin tell the nets that go over a caller from those that only reach its pins.
+# channel, and it runs in the row when they reach 40 um or more into it. Callers' outlines less a margin tell the
+# nets that go over a caller from those that only reach its pins.
 set margin [expr {10 * $micron}]
+set reach [expr {40 * $micron}]
 set callers {}
 set rows {}
 foreach inst [$block getInsts] {
@@ -80,7 +82,7 @@ foreach inst [$block getInsts] {
     set bounds [$inst getBBox]
     lappend callers [list [expr {[$bounds xMin] + $margin}] [expr {[$bounds yMin] + $margin}] \
       [expr {[$bounds xMax] - $margin}] [expr {[$bounds yMax] - $margin}]]
-    dict set rows [expr {[$bounds yMin] + $margin}] [expr {[$bounds yMax] - $margin}]
+    dict set rows [$bounds yMin] [$bounds yMax]
   }
 }
 
@@ -103,26 +105,32 @@ proc crossing {net} {
       }
     }
   }
-  set row 0
+  set crossed 0
+  set inside 0
   if {$low ne ""} {
     dict for {y0 y1} $::rows {
-      if {$low < $y0 && $high > $y1} {
-        set row 1
+      if {$low < $y0 + $::margin && $high > $y1 - $::margin} {
+        set crossed 1
+      }
+      if {min($high, $y1) - max($low, $y0) >= $::reach} {
+        set inside 1
       }
     }
   }
-  return [list $row $over]
+  return [list $crossed $inside $over]
 }
 
 # Data nets by the worst slew at their loads at SS, on global-route parasitics. Callers' input pins count as
-# loads, output ports do not, since a port buffer stands beside each.
+# loads, output ports do not, since a port buffer stands beside each. A net that runs in a row without crossing
+# it is a piece of a crossing that repair has cut.
 set counts {150 0 120 0}
 set crossing_counts {150 0 120 0}
 set worst 0
 set worst_net ""
 set crossing_nets 0
-set crossing_worst 0
+set row_nets 0
 set over_callers 0
+set crossing_worst 0
 set over_lines {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -134,22 +142,27 @@ foreach net [$block getNets] {
       set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
     }
   }
-  lassign [crossing $net] crossed over
-  if {$crossed} {
-    incr crossing_nets
-    incr over_callers $over
+  lassign [crossing $net] crossed inside over
+  incr crossing_nets $crossed
+  incr row_nets $inside
+  incr over_callers $over
+  if {$inside} {
     set crossing_worst [expr {max($crossing_worst, $slew)}]
   }
   foreach limit {150 120} {
     if {$slew > $limit} {
       dict incr counts $limit
-      if {$crossed} {
+      if {$inside} {
         dict incr crossing_counts $limit
       }
     }
   }
   if {$slew > 150} {
-    lappend over_lines [list $slew [$net getName] [lindex {{} {crosses a row}} $crossed] [lindex {{} {over a caller}} $over]]
+    set where [lindex {{} {in a row}} $inside]
+    if {$crossed} {
+      set where "crosses a row"
+    }
+    lappend over_lines [list $slew [$net getName] $where [lindex {{} {over a caller}} $over]]
   }
   if {$slew > $worst} {
     set worst $slew
@@ -239,10 +252,11 @@ set figures [list \
   "worst data-net slew ps" [format %.1f $worst] \
   "worst slew net" $worst_net \
   "nets crossing a caller row" $crossing_nets \
-  "of them over a caller" $over_callers \
-  "crossing nets over 150 ps" [dict get $crossing_counts 150] \
-  "crossing nets over 120 ps" [dict get $crossing_counts 120] \
-  "worst crossing-net slew ps" [format %.1f $crossing_worst] \
+  "nets in a caller row" $row_nets \
+  "nets over a caller" $over_callers \
+  "in a row, over 150 ps" [dict get $crossing_counts 150] \
+  "in a row, over 120 ps" [dict get $crossing_counts 120] \
+  "in a row, worst slew ps" [format %.1f $crossing_worst] \
   "setup WNS at SS ps" [format %.1f [sta::time_sta_ui $setup]] \
   "setup TNS at SS ps" [format %.1f [sta::time_sta_ui $setup_total]] \
   "hold WNS at SS ps" [format %.1f [sta::time_sta_ui $hold]] \

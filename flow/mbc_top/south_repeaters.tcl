@@ -1,10 +1,7 @@
-source $::env(MBC_ROOT)/flow/scripts/setup.tcl
-source $::env(MBC_ROOT)/flow/mbc_top/settings_middle_repeaters.tcl
-source $::env(MBC_ROOT)/flow/scripts/fences.tcl
-set build $::env(MBC_BUILD)/mbc_top
-open_database $::env(MBC_PLACED)
-read_constraints $::env(MBC_ROOT)/flow/constraints/mbc_top.flow.sdc
-set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+# Nets between the south strip and the band would cross a lower caller, where the top has only M7 and no rows.
+# Each such net gets a chain of repeaters up a side channel instead, inserted before repair_design so that repair
+# only buffers the ends of the chain. Sourced by the placement stage where a level sets south_repeater.
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -32,7 +29,7 @@ if {![llength [$channel getGroups]]} {
 }
 set channel_group [lindex [$channel getGroups] 0]
 
-# nets with ends on both sides of the lower row, clock nets left to ideal clocks
+# nets with ends on both sides of the lower row, clock nets left to the clock tree
 proc side {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {$y < $::row_bottom} {
@@ -65,20 +62,24 @@ foreach net [$block getNets] {
   }
   set far [lmap load $loads {expr {[side $load] ni [list [side $driver] middle] ? $load : [continue]}}]
   if {[llength $far]} {
-    lappend crossings [list $net $driver $far]
+    lappend crossings [list $driver $far]
   }
 }
-puts "south repeaters: [llength $crossings] nets cross the lower callers"
 
 # Each net takes the channel that adds the least to its path, and its repeaters stand evenly up the channel.
+# Once every chain is built, the repeaters are kept from repair, which would otherwise take them out again to
+# shorten the paths.
 set count [expr {int(ceil(double($row_top - $row_bottom) / $micron / $south_repeater_spacing))}]
 set step [expr {double($row_top - $row_bottom) / $count}]
-set inserted 0
+set repeaters {}
 set per_gap {}
 foreach crossing $crossings {
-  lassign $crossing net driver far
+  lassign $crossing driver far
   set driver_x [lindex [$driver getAvgXY] 1]
-  set far_x [expr {([join [lmap load $far {lindex [$load getAvgXY] 1}] +]) / [llength $far]}]
+  set far_x 0.0
+  foreach load $far {
+    set far_x [expr {$far_x + [lindex [$load getAvgXY] 1] / double([llength $far])}]
+  }
   set best ""
   foreach gap $gaps {
     set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
@@ -92,28 +93,19 @@ foreach crossing $crossings {
 
   # from the far end back to the driver, each repeater driving the one after it
   set upward [expr {[side $driver] eq "south"}]
-  set pins [get_pins [lmap load $far {$load getName}]]
+  set pins [lmap load $far {get_pins [$load getName]}]
   for {set index 0} {$index < $count} {incr index} {
     set position [expr {$upward ? $count - 1 - $index : $index}]
     set y [expr {($row_bottom + ($position + 0.5) * $step) / $micron}]
     set repeater [insert_buffer -load_pins $pins -buffer_cell $south_repeater -location [list $x $y] \
       -buffer_name south_repeater -net_name south_run]
     $channel_group addInst [$block findInst [get_full_name $repeater]]
+    lappend repeaters $repeater
     set pins [get_pins [get_full_name $repeater]/A]
-    incr inserted
   }
 }
-puts "south repeaters: $inserted repeaters, nets by channel x: $per_gap"
-
-# the ends of the runs repaired as in placement, then legal again
-estimate_parasitics -placement
-repair_design -buffer_gain 4.0 {*}$repair_options
-join_fences
-detailed_placement -max_displacement $max_displacement
-check_placement
-estimate_parasitics -placement
-report_tns
-report_worst_slack -max
-report_design_area
-
-write_db $build/3_place.odb
+if {[llength $repeaters]} {
+  set_dont_touch $repeaters
+}
+puts "south repeaters: [llength $crossings] nets cross the lower callers, [llength $repeaters] repeaters,\
+  nets by channel x: $per_gap"
