@@ -42,9 +42,7 @@ set overflow ""
 set wire_length ""
 set usage ""
 foreach line [split $route_log "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> usage horizontal vertical overflow]} {
-    set overflow_line $line
-  }
+  regexp {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> usage overflow
   regexp {Total wirelength: (\d+) um} $line -> wire_length
 }
 if {$overflow eq "" || $wire_length eq ""} {

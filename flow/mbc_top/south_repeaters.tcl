@@ -40,7 +40,7 @@ proc side {iterm} {
   return middle
 }
 
-set crossings {}
+set south_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
     continue
@@ -62,19 +62,20 @@ foreach net [$block getNets] {
   }
   set far [lmap load $loads {expr {[side $load] ni [list [side $driver] middle] ? $load : [continue]}}]
   if {[llength $far]} {
-    lappend crossings [list $driver $far]
+    lappend south_nets [list $driver $far]
   }
 }
 
 # Each net takes the channel that adds the least to its path, and its repeaters stand evenly up the channel.
-# Once every chain is built, the repeaters are kept from repair, which would otherwise take them out again to
-# shorten the paths.
+# The runs between repeaters are kept from repair once every chain is built, so that repair neither buffers them
+# nor takes a repeater out. Kept repeaters instead stopped repair_design with RSZ-3006 on the nets into them.
 set count [expr {int(ceil(double($row_top - $row_bottom) / $micron / $south_repeater_spacing))}]
 set step [expr {double($row_top - $row_bottom) / $count}]
 set repeaters {}
+set runs {}
 set per_gap {}
-foreach crossing $crossings {
-  lassign $crossing driver far
+foreach south_net $south_nets {
+  lassign $south_net driver far
   set driver_x [lindex [$driver getAvgXY] 1]
   set far_x 0.0
   foreach load $far {
@@ -101,11 +102,14 @@ foreach crossing $crossings {
       -buffer_name south_repeater -net_name south_run]
     $channel_group addInst [$block findInst [get_full_name $repeater]]
     lappend repeaters $repeater
+    if {$index > 0} {
+      lappend runs [get_nets -of_objects [get_pins [get_full_name $repeater]/Y]]
+    }
     set pins [get_pins [get_full_name $repeater]/A]
   }
 }
-if {[llength $repeaters]} {
-  set_dont_touch $repeaters
+if {[llength $runs]} {
+  set_dont_touch $runs
 }
-puts "south repeaters: [llength $crossings] nets cross the lower callers, [llength $repeaters] repeaters,\
+puts "south repeaters: [llength $south_nets] nets cross the lower callers, [llength $repeaters] repeaters,\
   nets by channel x: $per_gap"
