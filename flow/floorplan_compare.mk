@@ -53,8 +53,8 @@ $(foreach floorplan,$(COMPARE_FLOORPLANS),$(eval $(call compare_floorplan,$(floo
 # the floorplans' figures side by side
 $(COMPARE)/comparison.txt: $(COMPARE_FLOORPLANS:%=$(COMPARE)/%/mbc_top/compare.txt)
 	awk -F '\t' -v names='$(COMPARE_FLOORPLANS)' 'FNR == 1 { column++ } column == 1 { order[++rows] = $$1 } { value[$$1, column] = $$2 } \
-	  END { count = split(names, name, " "); printf "%-36s", "figure"; for (c = 1; c <= count; c++) printf "%20s", name[c]; print ""; \
-	  for (r = 1; r <= rows; r++) { printf "%-36s", order[r]; for (c = 1; c <= count; c++) printf "%20s", value[order[r], c]; print "" } }' \
+	  END { count = split(names, name, " "); printf "%-36s", "figure"; for (c = 1; c <= count; c++) printf "%24s", name[c]; print ""; \
+	  for (r = 1; r <= rows; r++) { printf "%-36s", order[r]; for (c = 1; c <= count; c++) printf "%24s", value[order[r], c]; print "" } }' \
 	  $^ > $@
 	cat $@
 

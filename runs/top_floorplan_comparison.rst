@@ -52,7 +52,9 @@ How it was run
 ``make top-floorplan-compare`` builds each floorplan in its own folder under ``$(MBC_BUILD)/mbc_top_compare``, from
 the top's netlist and the caller's views as the flow left them, and writes ``comparison.txt`` beside them. The run
 reported here used the netlist of ``build/flow/mbc_top/1_synth.v`` and the caller's A0 views, copied into a build
-folder of its own, with at most two floorplans at a time on two threads each (``FLOW_THREADS=2``).
+folder of its own, with at most two floorplans at a time on two threads each (``FLOW_THREADS=2``). A second run of
+the target from the committed scripts placed and routed the present and middle floorplans again and gave the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +175,9 @@ Results
      - 59,184, 266,062 um2
 
 With the flow's own placement stage, the present floorplan gave 300 data nets over 150 ps (worst 427.7 ps), 618
-over 120 ps, -46.1 ps of setup at SS and 1,299,696 um of wire on the same global route. That matches the 300 runs
-over 150 ps of the seventh pass's global-route trial, and it is the better baseline for the present floorplan. The
-middle floorplan has no such figure, because that stage does not place it (First attempt).
+over 120 ps, -46.1 ps of setup at SS and 1,299,696 um of wire on the same global route, 223 of the nets over 150 ps
+being runs to the upper callers. That is the better baseline for the present floorplan, but the middle floorplan
+has no such figure, because that stage does not place it (First attempt).
 
 .. figure:: top_floorplan_present.png
 
@@ -280,8 +282,8 @@ not place the middle floorplan.
 
 The cost lies on the south side. The 478 nets across the lower row take 1,434 repeaters (146 um2 at BUFx4, before
 repair sized some of them up), up to
-150 nets in one channel (x 215.7 um), and horizontal runs of up to 200 um along the south strip from a port
-register to its channel. The strip holds the 3,080 cells of the four port stages along 816 um. Of the 136 nets
+150 nets in one channel (x 215.7 um), and horizontal runs along the south strip from a port register to its
+channel, 198 um for ``net38659``. The strip holds the 3,080 cells of the four port stages along 816 um. Of the 136 nets
 still over 150 ps, none lies in a caller row. They are long runs in the band and the south strip that repair left
 with small drivers, the kind that repair on global-route parasitics would take, which this comparison does not run.
 
