@@ -79,7 +79,78 @@ Third round
 
 ``eco/mbc_top_a0_3.tcl``: the callers' early delays at 0.87 (``eco_caller_early_derate``), setup by threshold swaps
 alone to a 5 ps margin, hold to 4 ps, and a BUFx4 beside the far sinks of each leaf clock net over 65 ps at SS
-(``eco_clock_split_buffer``), placed on the nearest free site by the stage itself, since the legalizer had left such
-a buffer off the sites in a first attempt (DPL-0006, then DPL-0033 in ``check_placement``). A second attempt with
-sizing and a 15 ps margin had resized 246 cells and still left -17.9 ps on its estimates; it was stopped before
-legalization.
+(``eco_clock_split_buffer``), placed on the nearest free site by the stage itself. Its first attempt, with sizing and
+a 15 ps margin, resized 246 cells, still left -17.9 ps on its estimates and stopped in ``check_placement``
+(``DPL-0006 Site aligned check failed (2)``, then DPL-0033): the legalizer had left the two new clock buffers where
+``insert_buffer`` put them. Threshold swaps keep every cell's outline and route, so the slack that they buy is the
+one on the extracted parasitics.
+
+.. code-block:: text
+
+   eco before repair: setup SS -22.75 ps, FF 182.41 ps, hold SS -12.58 ps, FF -8.77 ps
+   eco clock split: u_dispatch/u_fanout/eco_clock_split58401 drives 2 sinks of clknet_4_0__leaf_u_dispatch\/u_fanout\/data_clk at (510.41, 34.70)
+   eco clock split: u_dispatch/u_fanout/eco_clock_split58402 drives 2 sinks of clknet_4_3__leaf_u_dispatch\/u_fanout\/data_clk at (483.44, 33.48)
+   eco cells: 59 added, 4 resized, 66 threshold swaps, 0 unchanged cells moved, largest legalization move 24.50 um
+   eco nets: 138 to route again, 4 clock nets among them, 0 other clock nets
+   eco detailed route: 0 violations
+
+The hold figures before the repair are those with the callers' early delays at 0.87. On the extracted parasitics
+(views without that factor, as sign-off reads them) the round left setup at -2.8 ps at SS on
+``u_call_merge/east_held[16]`` and hold at -5.7 ps at FF on 12 endpoints of ``u_dispatch/u_fanout``, whose two leaf
+nets it had routed again on placement estimates. The leaves still took their detour, and at TT eight of their
+remaining sinks read 63.5 to 65.0 ps of clock slew, where the second round had left four at 63.8 to 75.5 ps.
+
+Fourth round
+------------
+
+``eco/mbc_top_a0_4.tcl``: as the third, without any clock change.
+
+.. code-block:: text
+
+   eco before repair: setup SS -2.85 ps, FF 190.11 ps, hold SS 1.18 ps, FF -5.70 ps
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   eco cells: 21 added, 0 resized, 3 threshold swaps, 0 unchanged cells moved, largest legalization move 18.42 um
+   eco nets: 42 to route again, 0 clock nets among them, 0 other clock nets
+   eco detailed route: 0 violations
+   eco time detailed_route: 1371.7 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage reports, extracted parasitics, the callers' views as sign-off reads them)
+     - first round
+     - second round
+     - third round
+     - fourth round
+   * - setup at SS, func
+     - -46.4 ps, 25 endpoints
+     - -22.7 ps, 8 endpoints
+     - -2.8 ps, 1 endpoint
+     - +1.2 ps
+   * - hold at SS / FF, func
+     - +8.3 / +3.2 ps
+     - +8.3 / +3.2 ps
+     - +1.2 / -5.7 ps
+     - +8.3 / +4.1 ps
+   * - setup and hold in shift
+     - met
+     - met
+     - met
+     - met
+   * - data nets over 150 ps at SS
+     - 913
+     - 907
+     - 908
+     - 907
+   * - detailed route
+     - 665 violations, then 1 after reroute rounds
+     - 0 (1,527 s)
+     - 0 (1,980 s)
+     - 0 (1,372 s)
+
+Each round judged its setup on estimates for the nets that it changed, and those estimates were off by as much as
+the margin it aimed for: +0.57 ps became -22.7 ps in the second round, and -20.3 ps became -2.8 ps in the third. The
+fourth changed 21 cells and 42 nets, estimated -7.9 ps after its hold buffers and came out at +1.2 ps. The leaf clock
+nets of ``u_dispatch/u_fanout`` in the band next to the south pins are still over the clock slew limit. A reroute did
+not move them, and a split left the rest of each leaf worse.
