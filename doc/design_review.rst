@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the level boundary and the corners, the clock and power plans, and the design's own
 hazards. The R findings were fixed in the plan before design work, and C1 to C15 come from the same kind of review of
-later changes. C16 to C29 are the failing cases that the closure runs found, taken from their run records. They
+later changes. C16 to C30 are the failing cases that the closure runs found, taken from their run records. They
 changed the design or stay open, and they were not put through such a review. Faults of the flow that a run found
 and the flow then fixed (tie cells, GDS path ends, router patches, tool errors) stay in the run records.
 
@@ -331,36 +331,50 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
        that launches its enable. An enable that crosses the band then misses setup, as at
        ``u_port3/u_sto/u_spare_gate`` (-108.4 ps before the repair stage, -27.0 ps after).
      - high
-     - Open. No fix has been tried.
-     - sign-off ``slack`` at SS, which is open (-46.4 ps on 25 endpoints, the enable among them)
+     - Met by the repair rounds on the routed top (sizing and threshold swaps), with the gate still at the head of
+       its leaf tree.
+     - sign-off ``slack`` after the fourth repair round (``runs/top_repair_rounds.rst``)
    * - C26
      - The runs over the lower callers reach 150 ps by their wire, not their driver: 749 of the 781 runs over
        142.5 ps stayed over with drivers up to BUFx24, and 191 runs near the side channels and the outer edges climb
        the lower row on M3 and M5. Closing those layers beside the lower callers left 208 runs over 150 ps.
      - high
-     - Open. The next layout needs a wider M7 rule for these runs or repeaters over the lower callers, where the top
-       has no rows.
-     - sign-off ``electrical``, which is open: 956 pins over 150 ps at SS, the worst 928.1 ps, 880 of them at the far
-       ends of these runs
+     - Open. Three attempts missed (drivers sized at placement, drivers up to BUFx24 on extracted parasitics, M3 and
+       M5 closed beside the lower callers). M7 allows no width between 0.032 and 0.16 um. A global-route comparison
+       with the band between the caller rows and repeaters up the side channels left no net in a caller row over
+       120 ps (``runs/top_floorplan_comparison.rst``), so the cause is the floorplan.
+     - sign-off ``electrical``, which is open after the fourth repair round (about 900 nets over 150 ps at SS)
    * - C27
      - The builder left 18 leaves of over 50 um (384 registers), with up to 512 ps of clock slew and hold misses of
        up to 177 ps at FF (``runs/top_fourth_pass.rst``).
      - high
      - A leaf that spreads over more than 50 um is cut into groups, each behind a BUFx8 at its centre.
-     - sign-off ``clocks`` at TT, which is open: 76.2 ps on 4 of 10,232 clock pins against 60 ps, at
-       ``u_dispatch/u_fanout/out_data[57]`` and its neighbours
+     - sign-off ``clocks`` at TT, which is open after the fourth repair round on the leaves of
+       ``u_dispatch/u_fanout`` beside the south pins, which detour on M2 and M3. Neither a reroute nor a buffer beside
+       their far sinks brought them under 60 ps (``runs/top_repair_rounds.rst``).
    * - C28
      - A cell that the top's repair sizes up or adds cannot always be legalized in the full port fences or near its
        net. Legalization stopped with DPL-0017 on the sixth pass, buffers moved off their nets over the callers made
        the fifth pass's ECO worse than its input, and both runs of the top's B0 ECO stopped with DPL-0017.
      - high
      - Partly. The A0 repair keeps to threshold and pin swaps and gives resized registers their old master. B0 no
-       longer sizes the drivers of the runs over the lower callers. Its second run still stopped at
-       ``u_port6/u_pls/head_data[122]``, in a full port fence.
-     - ``make top-b0``, which has produced no database, so the top's B0 sign-off has not run
+       longer sizes the drivers of the runs over the lower callers. Its second run stopped at
+       ``u_port6/u_pls/head_data[122]``, a locked register: one of the 330 new cells of port2's fence found no site
+       within the 20 by 10 um window, and the legalizer then placed the whole fence again and failed. With the A0
+       rounds' 40 by 20 um window the same repair legalized (1,089 cells added, 15 resized).
+     - ``make top-b0`` (``runs/top_repair_rounds.rst``)
    * - C29
      - The repair stage judges setup on estimates for the nets that it routes again. It reached +0.05 ps on them,
        and after 3,019 nets were routed again the extracted top read -46.4 ps.
      - medium
-     - Open. The stage now has reroute rounds, but its estimate is not corrected.
-     - sign-off ``slack`` at SS after the repair stage, which is open
+     - Met by further rounds on each round's extracted parasitics, the last two repairing setup by threshold swaps
+       alone, which change no route. The estimate itself is not corrected.
+     - sign-off ``slack`` after the fourth repair round, which passes (``runs/top_repair_rounds.rst``)
+   * - C30
+     - A caller's timing view keeps one delay for each clock-to-output arc, from the late analysis, and the top took
+       0.95 of it as the early delay. Hold at the registers behind the callers read 30 ps better at SS through the
+       views than in flat timing (``u_port3/u_sto/spare_data[43]``: +20.1 against -10.1 ps).
+     - high
+     - The repair rounds take the callers' early delays at 0.87 of the view's, which matched flat timing within
+       3 ps on the worst paths. Sign-off still reads the views as written.
+     - ``make check-flat-timing`` on the repaired top, and sign-off ``slack``
