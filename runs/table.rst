@@ -619,3 +619,73 @@ are empty until the stages that measure them run.
      - 1
      - 267,795
      - ``top_seventh_pass.rst``
+   * - same, second repair round (stage report, extracted)
+     - ``mbc_top``
+     - repair stage
+     - -22.7
+     - -0.063
+     - +3.2
+     -
+     - 0
+     -
+     - ``top_repair_rounds.rst``
+   * - same, third repair round (stage report, extracted)
+     - ``mbc_top``
+     - repair stage
+     - -2.8
+     - -0.003
+     - -5.7
+     -
+     - 0
+     -
+     - ``top_repair_rounds.rst``
+   * - same, fourth repair round (stage report, extracted)
+     - ``mbc_top``
+     - repair stage
+     - +1.2
+     - 0
+     - +4.1
+     -
+     - 0
+     -
+     - ``top_repair_rounds.rst``
+   * - floorplan comparison, present floorplan (``make top-floorplan-compare``)
+     - ``mbc_top``
+     - global route, ideal clocks
+     - -230.8
+     - -4.06
+     - +20.3
+     - 0
+     -
+     - 266,123
+     - ``top_floorplan_comparison.rst``
+   * - floorplan comparison, band between the caller rows, repair alone
+     - ``mbc_top``
+     - global route, ideal clocks
+     - -77.8
+     - -1.33
+     - +20.7
+     - 0
+     -
+     - 266,018
+     - ``top_floorplan_comparison.rst``
+   * - floorplan comparison, band between the caller rows, repeaters up the side channels
+     - ``mbc_top``
+     - global route, ideal clocks
+     - -73.0
+     - -0.70
+     - +20.7
+     - 0
+     -
+     - 266,062
+     - ``top_floorplan_comparison.rst``
+   * - seventh pass after its fourth repair round, sign-off
+     - ``mbc_top``
+     - sign-off
+     - +0.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 267,324
+     - ``top_repair_rounds.rst``

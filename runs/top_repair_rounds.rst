@@ -154,3 +154,80 @@ the margin it aimed for: +0.57 ps became -22.7 ps in the second round, and -20.3
 fourth changed 21 cells and 42 nets, estimated -7.9 ps after its hold buffers and came out at +1.2 ps. The leaf clock
 nets of ``u_dispatch/u_fanout`` in the band next to the south pins are still over the clock slew limit. A reroute did
 not move them, and a split left the rest of each leaf worse.
+
+Sign-off
+--------
+
+``signoff run signoff/mbc_top.toml -j 6 --record`` on ``build/flow/mbc_top/a0_eco_4/7_eco.odb`` and its GDS ended in
+SIGNOFF OPEN after 95 minutes (drc the last at 5,696 s, beside other runs): 27 checks passed, slack among them, and
+clocks and electrical stay open. A first run, started before the pending list was brought up to date, failed on its
+``slack`` row, under which nothing failed any more, and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - after the first round (seventh pass record)
+     - after the fourth round
+   * - setup at SS, func
+     - -46.4 ps, 25 endpoints
+     - +0.6 ps (``sto_ready`` to ``u_state_merge/u_out/spare_data[9]``)
+   * - hold at FF / SS, func
+     - +3.2 / +8.3 ps
+     - +4.1 / +8.3 ps
+   * - port skew at SS / TT / FF
+     - 27.7 / 22.6 / 19.9 ps
+     - 30.8 / 25.2 / 22.3 ps
+   * - clock slew at TT
+     - 76.2 ps, 4 pins
+     - 65.0 ps, 8 pins (``u_dispatch/u_fanout/out_data[62]`` and neighbours)
+   * - data slew at SS, pins over 150 ps
+     - 928.1 ps, 956
+     - 925.5 ps, 946
+   * - wire length, router violations
+     - 1,319,200 um, 0
+     - 1,320,148 um, 0
+   * - power, IR drop
+     - 259.4 mW, 0.57%
+     - 259.4 mW, 0.57%
+
+The project's own checks on the same database: SLVT share 2.3% (1,374 of 60,378 cells), hold buffers 4.28% of the
+top's cell area (5,680 buffers). Flat timing (``make check-flat-timing``) fails:
+
+.. code-block:: text
+
+   flat_timing SS func setup_wns_ps -27.5 setup_tns_ps -4392.9 hold_wns_ps 0.0 hold_tns_ps 0.0
+   clock_arrival SS func band_ps 891.3 caller_ps 920.2 difference_ps -28.9 (5728 band and 61472 caller registers)
+   flat_timing SS shift setup_wns_ps 0.0 setup_tns_ps 0.0 hold_wns_ps 0.0 hold_tns_ps 0.0
+   flat_timing FF func setup_wns_ps 0.0 setup_tns_ps 0.0 hold_wns_ps -2.5 hold_tns_ps -4.3
+   flat_timing FF shift setup_wns_ps 0.0 setup_tns_ps 0.0 hold_wns_ps -2.5 hold_tns_ps -4.3
+
+Hold at SS, which missed by 10.1 ps on the first round's database, is met. The setup misses, read in a scratch copy
+of the check, lie at the south input registers (``u_sti_in/head_data``, ``u_pls_in/head_data``, -21 to -24 ps), the
+state merge's output stage (-27.5 ps at ``u_state_merge/u_out/spare_data[9]``) and ``u_caller4/u_ingress/u_pls_link``
+(-25.5 ps). The constraints measure the input ports' budgets from the register nearest the mean clock arrival, which
+flat timing takes over the callers' registers as well, and those arrive 28.9 ps after the band's. The hold miss at
+FF was not read. The scan shift check was still running when this record was written.
+
+B0 on the fourth round
+----------------------
+
+``make top-b0 FLOW_THREADS=8`` from ``a0_eco_4`` with the caller's B0 views, the callers' early delays at 0.87 and the
+A0 rounds' 40 by 20 um legalization window:
+
+.. code-block:: text
+
+   eco before repair: setup SS 1.22 ps, FF 190.11 ps, hold SS 1.13 ps, FF -0.89 ps
+   [INFO RSZ-0038] Inserted 517 buffers in 950 nets.
+   [INFO RSZ-0032] Inserted 572 hold buffers.
+   eco after repair, new nets on global routes: setup SS 5.12 ps, FF 190.11 ps, hold SS 9.54 ps, FF 4.00 ps
+   eco cells: 1089 added, 15 resized, 18 threshold swaps, 0 unchanged cells moved, largest legalization move 29.37 um
+   eco nets: 2185 to route again, 0 clock nets among them, 0 other clock nets
+   eco detailed route: DRT-1231 at u_port6/u_pls/spare_data\[103\]$_DFF_P_/SE, net net50440 loses its wires and is routed again
+
+The 1,104 changed cells are 1.8% of the 60,378 placed. The legalization that stopped the seventh pass's second B0 run
+(DPL-0017 at the locked register ``u_port6/u_pls/head_data[122]``) came from the legalizer: once one new cell of a
+fence finds no site within the window, it places the whole fence again, locked cells included, and fails. In a session
+on the saved state of that run, the 20 by 10 um window failed and 40 by 20 um and 60 by 30 um placed every cell. The
+detailed route had gone from 34,809 to 11,996 violations when DRT-1231 came, restarted after the cure at 64,366, and
+was stopped there for lack of time. The top has no B0 database and no B0 sign-off.

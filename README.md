@@ -10,18 +10,21 @@ read-staging block's links. Weights, configuration and status go through a reque
 
 The design is not signed off. The caller (above, after routing) is signed off in both revisions: its A0 sign-off
 run gives SIGNOFF PASS on all 28 checks that apply, in both modes at SS and FF, on the database that the flow builds
-from a clean build folder, and its B0 ECO on that database, run again on this checkout, gives SIGNOFF PASS on 29
-checks with 0.16% of its instances changed (`runs/caller_b0_eco.rst`; figures in `runs/signoff.csv`). The top is not
-signed off. Its seventh pass (below), from the RTL of commit 35f4891 through the flow of commit 2df372f and the
-repair stage of commits 87bad2a and 3a6607d, ends in SIGNOFF OPEN (`signoff run signoff/mbc_top.toml -j 10 --record`,
-`runs/top_seventh_pass.rst`): 26 checks pass, drc, lvs, gatesim, equiv, bench, coverage, mutants, power, ir and
-levels among them, and slack, clocks and electrical stay open on the pending list. Hold and port skew are met at
-every corner; setup misses by 46.4 ps at SS on 25 endpoints, four clock pins have 76.2 ps of clock slew at TT, and
-956 pins exceed the 150 ps transition limit, 880 of the 954 in a count on the same parasitics at the far ends of the
-runs over the lower callers. The misses are in `signoff/pending` and under Open items. The top's B0 ECO stopped in
-legalization on both of its runs, so the top has no B0 database.
+from a clean build folder, and its B0 ECO on that database gives SIGNOFF PASS on 29 checks with 0.16% of its
+instances changed (`runs/caller_b0_eco.rst`; figures in `runs/signoff.csv`). The top is not signed off. Its seventh
+pass, from the RTL of commit 35f4891 through the flow of commit 2df372f, was repaired on its routed database in four
+rounds of the ECO stage (`runs/top_seventh_pass.rst`, `runs/top_repair_rounds.rst`, the fourth round at commit
+a78f129). Its sign-off on the fourth round's database (`signoff run signoff/mbc_top.toml -j 6 --record`) ends in
+SIGNOFF OPEN with 27 checks passed, slack among them: setup and hold are met at SS, TT and FF in both modes,
+and port skew at every corner. Clocks and electrical stay open on the pending list. Eight clock pins of
+`u_dispatch/u_fanout` have 65.0 ps of clock slew at TT (limit 60), and 946 pins exceed the 150 ps transition limit at
+SS, most of them the far ends of the runs that cross the lower callers unbuffered on M7. A global-route comparison
+(`runs/top_floorplan_comparison.rst`) places that class in the floorplan: with the band between the caller rows and
+repeaters up the side channels, no net in a caller row exceeded 120 ps. The top's B0 ECO now legalizes on the fourth
+round's database (1,089 cells added, 15 resized), but its detailed route was stopped before it ended, so the top has
+no B0 database and release 1.0 is not declared.
 
-![mbc_top after routing and its repair stage (seventh pass)](runs/mbc_top_routed.png)
+![mbc_top after routing and its fourth repair round (seventh pass)](runs/mbc_top_routed.png)
 
 ![the top's clock tree in the band, stretched upright four times: trunk red, taps orange, callers' trunks blue](runs/mbc_top_clock_band.png)
 
@@ -29,16 +32,16 @@ legalization on both of its runs, so the top has no B0 database.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top -46.4 ps at SS in func (25 endpoints, -0.20 ns in all) after its repair stage, met at TT and FF and in shift | sign-off, `runs/signoff.csv` |
-| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +3.2 ps at FF and +8.3 ps at SS after its repair stage | sign-off `slack` |
-| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top -1.8 ps at FF on its repaired A0 database, +4.0 ps on the B0 ECO's estimates; both B0 runs stopped in legalization (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst`; the top's B0 ECO log |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 928.1 ps at SS on 956 pins over 150 ps, the far ends of the runs over the lower callers | sign-off `electrical` |
-| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 27.7 ps at SS, 22.6 ps at TT, 19.9 ps at FF; clock slew 76.2 ps at TT on 4 of 10,232 clock pins (limit 60 ps) | sign-off `clocks` |
+| core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top +0.6 ps at SS in func after its fourth repair round, met at every corner and in shift | sign-off, `runs/signoff.csv` |
+| hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +4.1 ps at FF and +8.3 ps at SS after its fourth repair round | sign-off `slack` |
+| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top -0.9 ps at FF on its A0 database with the callers' early delays at 0.87 (see Open items), +4.0 ps on the B0 ECO's estimates, whose detailed route did not finish (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst`; the top's B0 ECO log |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 925.5 ps at SS on 946 pins over 150 ps, the far ends of the runs over the lower callers | sign-off `electrical` |
+| port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 30.8 ps at SS, 25.2 ps at TT, 22.3 ps at FF; clock slew 65.0 ps at TT on 8 of 10,232 clock pins (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
 | top size | 14,000 cells planned, 28,000 ceiling | 31,012 cells after synthesis, within sign-off's `size` check (42,000) | top sign-off |
-| SLVT share | at most 35% of cells | caller 4.6%; top 2.1% on its repaired A0 database | `checks/slvt_share.tcl` |
-| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.22% on its repaired A0 database (5,592 buffers, 407.7 of 9,666.7 um2 of the top's own cells) | `checks/hold_buffers.tcl` |
+| SLVT share | at most 35% of cells | caller 4.6%; top 2.3% (1,374 of 60,378) after its fourth repair round | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.28% after its fourth repair round (5,680 buffers, 414.1 of 9,679.8 um2 of the top's own cells) | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
@@ -48,7 +51,7 @@ legalization on both of its runs, so the top has no B0 database.
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20 with the west pulse stage (28 of 30 before it, with the counter phase of the credits run); caller 29 of 30 and 19 of 20 with its extra bench, 28 of 30 and 19 of 20 with the top's bench alone | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 259.4 mW, each caller counted at its own 31.37 mW | sign-off `power` |
 | B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top not measured on the sixth pass (fifth pass 2.63% in func) | `make check-b0-exposure B0_SPEF=1` |
-| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top not finished | caller B0 sign-off goal `eco_changed_pct` |
+| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top 1.8% (1,089 added, 15 resized of 60,378) in its B0 ECO, whose detailed route did not finish | caller B0 sign-off goal `eco_changed_pct`; the top's B0 ECO log |
 
 ## RTL freeze
 
@@ -81,48 +84,41 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 
 ## Open items
 
-The top is not signed off. Its seventh pass went through every check (`signoff run signoff/mbc_top.toml -j 10
---record` on the repaired database `build/flow/mbc_top/a0_eco/7_eco.odb`) and ended in SIGNOFF OPEN, 26 checks passed. Every miss has
-a row in `signoff/pending`:
+The top is not signed off. Its sign-off on the database of the fourth repair round
+(`build/flow/mbc_top/a0_eco_4/7_eco.odb`) ends in SIGNOFF OPEN, and every miss has a row in `signoff/pending`:
 
-- Setup at SS, -46.4 ps on 25 endpoints. The repair stage took the routed database from -108.4 ps (115 endpoints)
-  to +0.05 ps on its estimates, and routing 3,019 nets again gave back 46 ps. The worst paths end at
-  `u_reg_fabric/response_rdata[0]` and `[1]`, `u_call_merge/east_held` and the clock-gate enable of
-  `u_port3/u_sto/u_spare_gate`, whose clock arrives about 220 ps ahead of its launching register's, since a gate
-  sits at the head of its leaf tree.
-- Clock slew: 76.2 ps at TT on 4 of 10,232 clock pins (limit 60 ps), at `u_dispatch/u_fanout/out_data[57]` and its
-  neighbours. Port skew, which missed on every earlier pass, is met at every corner (27.7 ps at SS against 47.15),
-  since the global-route stage now aligns the trunk's taps on global-route parasitics (spread 38.8 to 10.3 ps), and
-  `cfg_clk` has its tree.
-- Data-net transition: 956 pins over 150 ps at SS, the worst 928.1 ps. A count on the same parasitics with the
-  flow's constraints finds 954, 880 of them the far ends of the runs between the band and the channel between the
-  rows, and 74 on other nets, at most 193 ps. Runs near the side channels and the outer edges climb the lower row on M3 and
-  M5, and 175 um runs on M7 stay over 142.5 ps even with a BUFx24 driver; closing M3 and M5 beside the lower callers
-  in global routing halved the worst but left 208 runs over. The next layout needs wider M7 for these runs or
-  repeaters over the lower callers (`runs/top_seventh_pass.rst`).
-- The repair stage's detailed route settled at 665 violations with the untouched nets' wires in the way; its new
-  reroute rounds took that to 1 (a run's M6 wire against `u_caller3`'s obstruction at its east edge), and they were
-  run in a session of their own on the stage's database, which the stage now does itself.
+- Data-net transition: 946 pins over 150 ps at SS, the worst 925.5 ps at `crossing_band48791/A`, most of them the far
+  ends of the 2,180 runs between the band and the upper callers, which cross the lower callers unbuffered on M7.
+  Three attempts missed: drivers sized on the layer's estimate at placement, drivers up to BUFx24 on extracted
+  parasitics in the first repair round, and M3 and M5 closed beside the lower callers at global route
+  (`runs/top_seventh_pass.rst`). M7 allows no width between 0.032 and 0.16 um. At global route with ideal clocks, a
+  floorplan with the band between the caller rows, the lower row mirrored and repeaters up the side channels left no
+  net in a caller row over 120 ps, against 301 in the present floorplan, and cut the wire length by 23%
+  (`runs/top_floorplan_comparison.rst`). It needs the specification to allow mirrored callers and a band wider than
+  the 12 um channels, and it has not been taken further than global route.
+- Clock slew: 65.0 ps at TT on 8 of 10,232 clock pins (limit 60), on two leaves of `u_dispatch/u_fanout` in the band
+  beside the south pins, whose routes detour on M2 and M3 round the band's congestion. A reroute in the second round
+  and a buffer beside the far sinks in the third did not bring them under (`runs/top_repair_rounds.rst`).
+- Flat timing (`make check-flat-timing`, both netlists with their sign-off parasitics) fails: setup -27.5 ps at SS in
+  func (-4.39 ns in all), at the south input registers (`u_sti_in`, `u_pls_in`), the state merge's output stage and
+  `u_caller4`'s pulse link, and hold -2.5 ps at FF in both modes, where the run on the callers' views meets both.
+  The input ports' budgets are measured from the mean clock arrival, which flat includes the callers' 61,472
+  registers in, 28.9 ps later than the band's. The FF hold path was not read. Hold at SS, which missed by 10.1 ps on
+  the first round's database, is met: the callers' timing views keep one clock-to-output delay per arc, from the late
+  analysis, and the later repair rounds take the early delay at 0.87 of it (`runs/top_repair_rounds.rst`).
+- The top's B0 ECO (`make top-b0`) now legalizes, with the A0 rounds' 40 by 20 um window: on the fourth round's
+  database it added 1,089 cells and resized 15 (517 slew buffers for the 120 ps limit, 572 hold buffers for the 10 ps
+  uncertainty), about 1.8% of the instances, and reached +5.1 ps of setup and +4.0 ps of hold at FF on its
+  estimates. Its second legalization failure on the seventh pass came from the legalizer, which places a whole
+  fence again once one new cell finds no site in its window. Detailed routing met DRT-1231 at
+  `u_port6/u_pls/spare_data[103]/SE`, cured it as designed and started again, and was stopped at 64,366 violations
+  in its second pass for lack of time. The top has no B0 database, its B0 sign-off has not run, and the kept runs would
+  miss B0's 120 ps limit in any case.
 - The tree stage's estimate of the clock arrivals misses its goal: on this pass's global routes the registers came
-  out 81.4 ps earlier than estimated on average, with a standard deviation of 12.4 ps (goals 10 and 5 ps). Below the
-  taps the estimate holds; the trunk is estimated at the signal layers' resistance and routes on the upper layers.
-- The project's own checks on the repaired A0 top: scan shift passes (36 chains, 71,628 flip-flops with the callers'
-  netlist), SLVT 2.1%, hold buffers 4.22%; on the caller's A0 and B0 databases all pass (four-state, scan shift,
-  SLVT 4.6%, hold buffers 3.34% and 3.41%). The flat timing check (`make check-flat-timing`, both netlists with
-  their sign-off parasitics) fails: setup -46.4 ps at SS (-4.35 ns in all, against -0.20 ns on the callers' views),
-  hold -10.1 ps at SS and -4.4 ps at FF, which the run on the callers' views sees met; flat, the callers' registers
-  arrive 25.8 ps after the band's at SS and 23.8 ps at FF.
-- The top's B0 ECO (`make top-b0`, from the repaired A0 database with the caller's B0 views) found setup -46.4 ps
-  and hold -1.8 ps at FF, and brought them to +0.4 and +4.0 ps on its estimates; its first run then stopped in
-  legalization (DPL-0017), unable to place a band driver of a run over the lower callers that it had sized up, with
-  979 of the 2,180 runs still over 114 ps. B0 now leaves those drivers alone; its second run then stopped in
-  legalization too (DPL-0017 at `u_port6/u_pls/head_data[122]`, a register in a full port fence, one of 3 that the
-  repair had resized and the stage gave back their old master), the case that kept sizing out of the A0 repair on
-  the sixth pass. The top's B0 is not signed off, and release 1.0 is not declared. The caller's B0
-  is signed off.
+  out 81.4 ps earlier than estimated on average, with a standard deviation of 12.4 ps (goals 10 and 5 ps).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
-  script changes, even for a setting or a branch that only the other level or a later stage reads. Stamps renewed
-  by hand for such changes must have their outputs touched in order too, or make rebuilds the stages below.
+  script changes. Stamps renewed by hand for such changes must have their outputs touched in order, stage by stage,
+  or make rebuilds the stages below; asking make for two stamps at once rebuilt the first round before it was stopped.
 
 ## Surviving mutants and known weaknesses
 
@@ -237,8 +233,9 @@ all with it, against 46 s before.
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS, the top's A0 repair stage, both B0 ECOs, `signoff run --record` on the four configurations and the project's own checks on the A0 and B0 databases (`checks-a0`, `checks-b0`); several hours |
-| `make top-a0-eco`, `top-a0-image` | the top's repair stage on its routed database (A0, in `build/flow/mbc_top/a0_eco/`), and its layout picture |
+| `make signoff` | both levels from a clean checkout to GDS, the top's A0 repair rounds, both B0 ECOs, `signoff run --record` on the four configurations and the project's own checks on the A0 and B0 databases (`checks-a0`, `checks-b0`); several hours |
+| `make top-a0-eco`, `top-a0-eco-2`, `top-a0-eco-3`, `top-a0-eco-4`, `top-a0-image` | the top's four A0 repair rounds, each on the routed database and parasitics of the one before (`build/flow/mbc_top/a0_eco*/`), and the layout picture of the last |
+| `make top-floorplan-compare` | the global-route comparison of the present floorplan with the band between the caller rows (`runs/top_floorplan_comparison.rst`) |
 | `make bench`, `make coverage` | the testbench and its coverage on the RTL through `signoff`, both levels |
 | `make caller-place`, `caller-cts`, `caller-grt`, `caller-route`, `caller-hold-swap`, `caller-final` | the caller through each stage, in `build/flow/mbc_caller/` |
 | `make caller-abstract` | the caller's LEF and one Liberty view a corner, each written in its own session |
