@@ -149,15 +149,16 @@ of the A0 flow or its constraints.
      - ``flow/constraints/LEVEL_b0.MODE.sdc``, which source the A0 file of the mode and replace the two figures
        above. ``LEVEL_b0.flow.sdc`` drives the ECO's own repair.
    * - flow
-     - ``flow/`` from synthesis to ``6_final.odb``. The top then runs its repair stage on that database
-       (``make top-a0-eco``, ``eco/eco.tcl`` with ``eco/mbc_top_a0.tcl`` and the A0 constraints) into
-       ``a0_eco/7_eco.odb``.
+     - ``flow/`` from synthesis to ``6_final.odb``. The top then runs four rounds of its repair stage, each on the
+       routed database and extracted parasitics of the one before (``make top-a0-eco`` to ``top-a0-eco-4``,
+       ``eco/eco.tcl`` with ``eco/mbc_top_a0.tcl`` to ``eco/mbc_top_a0_4.tcl`` and the A0 constraints), into
+       ``a0_eco_4/7_eco.odb``.
      - ``eco/eco.tcl`` with ``eco/mbc_caller_b0.tcl`` or ``eco/mbc_top_b0.tcl``, its reroute rounds
        (``eco/cleanup.tcl``), extraction (``eco/extract.tcl``), reports (``eco/report.tcl``) and the caller's views
        for the top (``eco/abstract.tcl``), all run from ``eco/eco.mk`` (``make caller-b0``, ``caller-b0-abstract``,
        ``top-b0``). The top of B0 links the caller's B0 views (``eco/libraries.tcl``).
    * - database signed off
-     - caller ``6_final.odb``, top ``a0_eco/7_eco.odb``
+     - caller ``6_final.odb``, top ``a0_eco_4/7_eco.odb``
      - ``eco/7_eco.odb`` of each level, made from the A0 database above, with at most 4% of the A0 instances added
        or resized and existing cells moved only to legalize
    * - sign-off configuration
@@ -190,19 +191,21 @@ reruns the top's A0 repair.
      - SIGNOFF PASS, 29 checks, 82 cells added and 1 resized (0.16% of the instances)
      - ``runs/caller_b0_eco.rst``
    * - ``mbc_top`` A0
-     - not signed off. The seventh pass ends in SIGNOFF OPEN with slack, clocks and electrical open.
-     - ``runs/top_seventh_pass.rst``
+     - not signed off. After its fourth repair round it ends in SIGNOFF OPEN with 27 checks passed, slack among
+       them, and clocks and electrical open.
+     - ``runs/top_repair_rounds.rst``
    * - ``mbc_top`` B0
-     - no database. Both runs of ``make top-b0`` stopped in legalization (DPL-0017).
-     - ``runs/top_seventh_pass.rst``
+     - no database. The ECO legalizes on the fourth round's database (1,089 cells added, 15 resized), and its
+       detailed route was stopped before it ended.
+     - ``runs/top_repair_rounds.rst``
 
 Hand-off views
 --------------
 
 ``make handoff-A0`` and ``make handoff-B0`` write every view of both levels under ``build/handoff/REVISION/LEVEL/``,
-A0 from each level's ``6_final.odb`` and B0 from each level's ``eco/7_eco.odb``. Note that the top's A0 sign-off
-reads the database after its repair stage (``a0_eco/7_eco.odb``), so the top's A0 views are not yet written from the
-database that is signed off. ``make handoff-A0-mbc_caller`` and the like write one level. The targets follow
+A0 from the caller's ``6_final.odb`` and the top's ``a0_eco_4/7_eco.odb``, the databases that their A0 sign-off
+reads, and B0 from each level's ``eco/7_eco.odb``. The hand-off targets were not run on the top's fourth-round
+database. ``make handoff-A0-mbc_caller`` and the like write one level. The targets follow
 the content of their inputs like the rest of the flow, so a view is rewritten only when its database, constraints
 or script changes. The top's views of a revision are written against the caller's views of the same revision.
 ``HANDOFF_SOURCE`` names the folder of the routed databases (default ``build/flow``), which is then only read. No

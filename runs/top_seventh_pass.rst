@@ -276,3 +276,6 @@ The register lies in a port fence that the repair's sizing (B0's sequence is ``s
 that kept sizing out of the A0 repair on the sixth pass; why the legalizer tried to place a register whose master the
 stage had given back was not read. The top's B0 has no database on this pass, and its transition limit of 120 ps on
 the kept runs waits for the next layout.
+
+Three further repair rounds on this database, its sign-off after them and the top's B0 ECO on the result are recorded in
+``runs/top_repair_rounds.rst``.
