@@ -191,8 +191,9 @@ clocks and electrical stay open. A first run, started before the pending list wa
      - 259.4 mW, 0.57%
      - 259.4 mW, 0.57%
 
-The project's own checks on the same database: SLVT share 2.3% (1,374 of 60,378 cells), hold buffers 4.28% of the
-top's cell area (5,680 buffers). Flat timing (``make check-flat-timing``) fails:
+The project's own checks on the same database: scan shift passes (36 chains, 71,628 flip-flops with the callers'
+netlist), SLVT share 2.3% (1,374 of 60,378 cells), hold buffers 4.28% of the top's cell area (5,680 buffers). The
+four-state check, which reads the RTL, was not run again. Flat timing (``make check-flat-timing``) fails:
 
 .. code-block:: text
 
@@ -207,7 +208,7 @@ of the check, lie at the south input registers (``u_sti_in/head_data``, ``u_pls_
 state merge's output stage (-27.5 ps at ``u_state_merge/u_out/spare_data[9]``) and ``u_caller4/u_ingress/u_pls_link``
 (-25.5 ps). The constraints measure the input ports' budgets from the register nearest the mean clock arrival, which
 flat timing takes over the callers' registers as well, and those arrive 28.9 ps after the band's. The hold miss at
-FF was not read. The scan shift check was still running when this record was written.
+FF was not read.
 
 B0 on the fourth round
 ----------------------

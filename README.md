@@ -114,6 +114,9 @@ The top is not signed off. Its sign-off on the database of the fourth repair rou
   `u_port6/u_pls/spare_data[103]/SE`, cured it as designed and started again, and was stopped at 64,366 violations
   in its second pass for lack of time. The top has no B0 database, its B0 sign-off has not run, and the kept runs would
   miss B0's 120 ps limit in any case.
+- The project's own checks on the fourth round's database: scan shift passes (36 chains, 71,628 flip-flops with the
+  callers' netlist), SLVT 2.3%, hold buffers 4.28%; on the caller's A0 and B0 databases all pass (four-state, scan
+  shift, SLVT 4.6%, hold buffers 3.34% and 3.41%). Flat timing fails, as above.
 - The tree stage's estimate of the clock arrivals misses its goal: on this pass's global routes the registers came
   out 81.4 ps earlier than estimated on average, with a standard deviation of 12.4 ps (goals 10 and 5 ps).
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
