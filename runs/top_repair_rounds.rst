@@ -207,8 +207,9 @@ Hold at SS, which missed by 10.1 ps on the first round's database, is met. The s
 of the check, lie at the south input registers (``u_sti_in/head_data``, ``u_pls_in/head_data``, -21 to -24 ps), the
 state merge's output stage (-27.5 ps at ``u_state_merge/u_out/spare_data[9]``) and ``u_caller4/u_ingress/u_pls_link``
 (-25.5 ps). The constraints measure the input ports' budgets from the register nearest the mean clock arrival, which
-flat timing takes over the callers' registers as well, and those arrive 28.9 ps after the band's. The hold miss at
-FF was not read.
+flat timing takes over the callers' registers as well, and those arrive 28.9 ps after the band's. The hold misses at FF, read the same way, lie at
+``u_caller0``'s input registers (``u_egress/crd_well`` -2.5 ps, ``u_ingress/u_pls_link/skid_data[2]``, ``[92]``, ``[0]``),
+where the top reads the caller's hold checks from its view, which the callers' early-delay factor does not touch.
 
 B0 on the fourth round
 ----------------------

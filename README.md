@@ -103,7 +103,7 @@ The top is not signed off. Its sign-off on the database of the fourth repair rou
   func (-4.39 ns in all), at the south input registers (`u_sti_in`, `u_pls_in`), the state merge's output stage and
   `u_caller4`'s pulse link, and hold -2.5 ps at FF in both modes, where the run on the callers' views meets both.
   The input ports' budgets are measured from the mean clock arrival, which flat includes the callers' 61,472
-  registers in, 28.9 ps later than the band's. The FF hold path was not read. Hold at SS, which missed by 10.1 ps on
+  registers in, 28.9 ps later than the band's. The FF hold misses lie at `u_caller0`'s input registers, whose hold checks the top reads from the caller's view. Hold at SS, which missed by 10.1 ps on
   the first round's database, is met: the callers' timing views keep one clock-to-output delay per arc, from the late
   analysis, and the later repair rounds take the early delay at 0.87 of it (`runs/top_repair_rounds.rst`).
 - The top's B0 ECO (`make top-b0`) now legalizes, with the A0 rounds' 40 by 20 um window: on the fourth round's
