@@ -102,10 +102,12 @@ The top is not signed off. Its sign-off on the database of the fourth repair rou
 - Flat timing (`make check-flat-timing`, both netlists with their sign-off parasitics) fails: setup -27.5 ps at SS in
   func (-4.39 ns in all), at the south input registers (`u_sti_in`, `u_pls_in`), the state merge's output stage and
   `u_caller4`'s pulse link, and hold -2.5 ps at FF in both modes, where the run on the callers' views meets both.
-  The input ports' budgets are measured from the mean clock arrival, which flat includes the callers' 61,472
-  registers in, 28.9 ps later than the band's. The FF hold misses lie at `u_caller0`'s input registers, whose hold checks the top reads from the caller's view. Hold at SS, which missed by 10.1 ps on
-  the first round's database, is met: the callers' timing views keep one clock-to-output delay per arc, from the late
-  analysis, and the later repair rounds take the early delay at 0.87 of it (`runs/top_repair_rounds.rst`).
+  The input ports' budgets are measured from the register nearest the mean clock arrival, and flat timing takes
+  that mean over the callers' 61,472 registers too, which arrive 28.9 ps after the band's. The FF hold misses lie at
+  `u_caller0`'s input registers, whose hold checks the top reads from the caller's view. Hold at SS, which missed by
+  10.1 ps on the first round's database, is met: the callers' timing views keep one clock-to-output delay per arc,
+  from the late analysis, and the later repair rounds take the early delay at 0.87 of it
+  (`runs/top_repair_rounds.rst`).
 - The top's B0 ECO (`make top-b0`) now legalizes, with the A0 rounds' 40 by 20 um window: on the fourth round's
   database it added 1,089 cells and resized 15 (517 slew buffers for the 120 ps limit, 572 hold buffers for the 10 ps
   uncertainty), about 1.8% of the instances, and reached +5.1 ps of setup and +4.0 ps of hold at FF on its
