@@ -80,6 +80,27 @@ $(CALLER_B0)/abstract/mbc_caller.gds: $(CALLER_B0)/7_eco.gds
 .PHONY: caller-b0-abstract
 caller-b0-abstract: $(CALLER_B0_VIEWS)
 
+# The B0 views' derate gap at the caller's inputs, on the B0 database, and copies of the views that carry it, as for
+# A0 (flow/scripts/caller_view_gap.tcl, flow/scripts/view_margin.py)
+$(eval $(call stamp,mbc_caller/b0_view_gap,$(CALLER_B0)/7_eco.odb $(foreach corner,SS TT FF,$(CALLER_B0)/7_eco_$(corner).spef) \
+	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/caller_view_gap.tcl)))
+
+$(CALLER_B0)/view_gap_%.txt: $(MBC_BUILD)/stamps/mbc_caller/b0_view_gap.sha256
+	$(call openroad_stage,mbc_caller,caller_view_gap.tcl,$(CALLER_B0)/view_gap_$*.log,MBC_CORNER=$* MBC_OUT=$@ MBC_GAP_SOURCE=eco/7_eco)
+
+$(CALLER_B0)/abstract_margin/mbc_caller_%.lib: $(CALLER_B0)/abstract/mbc_caller_%.lib $(CALLER_B0)/view_gap_%.txt \
+	$(FLOW_DIR)/scripts/view_margin.py
+	mkdir -p $(dir $@)
+	python3 $(FLOW_DIR)/scripts/view_margin.py $(CALLER_B0)/abstract/mbc_caller_$*.lib $(CALLER_B0)/view_gap_$*.txt $@
+
+CALLER_B0_MARGIN_VIEWS := $(foreach corner,SS TT FF,$(CALLER_B0)/abstract_margin/mbc_caller_$(corner).lib)
+CALLER_B0_VIEW_GAP := $(foreach corner,SS TT FF,$(CALLER_B0)/view_gap_$(corner).txt)
+.SECONDARY: $(CALLER_B0_VIEW_GAP)
+
+.PHONY: caller-b0-margined-views
+caller-b0-margined-views: $(CALLER_B0_VIEW_GAP) $(CALLER_B0_MARGIN_VIEWS)
+	grep -h "^caller_view_gap" $(foreach corner,SS TT FF,$(CALLER_B0)/view_gap_$(corner).log)
+
 # A0 repair of the routed top, with the caller's A0 views
 TOP_A0_ECO := $(TOP)/a0_eco
 $(eval $(call eco_stage,mbc_top,mbc_top_a0,a0_eco,$(CALLER_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top.flow.sdc \
@@ -179,9 +200,9 @@ top-a0-eco-6: $(TOP_A0_ECO_6)/7_eco.odb $(TOP_A0_ECO_6)/7_eco.gds $(TOP_A0_ECO_6
 	$(foreach label,before after,$(foreach mode,func shift,$(TOP_A0_ECO_6)/$(label)_$(mode).log))
 
 # top B0 on the routed A0 top as its last repair round left it, the database that A0 signs off, with the caller's
-# B0 views
+# B0 views, their input checks carrying the derate gap
 TOP_B0 := $(TOP)/eco
-$(eval $(call eco_stage,mbc_top,mbc_top_b0,eco,$(CALLER_B0_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top_b0.flow.sdc \
+$(eval $(call eco_stage,mbc_top,mbc_top_b0,eco,$(CALLER_B0_VIEWS) $(CALLER_B0_MARGIN_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top_b0.flow.sdc \
 	mbc_top.flow.sdc mbc_top.func.sdc),a0_eco_6/7_eco.odb a0_eco_6/7_eco_%.spef))
 
 .PHONY: top-b0

@@ -28,14 +28,23 @@ set dbu [$block getDbUnitsPerMicron]
 # global routes of the routed database, for the new nets' parasitics, with the ceiling layer that keeps M7 open
 # over the callers (flow/scripts/global_route.tcl); every later incremental global route takes the same layers
 set ceiling [expr {[info exists global_route_ceiling] ? $global_route_ceiling : $max_routing_layer}]
+# eco_route_regions ({x0 y0 x1 y1} um, layers, adjustment, repeated) takes capacity out of a crowded region for the
+# stage's global routes, so that the guides of the nets that it routes again pass round it.
 proc eco_global_layers {} {
-  global ceiling routing_adjustment max_routing_layer
+  global ceiling routing_adjustment max_routing_layer eco_route_regions
   set_routing_layers -signal M2-$ceiling -clock M4-$ceiling
   foreach {layers adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layers $adjustment
   }
   if {$ceiling ne $max_routing_layer} {
     set_global_routing_layer_adjustment $ceiling 1.0
+  }
+  if {[info exists eco_route_regions]} {
+    foreach {box layers adjustment} $eco_route_regions {
+      foreach layer $layers {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+      }
+    }
   }
 }
 proc eco_detail_layers {} {
@@ -321,6 +330,59 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# the worst transition at a net's loads, on the parasitics that stand on it
+proc kept_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Signal nets with a pin in eco_keep_box ({x0 y0 x1 y1} um) are kept from the repair, so that their wires stay and
+# the router has no new net to fit where the cells already fill every site. A kept net whose far end is over
+# eco_keep_box_slew (ps) is reported, and with eco_keep_box_repair_slew set it is left to repair_design after all.
+# A hold endpoint that the repair leaves under its margin has its own net released and is repaired again. The
+# flags are cleared after the repair.
+set box_kept {}
+if {[info exists eco_keep_box]} {
+  lassign [lmap v $eco_keep_box {expr {round($v * $dbu)}}] kx0 ky0 kx1 ky1
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set bbox [[$iterm getInst] getBBox]
+      set cx [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set cy [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      if {$cx >= $kx0 && $cx <= $kx1 && $cy >= $ky0 && $cy <= $ky1} {
+        dict set box_kept [$net getName] $net
+        break
+      }
+    }
+  }
+  set over {}
+  dict for {name net} $box_kept {
+    set slew [kept_net_slew $net]
+    if {$slew > $eco_keep_box_slew} {
+      lappend over [format "%s %.1f ps" $name $slew]
+      if {[info exists eco_keep_box_repair_slew] && $eco_keep_box_repair_slew} {
+        dict unset box_kept $name
+      }
+    }
+  }
+  dict for {name net} $box_kept {
+    $net setDoNotTouch 1
+  }
+  puts [format "eco keep box: %d signal nets kept from the repair, %d of the box's nets over %.1f ps%s%s" \
+    [dict size $box_kept] [llength $over] $eco_keep_box_slew \
+    [expr {[info exists eco_keep_box_repair_slew] && $eco_keep_box_repair_slew ? " (left to the repair)" : " (kept)"}] \
+    [expr {[llength $over] ? ": [lrange $over 0 9]" : ""}]]
+}
+
 # slew
 repair_design -slew_margin $eco_slew_margin {*}$repair_options
 step_time "repair_design"
@@ -338,6 +400,37 @@ if {[worst_slack max SS] < $eco_setup_margin || [worst_slack max FF] < $eco_setu
 # hold
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 step_time "repair_timing -hold"
+if {[dict size $box_kept]} {
+  set released {}
+  foreach corner {FF SS} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$eco_hold_margin - 0.001}] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net ne "NULL" && [dict exists $box_kept [$net getName]]} {
+        $net setDoNotTouch 0
+        dict unset box_kept [$net getName]
+        lappend released [get_full_name $pin]
+      }
+    }
+  }
+  puts "eco keep box: [llength $released] hold endpoints under the margin on kept nets, their nets released: [lrange $released 0 9]"
+  if {[llength $released]} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+    step_time "repair_timing -hold on the released nets"
+  }
+  set still 0
+  dict for {name net} $box_kept {
+    $net setDoNotTouch 0
+    if {[kept_net_slew $net] > $eco_keep_box_slew} {
+      incr still
+    }
+  }
+  puts [format "eco keep box: %d nets left as they were, %d of them over %.1f ps" [dict size $box_kept] $still $eco_keep_box_slew]
+}
 report_slacks "after repair, new nets on global routes"
 
 # Nets kept from repair (at the top the runs over the lower callers, flow/scripts/caller_nets.tcl) are skipped by
@@ -345,16 +438,6 @@ report_slacks "after repair, new nets on global routes"
 # weakest driver of eco_kept_net_drivers that meets it, or the strongest, and is routed again as a resized cell's net.
 # The drivers are sized after the repair: a master swapped on a net with extracted parasitics ahead of repair_design
 # stopped it with EST-0104 (inconsistent parasitics state).
-proc kept_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
 if {[info exists eco_kept_net_drivers]} {
   set kept 0
   set sized 0

@@ -3,8 +3,9 @@ set eco_source a0_eco_6/7_eco
 set eco_folder eco
 set eco_constraints mbc_top_b0
 
-# the callers as their own B0 ECO left them, under build/flow
-set eco_caller_views mbc_caller/eco/abstract
+# the callers as their own B0 ECO left them, under build/flow, through views whose input checks carry the derate gap
+# of the caller's own input paths (finding C31; make caller-b0-margined-views)
+set eco_caller_views mbc_caller/eco/abstract_margin
 
 # Margins as for the caller. An A0 repair of the top takes the same stage with eco_constraints mbc_top, the A0
 # caller views (no eco_caller_views) and a folder of its own.
@@ -34,3 +35,15 @@ set eco_caller_early_derate 0.87
 # buffer. Rerouted after the error, the router began again at 64,366 violations, against 34,809 at its first
 # iteration, so that net is routed again from the start.
 set eco_reroute_nets {net50440}
+
+# Run on the fourth A0 round's database, this stage's detailed route did not converge (34,802 violations at its first
+# iteration, 8,383 at its sixth), and 9,373 of 9,734 violations in a shortened run lay in one patch of the south band,
+# x 480 to 510 um and y 20 to 40 um, where the port registers and u_dispatch fill every site (64.6 um2 of cells in
+# an 8 by 8 um square at x 494, y 22). A placement blockage over it changed nothing. Keeping the repair off the 3,661
+# nets with a pin there brought a shortened run from 16,125 to 1,161 violations in three iterations; 562 of those
+# lay in x 490 to 506, y 18 to 34, and 271 of them involved nets that the stage routes again through that square.
+# So the patch's nets keep their wires, and the square loses a share of its capacity for the stage's global routes,
+# which keeps the guides of the rerouted nets out of it (runs/top_repair_rounds.rst).
+set eco_keep_box {478 18 512 42}
+set eco_keep_box_slew 114
+set eco_route_regions {{488 16 508 36} {M2 M3 M4 M5 M6 M7} 0.7}

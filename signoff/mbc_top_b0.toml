@@ -3,11 +3,13 @@ design = "designs/mbc_top.json"
 patience = 4
 
 # -D constraints=mbc_top times this configuration on the A0 constraints, which must fail sdc. The caller's views
-# are those of its B0 ECO, and -D caller_views=build/flow/mbc_caller/abstract picks the A0 ones that a placed top
-# was linked with.
+# are those of its B0 ECO, their timing views with the derate gap of the caller's input paths in their input checks
+# (make caller-b0-margined-views); -D caller_views=build/flow/mbc_caller/abstract -D caller_libs=build/flow/mbc_caller/abstract_margin
+# picks the A0 ones that the A0 top signs off with.
 [vars]
 constraints = "mbc_top_b0"
 caller_views = "build/flow/mbc_caller/eco/abstract"
+caller_libs = "build/flow/mbc_caller/eco/abstract_margin"
 
 # netlist of A0, since B0 changes no logic
 [files]
@@ -58,7 +60,7 @@ sdc = ["flow/constraints/$constraints.shift.sdc"]
 name = "mbc_caller"
 lef = "$caller_views/mbc_caller.lef"
 gds = "build/flow/mbc_caller/eco/7_eco.gds"
-lib = { slow = "$caller_views/mbc_caller_SS.lib", typical = "$caller_views/mbc_caller_TT.lib", fast = "$caller_views/mbc_caller_FF.lib" }
+lib = { slow = "$caller_libs/mbc_caller_SS.lib", typical = "$caller_libs/mbc_caller_TT.lib", fast = "$caller_libs/mbc_caller_FF.lib" }
 
 # run-time copies of the kit's views without their power tables, so that macro power is the specification's alone
 [[macro]]

@@ -2,10 +2,19 @@
 # port with the clock ideal at the clk port, once without and once with the on-chip variation derates of the
 # caller's constraints. write_timing_model takes the internal clock and data delays without derates, so the
 # difference is how much more the top would need at that pin than the view asks for. One corner a session.
+# MBC_GAP_SOURCE names another routed caller database under the caller's build folder (the B0 ECO's eco/7_eco), whose
+# parasitics stand beside it a corner a file.
 set corner $::env(MBC_CORNER)
 set build $::env(MBC_BUILD)/mbc_caller
 source $::env(MBC_ROOT)/flow/scripts/setup.tcl
-open_database $build/6_final.odb $corner
+if {[info exists ::env(MBC_GAP_SOURCE)]} {
+  set source $build/$::env(MBC_GAP_SOURCE)
+  set spef ${source}_$corner.spef
+} else {
+  set source $build/6_final
+  set spef $build/6_final.spef
+}
+open_database $source.odb $corner
 set ::clock_tree_built 1
 create_clock -name clk -period 943 [get_ports clk]
 set_propagated_clock [all_clocks]
@@ -13,7 +22,7 @@ set_propagated_clock [all_clocks]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay -clock clk 0 $inputs
 set_output_delay -clock clk 0 [all_outputs]
-read_spef $build/6_final.spef
+read_spef $spef
 
 proc input_slacks {} {
   set result {}
