@@ -129,7 +129,8 @@ The same holds at the inputs: the view's setup and hold checks come from the cal
 without derates, 21.1 ps of setup and 20.1 ps of hold less on average at SS than the caller's own paths need, and
 12.2 and 11.9 ps at FF (``make caller-view-gap``). ``make caller-margined-views`` writes copies of the views whose
 input checks carry each input's gap; the top's last two repair rounds and its A0 sign-off read them, and so does the
-A0 hand-off Liberty. The gap is not measured for the B0 caller.
+A0 hand-off Liberty. ``make caller-b0-margined-views`` does the same on the caller's B0 database (21.8 and 20.2 ps at
+SS, 12.6 and 11.9 ps at FF), for the top's B0 ECO, its B0 sign-off and the B0 hand-off Liberty.
 
 Revisions
 ---------
@@ -162,7 +163,8 @@ of the A0 flow or its constraints.
      - ``eco/eco.tcl`` with ``eco/mbc_caller_b0.tcl`` or ``eco/mbc_top_b0.tcl``, its reroute rounds
        (``eco/cleanup.tcl``), extraction (``eco/extract.tcl``), reports (``eco/report.tcl``) and the caller's views
        for the top (``eco/abstract.tcl``), all run from ``eco/eco.mk`` (``make caller-b0``, ``caller-b0-abstract``,
-       ``top-b0``). The top of B0 links the caller's B0 views (``eco/libraries.tcl``).
+       ``top-b0``). The top of B0 links the caller's B0 views, margined like A0's (``eco/libraries.tcl``,
+       ``make caller-b0-margined-views``).
    * - database signed off
      - caller ``6_final.odb``, top ``a0_eco_6/7_eco.odb``
      - ``eco/7_eco.odb`` of each level, made from the A0 database above, with at most 4% of the A0 instances added

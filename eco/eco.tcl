@@ -342,8 +342,9 @@ proc kept_net_slew {net} {
   return $worst
 }
 
-# Signal nets with a pin in eco_keep_box ({x0 y0 x1 y1} um) are kept from the repair, so that their wires stay and
-# the router has no new net to fit where the cells already fill every site. A kept net whose far end is over
+# Signal nets with a pin in eco_keep_box ({x0 y0 x1 y1} um) are kept from the repair, and legalization places no new
+# cell in the box, so that their wires stay and the router has no new net to fit where the cells already fill every
+# site. A kept net whose far end is over
 # eco_keep_box_slew (ps) is reported, and with eco_keep_box_repair_slew set it is left to repair_design after all.
 # A hold endpoint that the repair leaves under its margin has its own net released and is repaired again. The
 # flags are cleared after the repair.
@@ -525,8 +526,148 @@ set repaired_places {}
 foreach inst [concat $added $resized] {
   dict set repaired_places [$inst getName] [$inst getLocation]
 }
+# After join_fences: new cells that the repair put inside the keep box go to the nearest place west or east of it
+# within a fence, joining that fence (the fences' parts above and below the box were full), and every free site of the box takes a temporary filler for the legalization, which
+# places cells on free sites only and does not honour a placement blockage. A filler inside a fence joins it.
+# Returns the fillers.
+proc keep_box_clear {box cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap v $box {expr {round($v * $dbu)}}] bx0 by0 bx1 by1
+  # the parts of each fence outside the box
+  set pieces {}
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach b [$region getBoundaries] {
+      lassign [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] x0 y0 x1 y1
+      lappend fences [list $x0 $y0 $x1 $y1 $region]
+      if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y0 >= $by1} {
+        lappend pieces [list $x0 $y0 $x1 $y1 $region]
+        continue
+      }
+      if {$x0 < $bx0} {lappend pieces [list $x0 $y0 $bx0 $y1 $region]}
+      if {$x1 > $bx1} {lappend pieces [list $bx1 $y0 $x1 $y1 $region]}
+    }
+  }
+  set moved 0
+  foreach inst $cells {
+    set b [$inst getBBox]
+    if {!([$b xMax] > $bx0 && [$b xMin] < $bx1 && [$b yMax] > $by0 && [$b yMin] < $by1)} {
+      continue
+    }
+    set w [expr {[$b xMax] - [$b xMin]}]
+    set h [expr {[$b yMax] - [$b yMin]}]
+    set x [$b xMin]
+    set y [$b yMin]
+    set best ""
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1 region
+      if {$x1 - $x0 < $w || $y1 - $y0 < $h} {
+        continue
+      }
+      set nx [expr {min(max($x, $x0), $x1 - $w)}]
+      set ny [expr {min(max($y, $y0), $y1 - $h)}]
+      set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $nx $ny $region]
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no fence outside the keep box for [$inst getName]"
+    }
+    lassign $best distance nx ny region
+    if {![llength [$region getGroups]]} {
+      odb::dbGroup_create $region [$region getName]
+    }
+    set group [lindex [$region getGroups] 0]
+    if {[$inst getGroup] ne $group} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+    }
+    $inst setLocation $nx $ny
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  # occupied spans inside the box
+  set spans {}
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    if {[$b xMax] > $bx0 && [$b xMin] < $bx1 && [$b yMax] > $by0 && [$b yMin] < $by1} {
+      lappend spans [list [$b xMin] [$b xMax] [$b yMin] [$b yMax]]
+    }
+  }
+  set master [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_R]
+  set fillers {}
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r yMin] < $by0 || [$r yMax] > $by1 || [$r xMax] <= $bx0 || [$r xMin] >= $bx1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach span $spans {
+      lassign $span x0 x1 y0 y1
+      if {$y0 < [$r yMax] && $y1 > [$r yMin]} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    set taken [lsort -integer -index 0 $taken]
+    set origin [$r xMin]
+    set x [expr {$origin + (max($bx0, $origin) - $origin + $site - 1) / $site * $site}]
+    set end [expr {min($bx1, [$r xMax])}]
+    set i 0
+    while {$x + $site <= $end} {
+      while {$i < [llength $taken] && [lindex $taken $i 1] <= $x} {
+        incr i
+      }
+      set blocked 0
+      foreach span [lrange $taken $i end] {
+        if {[lindex $span 0] >= $x + $site} {
+          break
+        }
+        if {[lindex $span 1] > $x} {
+          set blocked [lindex $span 1]
+          break
+        }
+      }
+      if {$blocked} {
+        set x [expr {$origin + ($blocked - $origin + $site - 1) / $site * $site}]
+        continue
+      }
+      set filler [odb::dbInst_create $block $master keep_box_fill_[llength $fillers]]
+      $filler setOrient [$row getOrient]
+      $filler setLocation $x [$r yMin]
+      $filler setPlacementStatus LOCKED
+      foreach fence $fences {
+        lassign $fence x0 y0 x1 y1 region
+        if {$x >= $x0 && $x + $site <= $x1 && [$r yMin] >= $y0 && [$r yMax] <= $y1} {
+          if {![llength [$region getGroups]]} {
+            odb::dbGroup_create $region [$region getName]
+          }
+          [lindex [$region getGroups] 0] addInst $filler
+          break
+        }
+      }
+      lappend fillers $filler
+      set x [expr {$x + $site}]
+    }
+  }
+  puts "eco keep box: $moved new cells moved out of it, [llength $fillers] free sites filled for the legalization"
+  return $fillers
+}
+
+# New cells stay out of the keep box too, so that no net routed again has a pin inside it.
 join_fences
+set keep_fillers {}
+if {[info exists eco_keep_box]} {
+  set keep_fillers [keep_box_clear $eco_keep_box $added]
+}
 detailed_placement -max_displacement $eco_max_displacement
+foreach filler $keep_fillers {
+  odb::dbInst_destroy $filler
+}
 foreach inst [concat $locked $site_placed] {
   $inst setPlacementStatus PLACED
 }

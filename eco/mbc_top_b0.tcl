@@ -34,16 +34,21 @@ set eco_caller_early_derate 0.87
 # DRT-1231 at u_port6/u_pls/spare_data[103]$_DFF_P_/SE, whose scan enable net had kept its A0 wires beside a new hold
 # buffer. Rerouted after the error, the router began again at 64,366 violations, against 34,809 at its first
 # iteration, so that net is routed again from the start.
-set eco_reroute_nets {net50440}
+# Run on the sixth round's database, three trials of this stage stopped after the router's second iteration with
+# DRT-1231 at u_port3/u_sti/spare_data[86]$_DFF_P_/D (net37798), and began again; that net too is routed again from
+# the start.
+set eco_reroute_nets {net50440 net37798}
 
 # Run on the fourth A0 round's database, this stage's detailed route did not converge (34,802 violations at its first
 # iteration, 8,383 at its sixth), and 9,373 of 9,734 violations in a shortened run lay in one patch of the south band,
-# x 480 to 510 um and y 20 to 40 um, where the port registers and u_dispatch fill every site (64.6 um2 of cells in
-# an 8 by 8 um square at x 494, y 22). A placement blockage over it changed nothing. Keeping the repair off the 3,661
-# nets with a pin there brought a shortened run from 16,125 to 1,161 violations in three iterations; 562 of those
-# lay in x 490 to 506, y 18 to 34, and 271 of them involved nets that the stage routes again through that square.
-# So the patch's nets keep their wires, and the square loses a share of its capacity for the stage's global routes,
-# which keeps the guides of the rerouted nets out of it (runs/top_repair_rounds.rst).
+# x 480 to 510 um and y 20 to 40 um, where u_dispatch's logic and the port registers fill every site (64.6 um2 of
+# cells in an 8 by 8 um square at x 494, y 22). On the sixth round, with the caller views margined, keeping the repair
+# off the nets with a pin in the box below still left 8,782 violations after three iterations, 8,200 of them in
+# x 480 to 512, y 24 to 40; 170 of the 209 rerouted nets among them had a pin in the box, on new cells that
+# legalization had put there (a placement blockage does not keep the legalizer off free sites). So the box's nets
+# keep their wires, and new cells placed in it move west or east of it before legalization, which then sees the
+# box's free sites filled for the time being. A lower
+# global-route capacity over its densest square (eco_route_regions) did not change the router's second iteration
+# (10,138 against 10,440) and is not used (runs/top_repair_rounds.rst).
 set eco_keep_box {478 18 512 42}
 set eco_keep_box_slew 114
-set eco_route_regions {{488 16 508 36} {M2 M3 M4 M5 M6 M7} 0.7}

@@ -12,10 +12,11 @@ handoff_database_B0 = $(HANDOFF_SOURCE)/$(1)/eco/7_eco.odb
 handoff_sdc_A0 = $(FLOW_DIR)/constraints/$(1).$(2).sdc
 handoff_sdc_B0 = $(FLOW_DIR)/constraints/$(1)_b0.$(2).sdc
 
-# The A0 caller's Liberty carries each input's on-chip variation gap (make caller-margined-views), as the views
-# that the top's sign-off reads do. The gap is measured on the A0 caller's database only, so B0's caller view has none.
-handoff_margin_inputs = $(if $(and $(filter A0,$(1)),$(filter mbc_caller,$(2))),$(CALLER)/view_gap_$(3).txt \
-	$(FLOW_DIR)/scripts/view_margin.py)
+# The caller's Liberty carries each input's on-chip variation gap, measured on the revision's own caller database
+# (make caller-margined-views, caller-b0-margined-views), as the views that the top's sign-off reads do.
+handoff_gap_A0 = $(CALLER)/view_gap_$(1).txt
+handoff_gap_B0 = $(CALLER)/eco/view_gap_$(1).txt
+handoff_margin_inputs = $(if $(filter mbc_caller,$(2)),$(call handoff_gap_$(1),$(3)) $(FLOW_DIR)/scripts/view_margin.py)
 
 # B0's constraints source A0's of the same mode, so both are stamped.
 handoff_sdc_inputs = $(sort $(call handoff_sdc_A0,$(2),$(3)) $(call handoff_sdc_$(1),$(2),$(3)))
@@ -64,7 +65,7 @@ $$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_stamp,$(1)/$(2)/lib
 $(HANDOFF_BUILD)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF_BUILD)/stamps/$(1)/$(2)/liberty_%.sha256
 	$$(call handoff_session,$(1),$(2),openroad,handoff_liberty.tcl,$(HANDOFF_BUILD)/$(1)/$(2)/liberty_$$*.log,\
 	HANDOFF_CORNER=$$* HANDOFF_SDC=$(call handoff_sdc_$(1),$(2),func))
-	$(if $(call handoff_margin_inputs,$(1),$(2),x),python3 $(FLOW_DIR)/scripts/view_margin.py $$@ $(CALLER)/view_gap_$$*.txt $$@)
+	$(if $(call handoff_margin_inputs,$(1),$(2),x),python3 $(FLOW_DIR)/scripts/view_margin.py $$@ $(call handoff_gap_$(1),$$*) $$@)
 
 $(HANDOFF_BUILD)/$(1)/$(2)/$(2)_%.arrival: $(HANDOFF_BUILD)/$(1)/$(2)/$(2)_%.lib ;
 

@@ -394,11 +394,77 @@ repair and legalization) and stopped the router after three iterations:
    [INFO DRT-0199]   Number of violations = 1161.
 
 against 34,802, 11,903 and 9,734 in the same iterations without it on the fourth round's database. The router's count falls much faster, but the repair leaves
-hold at -0.77 ps at FF on paths whose only repairable nets lie in the patch. Of the 1,161 violations left, 763 lie
-in x 450 to 500 um of the south band, west of and across the kept box's west edge (x 478 um), so the patch is wider
-than the box that was kept. The stage's first reroute round (``eco/cleanup.tcl``) then routed 752 signal nets again
-and its router's first iteration read 10,708 violations, and the run was stopped there. A B0 stage with this keep-off as a
-setting, and hold repaired on those paths outside the patch, has not been written or run.
+hold at -0.77 ps at FF on paths whose only repairable nets lie in the patch. Of the 1,161 violations left, 562 lie
+in x 490 to 506 um, y 18 to 34 um, inside the kept box (559 of them in x 496 to 500 um), where the cells fill every
+site (64.6 um2 of cells in the 8 by 8 um square at x 494 to 502, y 22 to 30, on the sixth round's database); 271 of
+those 562 involve nets that the stage routes again through that square, such as new buffers' nets that pass it. (An
+earlier reading of the same report counted the 763 violations of the 50 um bin x 450 to 500 um as lying west of the
+box; most of them lie inside it.) The stage's first reroute round (``eco/cleanup.tcl``) then routed 752 signal nets
+again and its router's first iteration read 10,708 violations, and the run was stopped there.
 
-B0 now starts from the sixth A0 round, the top's A0 since this record's fifth and sixth rounds, and has not been run
-from it. The top has no B0 database and no B0 sign-off.
+B0 on the sixth round
+---------------------
+
+The stage now has the keep-off as a setting (``eco_keep_box`` in ``eco/eco.tcl``): signal nets with a cell centre in
+the box are marked dont-touch before the repair, a hold endpoint that the repair leaves under its margin on such a
+net has that net released for a second hold pass, and the flags are cleared after the repair. It also has
+``eco_route_regions``, which lowers the global-route capacity of a region for the stage's incremental routes. The
+callers are now read through their B0 views with the derate gap of their input paths (``make
+caller-b0-margined-views``: 21.8 ps of setup and 20.2 ps of hold on average at SS, 12.6 and 11.9 ps at FF, as for
+A0), so the repair adds more hold buffers than the scratch runs above (742 against 511 in the first pass).
+
+Three trials ran side by side from the sixth round's database, five threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells added, resized
+     - nets routed again
+     - router, first and second iteration
+   * - keep box x 478 to 512, y 18 to 42 um, and capacity 0.7 on M2 to M7 over x 488 to 508, y 16 to 36 um
+     - 1,264 and 11
+     - 2,512
+     - 34,823 and 10,138
+   * - the same, with the box's 28 nets over 114 ps left to the repair
+     - 1,285 and 11
+     - 2,553
+     - 36,936 and 10,850
+   * - the capacity region alone, no keep box
+     - 1,312 and 15
+     - 2,614
+     - 25,231 and 5,285
+
+Each repair ended at +4.00 ps of hold at FF and +5.18 ps of setup at SS on global routes. The keep box held 3,588
+nets; 50 hold endpoints on them were under the margin after the first pass and were met after their nets were
+released. All three routers then stopped with DRT-1231 at ``u_port3/u_sti/spare_data[86]$_DFF_P_/D``, a pin of the
+untouched net ``net37798``, and began again from their first iteration after that net lost its wires. Against the
+keep box alone in the scratch run above (16,125 and 1,673), the capacity region made the router's first iterations
+worse, and it was dropped: the first two trials were stopped. ``net37798`` joins ``eco_reroute_nets``, so that it is
+routed again from the start.
+
+With the keep box alone and ``net37798`` routed from the start (``make top-b0 FLOW_THREADS=8``), the router read
+33,653, 10,440 and 8,782 violations in its first three iterations, far above the scratch run's 16,125, 1,673 and
+1,161 without the derate gap, and it was stopped. A scratch copy of the same run that stopped the router after three
+iterations gave the same counts and wrote its report: 8,200 of the 8,782 violations lie in x 480 to 512 um,
+y 24 to 40 um (3,124 in the 8 um square at x 496, y 24), mostly on nets that the stage did not touch
+(``u_dispatch/net51598``, ``net51600`` and others, about 100 each). 2,159 violations involve a net that the stage
+routes again; of the 209 such nets in the patch, 150 have a pin inside the keep box, nearly all on new cells: the
+repair's BUFx12f wire buffers at y 37 to 38 um and hold buffers, which legalization had put on the box's free sites
+(128 new cells in the box, against 51 that the repair itself placed there). The margined views add 231 hold buffers,
+most of them at x 100 to 200 and 700 to 800 um, away from the patch; what they change there is which nets cross it.
+
+A placement blockage over the box during legalization changed nothing: the same cells, the same largest move
+(28.88 um) and 33,653 violations in the first iteration. In a session on the saved legalized database the legalizer
+left the 128 new cells in a hard dbBlockage, and put 123 of them back after they had been moved out of it; it places
+cells on any free site. The stage now clears the box itself (``keep_box_clear`` in ``eco/eco.tcl``): new cells that
+the repair put in the box move to the nearest place west or east of it within a fence and join that fence (moved
+into the fences' parts above or below the box, which are full, they stopped the legalizer with DPL-0017 at
+``u_port2/u_pls/spare_data[124]``), and every free site of the box holds a temporary filler while the legalizer
+runs, 24,760 of them. In the saved session that left 14 new cells overlapping the box's edges, with the largest move
+46.4 um.
+
+A scratch run with a wider keep box (x 472 to 518, y 14 to 46 um; 5,665 nets kept, 80 of them over 114 ps, and no
+fillers yet) read 20,475 and 4,239 violations in its first two iterations.
+
+
