@@ -390,7 +390,8 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
      - Partly. ``make caller-margined-views`` writes copies of the views whose input checks carry each input's gap,
        the fifth and sixth repair rounds repaired the top against them, and the top's A0 sign-off reads them. Hold
        at FF behind ``u_caller0`` is then repaired; the part of the difference that lies in the caller's clock pin
-       is not modelled, so the margined views read setup kinder and hold harsher than flat timing. B0's caller views
-       carry no gap yet.
+       is not modelled, so the margined views read setup kinder and hold harsher than flat timing.
+       ``make caller-b0-margined-views`` does the same for B0's caller views (21.8 and 20.2 ps at SS), which the
+       top's B0 ECO and B0 sign-off configuration read; no B0 top has been signed off on them yet.
      - ``make caller-view-gap`` (the differences for each input), the top's A0 sign-off ``slack`` and
        ``make check-flat-timing`` on the sixth round (``runs/top_repair_rounds.rst``)

@@ -729,3 +729,33 @@ are empty until the stages that measure them run.
      - 0
      - 267,339
      - ``top_repair_rounds.rst``
+   * - B0 ECO on the sixth repair round, keep box and capacity region (stopped after the router's second iteration)
+     - ``mbc_top``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 10,138
+     -
+     - ``top_repair_rounds.rst``
+   * - same, keep box alone (stopped after three router iterations)
+     - ``mbc_top``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 8,782
+     -
+     - ``top_repair_rounds.rst``
+   * - same, wide keep box (x 472 to 518, y 14 to 46 um), scratch (stopped after eight router iterations)
+     - ``mbc_top``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 2,177
+     -
+     - ``top_repair_rounds.rst``

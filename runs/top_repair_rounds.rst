@@ -467,4 +467,9 @@ runs, 24,760 of them. In the saved session that left 14 new cells overlapping th
 A scratch run with a wider keep box (x 472 to 518, y 14 to 46 um; 5,665 nets kept, 80 of them over 114 ps, and no
 fillers yet) read 20,475 and 4,239 violations in its first two iterations.
 
-
+With ``keep_box_clear`` (``make top-b0 FLOW_THREADS=9``, commit 8adfa09): 51 new cells moved out of the box and 24,760
+free sites filled during legalization, largest legalization move 49.90 um (``u_port6/u_sto/hold59926``); 1,264 cells
+added, 11 resized, 2,513 nets routed again. The router read 20,683, 3,318 and 2,348 violations in its first three
+iterations, then 1,373, 1,242, 1,187, 1,122, 1,077, 997, 838, 625 and 447, and ended at 0 (``eco detailed route:
+0 violations``, 6,662.5 s). Extraction, the stage's reports and the top's B0 sign-off on this database have not been
+run yet.

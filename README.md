@@ -97,17 +97,14 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   net in a caller row over 120 ps, against 301 in the present floorplan, and cut the wire length by 23%
   (`runs/top_floorplan_comparison.rst`). It needs the specification to allow mirrored callers and a band wider than
   the 12 um channels, and it has not been taken further than global route.
-- The top's B0: the ECO (`make top-b0`) now starts from the sixth A0 round and has not been run from it. From the
-  fourth round it legalized (1,089 cells added, 15 resized, 1.8% of the instances), but its detailed route did not
-  converge: 34,802 violations in the first iteration and 8,383 after the sixth, 9,373 of the 9,734 that a shortened
-  run reported lying in one patch of about 30 by 20 um inside `u_dispatch`, where the repair changes 257 nets among
-  about 2,000 that it does not touch, which the router tears up. A placement blockage over the patch during the ECO's
-  legalization moved the new cells out of it and did not change the router's first iteration. A scratch copy of the
-  stage that keeps the repair off the 3,661 nets with a pin in the patch brought the router's first three iterations
-  to 16,125, 1,673 and 1,161 violations (against 34,802, 11,903 and 9,734 without it, from the fourth round), but left hold at -0.77 ps at FF; the stage
-  itself does not have that setting yet (`runs/top_repair_rounds.rst`). The top has no B0 database and no
-  B0 sign-off, the kept runs would miss B0's 120 ps limit in any case, the B0 caller views carry no derate gap, and
-  release 1.0 is not declared.
+- The top's B0: `make top-b0 FLOW_THREADS=9` at commit 8adfa09, on the sixth A0 round with the caller's margined B0
+  views, keeps the repair off the nets of the crowded patch of `u_dispatch` and the port registers and keeps new
+  cells out of it (`eco_keep_box`, `keep_box_clear`). It added 1,264 cells and resized 11 (about 2.1% of the
+  instances), ended its repair at +4.00 ps hold at FF and +5.18 ps setup at SS on global routes, and its detailed
+  route converged to 0 violations (20,683 at the first iteration; `runs/top_repair_rounds.rst`). 28 nets of the
+  patch over 114 ps were kept from the repair and will count against B0's 120 ps limit, as will the kept runs over
+  the lower callers. The top's B0 has not been extracted, reported or signed off yet, and release 1.0 is not
+  declared.
 - The caller's timing views leave out the on-chip variation of the caller's own clock and data paths at its inputs
   (21.1 ps of setup and 20.1 ps of hold on average at SS, `make caller-view-gap`, C31 in `doc/design_review.rst`).
   The top's A0 repair rounds 5 and 6 and its sign-off read views that carry each input's gap
@@ -251,7 +248,8 @@ all with it, against 46 s before.
 | `make caller-view-gap`, `caller-margined-views` | for each caller input, the setup and hold that the views lack of the on-chip variation on the caller's own paths, and copies of the views that carry it, which the top's repair rounds 5 and 6 and its A0 sign-off read |
 | `make handoff-A0`, `handoff-B0` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, timing and IR summaries) in `build/handoff/`, listed in `doc/integration.rst` |
 | `make caller-b0`, `caller-b0-abstract`, `caller-b0-check` | the caller's B0 ECO on its routed A0 database, its views for the top, and the hold-buffer and SLVT checks on it, in `build/flow/mbc_caller/eco/` |
-| `make top-b0` | the top's B0 ECO, with the caller's B0 views |
+| `make caller-b0-margined-views` | the same view gap on the caller's B0 database, and B0 views that carry it, which the top's B0 ECO and B0 sign-off read |
+| `make top-b0` | the top's B0 ECO, with the caller's margined B0 views |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
 | `make caller-check`, `top-check`, `caller-check-final`, `top-check-final` | the floorplan and scan check on a placed or final level |
 | `make early` | `signoff run --early` on both levels |
