@@ -216,6 +216,22 @@ $(TOP_B0)/7_eco.gds: $(TOP_B0)/7_eco.def $(CALLER_B0)/7_eco.gds $(FLOW_DIR)/scri
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_B0)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(TOP_B0)/7_eco_gds.log 2>&1 || (tail $(TOP_B0)/7_eco_gds.log; rm -f $@; exit 1)
 
+# second B0 round on the first's routed database and its parasitics, for the setup and hold misses that its
+# extraction showed (eco/mbc_top_b0_2.tcl); its result is the top's B0 database
+TOP_B0_2 := $(TOP)/eco_2
+$(eval $(call eco_stage,mbc_top,mbc_top_b0_2,eco_2,$(CALLER_B0_VIEWS) $(CALLER_B0_MARGIN_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top_b0.flow.sdc \
+	mbc_top.flow.sdc mbc_top.func.sdc),eco/7_eco.odb eco/7_eco_%.spef))
+
+.PHONY: top-b0-2
+top-b0-2: $(TOP_B0_2)/7_eco.odb $(TOP_B0_2)/7_eco.gds $(TOP_B0_2)/7_eco_SS.spef $(foreach label,before after,$(foreach mode,func shift,$(TOP_B0_2)/$(label)_$(mode).log))
+
+$(TOP_B0_2)/7_eco.gds: $(TOP_B0_2)/7_eco.def $(CALLER_B0)/7_eco.gds $(FLOW_DIR)/scripts/def_wire_ends.py
+	$(call klayout_tech,$(TOP_B0_2)/klayout.lyt,$(CALLER_B0)/abstract/mbc_caller.lef)
+	python3 $(FLOW_DIR)/scripts/def_wire_ends.py $< $(TOP_B0_2)/7_eco_stream.def
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=mbc_top -rd in_def=$(TOP_B0_2)/7_eco_stream.def -rd in_files="$(CELL_GDS) $(CALLER_B0)/7_eco.gds" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_B0_2)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(TOP_B0_2)/7_eco_gds.log 2>&1 || (tail $(TOP_B0_2)/7_eco_gds.log; rm -f $@; exit 1)
+
 # picture of the routed top as its A0 repair left it
 $(TOP_A0_ECO_6)/routed.png: $(TOP_A0_ECO_6)/7_eco.def $(CALLER_VIEWS)
 	klayout -zz -r $(FLOW_DIR)/scripts/layout_image.py -rd layout_def=$< \

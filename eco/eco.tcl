@@ -349,6 +349,7 @@ proc kept_net_slew {net} {
 # A hold endpoint that the repair leaves under its margin has its own net released and is repaired again. The
 # flags are cleared after the repair.
 set box_kept {}
+set box_kept_insts {}
 if {[info exists eco_keep_box]} {
   lassign [lmap v $eco_keep_box {expr {round($v * $dbu)}}] kx0 ky0 kx1 ky1
   foreach net [$block getNets] {
@@ -375,11 +376,23 @@ if {[info exists eco_keep_box]} {
       }
     }
   }
+  # With eco_keep_box_cells, a cell with a pin on a kept net is kept from the setup repair too: sizing it would
+  # disconnect that pin (ODB-0372 in a trial second B0 round) and route its nets again. It stays open to
+  # repair_design and the hold repair, which buffer at its pins (kept cells stopped repair_design with RSZ-3006).
   dict for {name net} $box_kept {
     $net setDoNotTouch 1
+    if {![info exists eco_keep_box_cells] || !$eco_keep_box_cells} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        dict set box_kept_insts [$inst getName] $inst
+      }
+    }
   }
-  puts [format "eco keep box: %d signal nets kept from the repair, %d of the box's nets over %.1f ps%s%s" \
-    [dict size $box_kept] [llength $over] $eco_keep_box_slew \
+  puts [format "eco keep box: %d signal nets and %d cells kept from the repair, %d of the box's nets over %.1f ps%s%s" \
+    [dict size $box_kept] [dict size $box_kept_insts] [llength $over] $eco_keep_box_slew \
     [expr {[info exists eco_keep_box_repair_slew] && $eco_keep_box_repair_slew ? " (left to the repair)" : " (kept)"}] \
     [expr {[llength $over] ? ": [lrange $over 0 9]" : ""}]]
 }
@@ -394,8 +407,48 @@ if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0
 }
 if {[worst_slack max SS] < $eco_setup_margin || [worst_slack max FF] < $eco_setup_margin} {
+  # With eco_setup_keep_registers, registers are kept from the setup repair: a register that it sizes up takes its
+  # old master again below, which took a trial second B0 round from +5.0 to -0.1 ps of setup at SS.
+  set setup_kept $box_kept_insts
+  if {[info exists eco_setup_keep_registers] && $eco_setup_keep_registers} {
+    foreach inst [get_cells -quiet [all_registers]] {
+      set dbinst [sta::sta_to_db_inst $inst]
+      if {![$dbinst isDoNotTouch]} {
+        dict set setup_kept [$dbinst getName] $dbinst
+      }
+    }
+  }
+  dict for {name inst} $setup_kept {
+    $inst setDoNotTouch 1
+  }
   repair_timing -setup -repair_tns 100 -sequence $eco_setup_sequence -setup_margin $eco_setup_margin
+  dict for {name inst} $setup_kept {
+    $inst setDoNotTouch 0
+  }
   step_time "repair_timing -setup"
+}
+
+# A register of another size would change its clock net, whose route the stage keeps, so a register that the repair
+# resized takes its old master again (a threshold swap keeps the outline and stays). With
+# eco_restore_registers_before_hold this is done ahead of the hold repair, which then sees the registers' final sizes
+# (restored after it, 17 registers that repair_design had sized took a trial second B0 round from +6.0 to -2.1 ps of
+# hold at FF).
+proc restore_registers {} {
+  global masters
+  set restored 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set old [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    if {[$inst getMaster] ne $old && [footprint $old] ne [footprint [$inst getMaster]]} {
+      $inst swapMaster $old
+      incr restored
+    }
+  }
+  puts "eco: $restored resized registers restored"
+}
+if {[info exists eco_restore_registers_before_hold] && $eco_restore_registers_before_hold} {
+  restore_registers
+  report_slacks "after the registers' sizes are restored, ahead of the hold repair"
 }
 
 # hold
@@ -490,16 +543,7 @@ if {[info exists eco_kept_net_drivers]} {
 
 # A register of another size would change its clock net, whose route the stage keeps, so a register that the repair
 # resized takes its old master again (a threshold swap keeps the outline and stays).
-set restored 0
-foreach pin [all_registers -clock_pins] {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  set old [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-  if {[$inst getMaster] ne $old && [footprint $old] ne [footprint [$inst getMaster]]} {
-    $inst swapMaster $old
-    incr restored
-  }
-}
-puts "eco: $restored resized registers restored"
+restore_registers
 report_slacks "after the registers' sizes are restored"
 
 # Only new and resized cells move in legalization. Every other placed cell is locked, and set back to PLACED after.

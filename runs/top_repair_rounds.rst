@@ -471,5 +471,73 @@ With ``keep_box_clear`` (``make top-b0 FLOW_THREADS=9``, commit 8adfa09): 51 new
 free sites filled during legalization, largest legalization move 49.90 um (``u_port6/u_sto/hold59926``); 1,264 cells
 added, 11 resized, 2,513 nets routed again. The router read 20,683, 3,318 and 2,348 violations in its first three
 iterations, then 1,373, 1,242, 1,187, 1,122, 1,077, 997, 838, 625 and 447, and ended at 0 (``eco detailed route:
-0 violations``, 6,662.5 s). Extraction, the stage's reports and the top's B0 sign-off on this database have not been
-run yet.
+0 violations``, 6,662.5 s).
+
+Its extraction and the stage's reports (``build/flow/mbc_top/eco/after_func.log``, B0 constraints, extracted
+parasitics of each corner) read, against the sixth A0 round under the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - sixth A0 round
+     - first B0 round
+   * - setup at SS
+     - +5.2 ps
+     - -50.7 ps, 11 endpoints failing (-257.0 ps in all)
+   * - hold at FF
+     - -1.0 ps, 65 endpoints failing
+     - -3.4 ps, 25 endpoints failing
+   * - hold at SS
+     - +3.3 ps
+     - +11.0 ps
+   * - data nets over 120 ps at SS
+     - 1,274, worst 925.5 ps
+     - 1,334, worst 928.7 ps (``crossing_band48791/A``)
+
+In shift mode setup and hold were met at both corners (+0.7 ps of hold at FF). The setup misses all start at
+``u_port2/call_ready`` and end in ``u_call_merge`` (``east_held[16]``, ``east_held[13]``, ``pending_count[6]``,
+``taken_held``)::
+
+   u_port2/wire58112/Y (BUFx16f_ASAP7_75t_R)          5.0 fF  13.0   32.8 1112.8
+   u_port2/wire59013/Y (BUFx16f_ASAP7_75t_R)   7 loads 33.2 fF  18.7   32.5 1147.6
+   u_port2/place39964/A (BUFx2_ASAP7_75t_SL)                   165.0   54.4 1202.0
+   ...
+   u_call_merge/east_held[16]$_DFF_P_/D                                   1818.0
+                             -50.7   slack (VIOLATED)
+
+In the A0 database ``wire58112`` drove the same seven loads itself (135.1 ps at ``place39964/A``, over B0's 120 ps),
+and the path met with +6.0 ps. The repair split that net with ``wire59013``, which it placed in the keep box;
+``keep_box_clear`` moved it to the nearest side, 7 um west of the box at x 471.4 um, while its loads lie at x 496 to
+539 um, and the net to them then took 54.4 ps. Hold at FF missed where the repair's estimates on global routes had
+read +4.0 ps: the 7.4 ps between the two is the estimate's error on the nets that the stage routed again, worst at
+``u_dispatch/u_fanout/out_data[57]$_DFF_P_/D`` (-3.4 ps) and at inputs of ``u_caller3`` (-1.1 to -1.3 ps).
+
+Second B0 round
+---------------
+
+A second round of the stage on the first's routed database and extracted parasitics (``eco/mbc_top_b0_2.tcl``,
+``make top-b0-2``, result in ``build/flow/mbc_top/eco_2``) repairs setup with a 5 ps margin and hold with 6 ps. Four
+trials in scratch sessions, stopped after legalization, set its settings:
+
+- With the setup sequence ``unbuffer,sizeup,swap,buffer`` the setup repair stopped with GRT-0703 (no routed segment
+  at a pin); the round keeps ``sizeup,swap``.
+- The setup repair sized a cell with a pin on a kept net of the box and stopped with ODB-0372 (a pin of a
+  dont-touch net); with ``eco_keep_box_cells`` such cells stay out of the setup repair. Kept for repair_design as
+  well, they stopped it with RSZ-3006, so they stay open to it and to the hold repair.
+- The setup repair met +5.0 ps by sizing 18 cells, but a register that it sized took its old master again afterwards,
+  and setup fell to -0.1 ps: registers stay out of the setup repair (``eco_setup_keep_registers``).
+- 17 registers that repair_design sized were restored after the hold repair, which took hold at FF from +6.0 to
+  -2.1 ps; they are now restored ahead of it (``eco_restore_registers_before_hold``).
+- A hold margin of 8 ps, tried on a rerun of the first round from the sixth A0 round, took 1,963 hold buffers, which
+  with its 472 slew buffers and 66 resized cells is 4.1% of the instances, over B0's 4%.
+- The legalizer stopped with DPL-0017 at a locked register of ``u_port2/u_pls`` with the first round's 40 by 20 um
+  window and with 60 by 30 um. In sessions on the state saved before legalization it placed every cell with 120 by
+  40 um and with 250 by 80 um; it also placed the new cells other than hold buffers, and each third of port2's 149
+  hold buffers on its own, but not all of port2's hold buffers together. Port2's fence is 89 to 97% full between
+  x 459 and 560 um. The round takes 120 by 40 um.
+- Sending new cells that leave the keep box to the side of their nets' other pins, rather than to the nearest side,
+  was tried with the smaller windows only, where legalization failed either way; it is not used.
+
+On the state before legalization the round read +5.00 ps of setup at SS and +6.00 ps of hold at FF, with 191 slew
+buffers in 677 nets, 53 cells resized by repair_design, 18 sized for setup and 547 hold buffers.
