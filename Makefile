@@ -54,7 +54,7 @@ ci: model-test vectors-check mutants coverage caller-check early
 # timed through the caller's margined views; B0 the same way through the caller's B0 views.
 SIGNOFF_CONFIGS := mbc_caller mbc_top mbc_caller_b0 mbc_top_b0
 signoff: caller-final top-final caller-margined-views top-a0-eco top-a0-eco-2 top-a0-eco-3 top-a0-eco-4 top-a0-eco-5 \
-	top-a0-eco-6 caller-b0 caller-b0-abstract caller-b0-margined-views top-b0 top-b0-2
+	top-a0-eco-6 caller-b0 caller-b0-abstract caller-b0-margined-views top-b0
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml --record || status=1; \

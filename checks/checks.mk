@@ -101,7 +101,7 @@ check-b0-exposure:
 A0_CALLER_DATABASE := $(MBC_BUILD)/mbc_caller/6_final.odb
 A0_TOP_DATABASE := $(MBC_BUILD)/mbc_top/a0_eco_6/7_eco.odb
 B0_CALLER_DATABASE := $(MBC_BUILD)/mbc_caller/eco/7_eco.odb
-B0_TOP_DATABASE := $(MBC_BUILD)/mbc_top/eco_2/7_eco.odb
+B0_TOP_DATABASE := $(MBC_BUILD)/mbc_top/eco/7_eco.odb
 LEVEL_CHECKS := check-scan-shift check-slvt check-hold-buffers
 
 .PHONY: checks-a0 checks-b0

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the level boundary and the corners, the clock and power plans, and the design's own
 hazards. The R findings were fixed in the plan before design work, and C1 to C15 come from the same kind of review of
-later changes. C16 to C31 are the failing cases that the closure runs found, taken from their run records. They
+later changes. C16 to C32 are the failing cases that the closure runs found, taken from their run records. They
 changed the design or stay open, and they were not put through such a review. Faults of the flow that a run found
 and the flow then fixed (tie cells, GDS path ends, router patches, tool errors) stay in the run records.
 
@@ -395,3 +395,17 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
        top's B0 ECO and B0 sign-off configuration read; no B0 top has been signed off on them yet.
      - ``make caller-view-gap`` (the differences for each input), the top's A0 sign-off ``slack`` and
        ``make check-flat-timing`` on the sixth round (``runs/top_repair_rounds.rst``)
+   * - C32
+     - The top's ECO stage estimates the nets that it routes again on placement, and in the crowded south band the
+       router detours round the congestion. The first B0 round read +5.2 ps of setup at SS and +4.0 ps of hold at FF
+       on its estimates and -50.7 and -3.4 ps on its extraction (a slew buffer that left the kept patch went to the
+       side away from its loads); a second round on that database read +5.0 and +6.0 ps, and -120.5 and -24.6 ps
+       once routed, its resized and new cells' nets up to 120 ps slower than estimated.
+     - high
+     - Open. C29's remedy, rounds that change no route, does not serve B0, whose slew and hold repair adds cells.
+       The top's B0 database is the first round's, and B0's slack at the top stands in ``signoff/pending`` after
+       three attempts. The crowding lies in the south band, where ``u_dispatch``'s logic and the port registers
+       fill every site around x 480 to 510 um; the floorplan with the band between the caller rows
+       (``runs/top_floorplan_comparison.rst``) has not been compared on it.
+     - the first and second B0 rounds' reports (``make top-b0``, ``make top-b0-2``) and the top's B0 sign-off
+       (``runs/top_repair_rounds.rst``)

@@ -163,7 +163,8 @@ of the A0 flow or its constraints.
      - ``eco/eco.tcl`` with ``eco/mbc_caller_b0.tcl`` or ``eco/mbc_top_b0.tcl``, its reroute rounds
        (``eco/cleanup.tcl``), extraction (``eco/extract.tcl``), reports (``eco/report.tcl``) and the caller's views
        for the top (``eco/abstract.tcl``), all run from ``eco/eco.mk`` (``make caller-b0``, ``caller-b0-abstract``,
-       ``top-b0``). The top of B0 links the caller's B0 views, margined like A0's (``eco/libraries.tcl``,
+       ``top-b0``). A second round at the top (``eco/mbc_top_b0_2.tcl``, ``make top-b0-2``) left it worse and is
+       not part of B0. The top of B0 links the caller's B0 views, margined like A0's (``eco/libraries.tcl``,
        ``make caller-b0-margined-views``).
    * - database signed off
      - caller ``6_final.odb``, top ``a0_eco_6/7_eco.odb``

@@ -217,7 +217,8 @@ $(TOP_B0)/7_eco.gds: $(TOP_B0)/7_eco.def $(CALLER_B0)/7_eco.gds $(FLOW_DIR)/scri
 	  > $(TOP_B0)/7_eco_gds.log 2>&1 || (tail $(TOP_B0)/7_eco_gds.log; rm -f $@; exit 1)
 
 # second B0 round on the first's routed database and its parasitics, for the setup and hold misses that its
-# extraction showed (eco/mbc_top_b0_2.tcl); its result is the top's B0 database
+# extraction showed (eco/mbc_top_b0_2.tcl). It left the top worse (runs/top_repair_rounds.rst), and the top's B0
+# database stays the first round's; the stage stands as the record of that attempt and is not part of make signoff.
 TOP_B0_2 := $(TOP)/eco_2
 $(eval $(call eco_stage,mbc_top,mbc_top_b0_2,eco_2,$(CALLER_B0_VIEWS) $(CALLER_B0_MARGIN_VIEWS) $(addprefix $(FLOW_DIR)/constraints/,mbc_top_b0.flow.sdc \
 	mbc_top.flow.sdc mbc_top.func.sdc),eco/7_eco.odb eco/7_eco_%.spef))

@@ -4,7 +4,11 @@ set eco_folder eco_2
 set eco_constraints mbc_top_b0
 
 # A second B0 round on the first's routed database, with the caller views and derate of the first
-# (eco/mbc_top_b0.tcl).
+# (eco/mbc_top_b0.tcl). Run once (make top-b0-2 FLOW_THREADS=9), it routed to 0 violations and left setup at SS at
+# -120.5 ps and hold at FF at -24.6 ps on its extraction, where its estimates had read +5.0 and +6.0 ps: nets that it
+# routed again through the south band came out far slower than estimated (the net from u_port2/wire59013 and the
+# load that the round sized up, place39964, took 155.9 ps against 107.2; 213.8 ps at place37599 on a path into
+# u_port4). The top's B0 database stays the first round's (runs/top_repair_rounds.rst).
 set eco_caller_views mbc_caller/eco/abstract_margin
 set eco_caller_early_derate 0.87
 set eco_new_nets placement

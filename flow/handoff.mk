@@ -7,9 +7,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # A0 of the top is its routed database after its six repair rounds, the one that its A0 sign-off reads.
-# B0 of the top is its database after its two B0 rounds.
 handoff_database_A0 = $(HANDOFF_SOURCE)/$(1)/$(if $(filter mbc_top,$(1)),a0_eco_6/7_eco,6_final).odb
-handoff_database_B0 = $(HANDOFF_SOURCE)/$(1)/$(if $(filter mbc_top,$(1)),eco_2,eco)/7_eco.odb
+handoff_database_B0 = $(HANDOFF_SOURCE)/$(1)/eco/7_eco.odb
 handoff_sdc_A0 = $(FLOW_DIR)/constraints/$(1).$(2).sdc
 handoff_sdc_B0 = $(FLOW_DIR)/constraints/$(1)_b0.$(2).sdc
 

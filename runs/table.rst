@@ -759,3 +759,23 @@ are empty until the stages that measure them run.
      - 2,177
      -
      - ``top_repair_rounds.rst``
+   * - B0 ECO on the sixth repair round, keep box cleared of new cells (first B0 round; stage report, extracted)
+     - ``mbc_top``
+     - detailed route
+     - -50.7
+     - -0.257
+     - -3.4
+     -
+     - 0
+     -
+     - ``top_repair_rounds.rst``
+   * - second B0 round on the first's database (stage report, extracted; not taken)
+     - ``mbc_top``
+     - detailed route
+     - -120.5
+     - -1.988
+     - -24.6
+     -
+     - 0
+     -
+     - ``top_repair_rounds.rst``

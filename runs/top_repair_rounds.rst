@@ -539,5 +539,44 @@ trials in scratch sessions, stopped after legalization, set its settings:
 - Sending new cells that leave the keep box to the side of their nets' other pins, rather than to the nearest side,
   was tried with the smaller windows only, where legalization failed either way; it is not used.
 
-On the state before legalization the round read +5.00 ps of setup at SS and +6.00 ps of hold at FF, with 191 slew
-buffers in 677 nets, 53 cells resized by repair_design, 18 sized for setup and 547 hold buffers.
+The run (``make top-b0-2 FLOW_THREADS=9``, settings of commit 33d01dd) repaired to +5.00 ps of setup at SS and
++6.00 ps of hold at FF on its estimates, with 191 slew buffers in 677 nets, 53 cells resized by repair_design (17
+registers among them, restored ahead of the hold repair), 18 sized for setup and 547 hold buffers. It moved 45 new
+cells out of the keep box, and the legalizer placed every cell, the largest move 77.06 um
+(``u_port6/u_sto/hold60767``): ``eco cells: 830 added, 54 resized``, 1,716 nets routed again. The router read 15,626,
+2,468 and 1,884 violations in its first three iterations and ended at 0 after 29 (4,847.1 s). Its extraction and
+reports (``build/flow/mbc_top/eco_2/after_func.log``) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - first B0 round
+     - second B0 round
+   * - setup at SS
+     - -50.7 ps, 11 endpoints
+     - -120.5 ps, 48 endpoints (-1,988.1 ps in all)
+   * - hold at FF
+     - -3.4 ps, 25 endpoints
+     - -24.6 ps, 8 endpoints, all in ``u_dispatch/u_fanout`` (``out_data[42]`` to ``[44]``)
+   * - data nets over 120 ps at SS
+     - 1,334, worst 928.7 ps
+     - 1,473, worst 753.1 ps (``crossing_band49201/A``)
+
+Shift mode met setup and hold at both corners. The worst path is the first round's, slower where the round changed
+it::
+
+   u_port2/wire59013/Y (BUFx16f_ASAP7_75t_R)   7 loads 45.7 fF  15.2   35.1 1159.3
+   u_port2/place39964/Y (BUFx3_ASAP7_75t_SL)                31.0  155.9 1315.2
+   ...
+   u_call_merge/east_held[16]$_DFF_P_/D                                1885.8
+                             -120.5   slack (VIOLATED)
+
+``place39964``, sized up from BUFx2 for setup, has its input net routed again, and the net from ``wire59013`` rose
+from 33.2 to 45.7 fF; with the buffer it takes 155.9 ps against 107.2 ps in the first round. On a path from
+``u_dispatch/u_fanout/out_data[62]`` into ``u_port4``, a slew buffer of this round (``wire60044``, 44.0 fF, three
+loads) leads to 213.8 ps at ``place37599``. The round's estimates on placement saw neither: the nets that it routes
+again cross the crowded south band, where the router detours, and the wider window let the legalizer take new cells
+up to 77 um from where the repair put them. The top's B0 database stays the first round's, and the second round is
+not part of ``make signoff``. Three attempts at B0's slack at the top have now missed (the ECO on the fourth A0 round,
+which did not route, and these two rounds), and the class stands in ``signoff/pending``.

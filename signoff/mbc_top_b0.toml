@@ -14,8 +14,8 @@ caller_libs = "build/flow/mbc_caller/eco/abstract_margin"
 # netlist of A0, since B0 changes no logic
 [files]
 synth = "build/flow/mbc_top/1_synth.v"
-odb = "build/flow/mbc_top/eco_2/7_eco.odb"
-gds = "build/flow/mbc_top/eco_2/7_eco.gds"
+odb = "build/flow/mbc_top/eco/7_eco.odb"
+gds = "build/flow/mbc_top/eco/7_eco.gds"
 
 [frozen]
 start = "build/flow/mbc_top/a0_eco_6/7_eco.odb"
