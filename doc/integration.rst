@@ -204,9 +204,9 @@ reruns the top's A0 repair.
        among them, and electrical open.
      - ``runs/top_repair_rounds.rst``
    * - ``mbc_top`` B0
-     - no database. The ECO now starts from the sixth round and has not run from it. On the fourth round's
-       database it legalized (1,089 cells added, 15 resized), and its detailed route did not converge (8,383
-       violations after six iterations, most of them in one patch of ``u_dispatch``).
+     - not signed off. The ECO on the sixth round's database (1,264 cells added, 11 resized) routes to 0
+       violations; its B0 sign-off misses setup at SS by 50.7 ps and hold at FF by 3.4 ps, and data-net
+       transition on 1,614 pins at SS, all three on the pending list. Its hand-off views are written from it.
      - ``runs/top_repair_rounds.rst``
 
 Hand-off views
@@ -273,8 +273,11 @@ reran only the twelve timing sessions, and a third reran nothing. The top's data
 each, in about 13 minutes, and again on the top after its sixth (``build/flow/mbc_top/a0_eco_6/7_eco.odb``, the
 database of the top's A0 sign-off), with the caller's Liberty now carrying each input's on-chip variation gap
 (``make caller-view-gap``; ``flow/scripts/view_margin.py`` edits the view that ``write_timing_model`` wrote). Both
-hand-off GDS files equal the flow's in size. No B0 hand-off view has been written; B0's caller view would carry no
-gap, since the gap is measured on the A0 caller's database.
+hand-off GDS files equal the flow's in size. ``make -j3 handoff-B0`` was run on the caller's B0 database and on the
+top's first B0 round (``build/flow/mbc_top/eco/7_eco.odb``, the database of the top's B0 sign-off), the caller's
+Liberty carrying the gap measured on its B0 database. Its timing summaries agree with the B0 sign-off runs: the
+caller meets setup and hold everywhere (hold +4.1 ps at FF, +15.7 ps at SS), and the top reads -50.7 ps of setup at
+SS in func on 11 endpoints and -3.4 ps of hold at FF on 25, in both modes, which sign-off also reports.
 
 The caller's timing from ``timing.txt``, in ps. Setup and hold are the worst slacks, and no endpoint fails. The worst
 slacks agree with the caller's sign-off run within 2.1 ps, except setup in ``shift``, which reads up to 9.5 ps lower

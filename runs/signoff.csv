@@ -49,3 +49,20 @@ mbc_top,setup_slack_ns,0.004447
 mbc_top,synth_cells,31012
 mbc_top,timed_endpoints,46390
 mbc_top,wire_length_um,1.32065e+06
+mbc_top_b0,bench_cycles,118362
+mbc_top_b0,bench_pulses_per_ms,8692
+mbc_top_b0,bench_window_end_ns,63029
+mbc_top_b0,bench_window_start_ns,57548
+mbc_top_b0,cell_area_um2,9847.29
+mbc_top_b0,core_area_um2,329218
+mbc_top_b0,die_area_um2,341750
+mbc_top_b0,eco_changed_pct,2.13981
+mbc_top_b0,excepted_endpoints,424
+mbc_top_b0,exceptions,16
+mbc_top_b0,hold_slack_ns,-0.003394
+mbc_top_b0,max_delays_ns,0.9
+mbc_top_b0,period_ns,0.943
+mbc_top_b0,setup_slack_ns,-0.050667
+mbc_top_b0,synth_cells,31012
+mbc_top_b0,timed_endpoints,46390
+mbc_top_b0,wire_length_um,1.34088e+06

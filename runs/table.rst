@@ -779,3 +779,13 @@ are empty until the stages that measure them run.
      - 0
      -
      - ``top_repair_rounds.rst``
+   * - first B0 round, B0 sign-off (SIGNOFF FAIL: slack and electrical open; crossings, power, ir and levels mended after)
+     - ``mbc_top``
+     - sign-off
+     - -50.7
+     - -0.257
+     - -3.4
+     - 0
+     - 0
+     -
+     - ``top_repair_rounds.rst``

@@ -580,3 +580,28 @@ again cross the crowded south band, where the router detours, and the wider wind
 up to 77 um from where the repair put them. The top's B0 database stays the first round's, and the second round is
 not part of ``make signoff``. Three attempts at B0's slack at the top have now missed (the ECO on the fourth A0 round,
 which did not route, and these two rounds), and the class stands in ``signoff/pending``.
+
+B0 sign-off
+-----------
+
+``signoff run signoff/mbc_top_b0.toml -j 8 --record`` on the first B0 round's database (commit 36ed968, the
+configuration's pending rows for B0 slack and electrical added) ended in SIGNOFF FAIL with 24 checks passed, DRC,
+LVS, clocks, frozen and goals among them (``eco_changed_pct`` 2.14). Its misses::
+
+   OPEN  slack        27 of 30 items passed
+         fail setup/func/SS: -0.050667 ns, u_port2/call_ready$_SDFF_PN0_/QN to u_call_merge/east_held[16]$_DFF_P_/D; 11 of 22928 endpoints miss
+         fail hold/func/FF: -0.003394 ns, u_sti_in/head_data[57]$_DFF_P_/QN to u_dispatch/u_fanout/out_data[57]$_DFF_P_/D; 25 of 22913 endpoints miss
+         fail hold/shift/FF: -0.003394 ns (the same endpoints)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1614 pins over; worst crossing_band48791/A 0.9287 ns (at most 0.12)
+   FAIL  crossings    fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_caller7.scan_in[3] (clk)
+   FAIL  power        fail period/cfg_clk: the workload test=workload runs cfg_clk at 0.23 ns, and the mode func signs it off at 10 ns
+   ERROR ir           the workload's power is not known
+   FAIL  levels       fail mbc_caller: no run of its own has judged this GDS
+
+Slack and electrical are those of the stage's own reports, and stand in ``signoff/pending``. ``crossings``,
+``power`` and ``ir`` failed on the B0 configuration itself: it lacked the ``[[crossing]]`` entry for the scan inputs
+into the callers and the workload's ``+fast_cfg_ns=10`` that ``signoff/mbc_top.toml`` has. With both added, runs
+of their own passed them (``--only crossings``: 6 of 6 items; ``--only power,ir``: power 4 of 4, 8.41 mW for the top's
+own cells against 8.40 mW in A0, and ir 2 of 2). ``levels`` failed because the caller's B0 GDS had been written again
+since the caller's B0 sign-off judged it (the GDS holds its time of writing).

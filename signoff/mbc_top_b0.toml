@@ -101,6 +101,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift the resets are held inactive by the tester, and the chains stay within their own clock"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_caller*.scan_in"]
+modes = ["func"]
+reason = "the callers' scan inputs reach only the scan multiplexers of their first flops, which scan_en = 0 holds on the functional data in func; shift times the chains against clk"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -108,6 +115,8 @@ stage = "layout"
 reason = "scan flip-flops and chains are inserted after floorplan and placement"
 
 [power]
-workload = "test=workload"
+# The bench steps cfg_clk to fast_cfg_ns (0.23 ns by default) inside the workload, which the func mode signs off at 10
+# ns, so the power run keeps the signed-off period, as in signoff/mbc_top.toml.
+workload = "test=workload +fast_cfg_ns=10 +watchdog=1000000"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

@@ -21,9 +21,12 @@ skew at most 30.8 ps (limit 47); clock slew at most 54.9 ps at TT (limit 60). Fl
 setup and hold at SS and FF. Electrical stays open on the pending list: 946 pins exceed the 150 ps transition limit at
 SS, most of them the far ends of the runs that cross the lower callers unbuffered on M7. A global-route comparison
 (`runs/top_floorplan_comparison.rst`) places that class in the floorplan: with the band between the caller rows and
-repeaters up the side channels, no net in a caller row exceeded 120 ps. The top's B0 ECO has not been run from the
-sixth round; from the fourth its detailed route did not converge, its violations gathered in one patch of
-`u_dispatch`, so the top has no B0 database and release 1.0 is not declared.
+repeaters up the side channels, no net in a caller row exceeded 120 ps. The top's B0 ECO on the sixth round's
+database (`make top-b0 FLOW_THREADS=9`, commit 8adfa09) routes to 0 violations with 2.1% of the instances changed,
+but its B0 sign-off (`signoff run signoff/mbc_top_b0.toml -j 8 --record`, commit 36ed968, with three checks run
+again after two entries of its configuration were mended) misses B0's slack: setup -50.7 ps at SS on 11 endpoints
+and hold -3.4 ps at FF on 25, both on the pending list after three attempts, with electrical. Release 1.0 is not
+declared.
 
 ![mbc_top after routing and its sixth repair round (seventh pass)](runs/mbc_top_routed.png)
 
@@ -35,14 +38,14 @@ sixth round; from the fourth its detailed route did not converge, its violations
 | --- | --- | --- | --- |
 | core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top +4.4 ps at SS in func after its sixth repair round, met at every corner and in shift, and met in flat timing of both netlists | sign-off, `runs/signoff.csv`; `make check-flat-timing` |
 | hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +4.0 ps at FF and +8.3 ps at SS after its sixth repair round, met in flat timing | sign-off `slack`; `make check-flat-timing` |
-| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top not measured: its B0 ECO has not run from the sixth A0 round (see Open items) | caller B0 sign-off, `runs/caller_b0_eco.rst` |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 925.5 ps at SS on 946 pins over 150 ps, the far ends of the runs over the lower callers | sign-off `electrical` |
+| hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top B0 -3.4 ps at FF on 25 endpoints (open), and its setup at SS -50.7 ps on 11 (open) | caller and top B0 sign-off, `runs/caller_b0_eco.rst`, `runs/top_repair_rounds.rst` |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 925.5 ps at SS on 946 pins over 150 ps, the far ends of the runs over the lower callers; top B0 928.7 ps at SS on 1,614 pins over 120 ps | sign-off `electrical` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 30.8 ps at SS, 25.3 ps at TT, 22.3 ps at FF; clock slew at most 54.9 ps at TT (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
 | top size | 14,000 cells planned, 28,000 ceiling | 31,012 cells after synthesis, within sign-off's `size` check (42,000) | top sign-off |
-| SLVT share | at most 35% of cells | caller 4.6%; top 2.3% (1,380 of 60,566) after its sixth repair round | `checks/slvt_share.tcl` |
-| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.41% after its sixth repair round (5,864 buffers, 427.5 of 9,694.0 um2 of the top's own cells) | `checks/hold_buffers.tcl` |
+| SLVT share | at most 35% of cells | caller 4.6%; top 2.3% (1,380 of 60,566) after its sixth repair round, 2.4% (1,454 of 61,830) in B0 | `checks/slvt_share.tcl` |
+| hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.41% after its sixth repair round (5,864 buffers, 427.5 of 9,694.0 um2 of the top's own cells), 4.93% in B0 (6,656 buffers, 485.2 of 9,847.3 um2) | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
 | routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
@@ -52,7 +55,7 @@ sixth round; from the fourth its detailed route did not converge, its violations
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 18 of 20 with the west pulse stage (28 of 30 before it, with the counter phase of the credits run); caller 29 of 30 and 19 of 20 with its extra bench, 28 of 30 and 19 of 20 with the top's bench alone | sign-off `mutants` |
 | power in the workload window | | caller 31.4 mW at TT with the specification's macro figures; top 259.4 mW, each caller counted at its own 31.37 mW | sign-off `power` |
 | B0 exposure | at most 4% of instances changed | caller: 4 hold endpoints under 5 ps at FF, 4 nets between 120 and 150 ps, about 8 changes (0.02%); top not measured on the sixth pass (fifth pass 2.63% in func) | `make check-b0-exposure B0_SPEF=1` |
-| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top 1.8% (1,089 added, 15 resized of 60,378) in its B0 ECO on the fourth A0 round, whose detailed route did not converge | caller B0 sign-off goal `eco_changed_pct`; `runs/top_repair_rounds.rst` |
+| B0 changes | at most 4% of instances added or resized | caller 0.16% (82 added, 1 resized); top 2.14% (1,264 added, 11 resized) in its B0 ECO on the sixth A0 round | caller and top B0 sign-off goal `eco_changed_pct`; `runs/top_repair_rounds.rst` |
 
 ## RTL freeze
 
@@ -99,12 +102,18 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   the 12 um channels, and it has not been taken further than global route.
 - The top's B0: `make top-b0 FLOW_THREADS=9` at commit 8adfa09, on the sixth A0 round with the caller's margined B0
   views, keeps the repair off the nets of the crowded patch of `u_dispatch` and the port registers and keeps new
-  cells out of it (`eco_keep_box`, `keep_box_clear`). It added 1,264 cells and resized 11 (about 2.1% of the
-  instances), ended its repair at +4.00 ps hold at FF and +5.18 ps setup at SS on global routes, and its detailed
-  route converged to 0 violations (20,683 at the first iteration; `runs/top_repair_rounds.rst`). 28 nets of the
-  patch over 114 ps were kept from the repair and will count against B0's 120 ps limit, as will the kept runs over
-  the lower callers. The top's B0 has not been extracted, reported or signed off yet, and release 1.0 is not
-  declared.
+  cells out of it (`eco_keep_box`, `keep_box_clear`). It added 1,264 cells and resized 11, and its detailed route
+  converged to 0 violations. Its B0 sign-off (commit 36ed968) passes every check but slack and electrical, which are
+  on the pending list: setup -50.7 ps at SS on 11 endpoints behind `u_port2/call_ready`, where a slew buffer that
+  left the kept patch went to the side away from its loads, and hold -3.4 ps at FF on 25 endpoints, where the
+  stage's estimates on global routes had read +4.0 ps; 1,614 pins over 120 ps at SS. A second round on that
+  database (`make top-b0-2`) met both on its estimates and came out at -120.5 and -24.6 ps once routed, its nets
+  routed again through the south band far slower than estimated; B0 stays on the first round
+  (`runs/top_repair_rounds.rst`, C32 in `doc/design_review.rst`). That run of sign-off failed `crossings`, `power`
+  and `ir` on two entries that its configuration lacked against A0's (the scan inputs' crossing into the callers and
+  the workload's `cfg_clk` period); with them mended, those three passed in runs of their own
+  (`signoff run signoff/mbc_top_b0.toml --only crossings` and `--only power,ir`, each with its own `--out`). Hand-off
+  views of B0 (`make handoff-B0`) are written from this database.
 - The caller's timing views leave out the on-chip variation of the caller's own clock and data paths at its inputs
   (21.1 ps of setup and 20.1 ps of hold on average at SS, `make caller-view-gap`, C31 in `doc/design_review.rst`).
   The top's A0 repair rounds 5 and 6 and its sign-off read views that carry each input's gap
@@ -124,7 +133,9 @@ own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both 
 parasitics, the port budgets counted from sign-off's reference register) meets setup and hold at SS and FF in both
 modes. The project's own checks on the sixth round's database: scan shift passes (36 chains, 71,628 flip-flops with
 the callers' netlist), SLVT 2.3% (1,380 of 60,566 cells), hold buffers 4.41% (5,864 buffers); on the caller's A0 and
-B0 databases all pass (four-state, scan shift, SLVT 4.6%, hold buffers 3.34% and 3.41%).
+B0 databases all pass (four-state, scan shift, SLVT 4.6%, hold buffers 3.34% and 3.41%). On the top's B0 database
+scan shift passes (36 chains, 71,628 flip-flops), SLVT is 2.4% and hold buffers 4.93%; flat timing of B0 has not
+been run.
 
 ## Surviving mutants and known weaknesses
 
@@ -250,6 +261,7 @@ all with it, against 46 s before.
 | `make caller-b0`, `caller-b0-abstract`, `caller-b0-check` | the caller's B0 ECO on its routed A0 database, its views for the top, and the hold-buffer and SLVT checks on it, in `build/flow/mbc_caller/eco/` |
 | `make caller-b0-margined-views` | the same view gap on the caller's B0 database, and B0 views that carry it, which the top's B0 ECO and B0 sign-off read |
 | `make top-b0` | the top's B0 ECO, with the caller's margined B0 views |
+| `make top-b0-2` | a second B0 round of the top on the first's routed database; it left the top worse, is not part of B0 and is kept as the record of that attempt |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through each stage |
 | `make caller-check`, `top-check`, `caller-check-final`, `top-check-final` | the floorplan and scan check on a placed or final level |
 | `make early` | `signoff run --early` on both levels |
