@@ -604,4 +604,12 @@ Slack and electrical are those of the stage's own reports, and stand in ``signof
 into the callers and the workload's ``+fast_cfg_ns=10`` that ``signoff/mbc_top.toml`` has. With both added, runs
 of their own passed them (``--only crossings``: 6 of 6 items; ``--only power,ir``: power 4 of 4, 8.41 mW for the top's
 own cells against 8.40 mW in A0, and ir 2 of 2). ``levels`` failed because the caller's B0 GDS had been written again
-since the caller's B0 sign-off judged it (the GDS holds its time of writing).
+since the caller's B0 sign-off judged it (the GDS holds its time of writing). The caller's B0 sign-off, run again on
+that GDS (``signoff run signoff/mbc_caller_b0.toml -j 12 --record``), gave SIGNOFF PASS with 29 checks and the same
+figures, and ``--only levels`` on the top then passed (1 of 1 items).
+
+Flat timing of both B0 netlists with their B0 sign-off parasitics (``make checks-b0``'s ``check-flat-timing``,
+run on its own) reads setup -50.7 ps at SS in func (-257.0 ps in all) and hold -3.4 ps at FF in func and in shift,
+on a single endpoint (-3.4 ps in all), where sign-off through the caller's views counts 25. On the B0 databases the
+project's own checks pass: scan shift (36 chains, 71,628 flip-flops), SLVT 2.4% (1,454 of 61,830 cells) and hold
+buffers 4.93% (6,656 buffers, 485.2 of 9,847.3 um2) at the top, SLVT 4.6% and hold buffers 3.41% at the caller.

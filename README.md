@@ -23,10 +23,10 @@ SS, most of them the far ends of the runs that cross the lower callers unbuffere
 (`runs/top_floorplan_comparison.rst`) places that class in the floorplan: with the band between the caller rows and
 repeaters up the side channels, no net in a caller row exceeded 120 ps. The top's B0 ECO on the sixth round's
 database (`make top-b0 FLOW_THREADS=9`, commit 8adfa09) routes to 0 violations with 2.1% of the instances changed,
-but its B0 sign-off (`signoff run signoff/mbc_top_b0.toml -j 8 --record`, commit 36ed968, with three checks run
-again after two entries of its configuration were mended) misses B0's slack: setup -50.7 ps at SS on 11 endpoints
-and hold -3.4 ps at FF on 25, both on the pending list after three attempts, with electrical. Release 1.0 is not
-declared.
+but its B0 sign-off (`signoff run signoff/mbc_top_b0.toml -j 8 --record`, commit 36ed968; four checks were run
+again on their own after the causes below were mended, and passed) misses B0's slack: setup -50.7 ps at SS on 11
+endpoints and hold -3.4 ps at FF on 25, both on the pending list after three attempts, with electrical. The caller's
+B0 sign-off, run again on its present GDS, gives SIGNOFF PASS on 29 checks. Release 1.0 is not declared.
 
 ![mbc_top after routing and its sixth repair round (seventh pass)](runs/mbc_top_routed.png)
 
@@ -111,8 +111,10 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   routed again through the south band far slower than estimated; B0 stays on the first round
   (`runs/top_repair_rounds.rst`, C32 in `doc/design_review.rst`). That run of sign-off failed `crossings`, `power`
   and `ir` on two entries that its configuration lacked against A0's (the scan inputs' crossing into the callers and
-  the workload's `cfg_clk` period); with them mended, those three passed in runs of their own
-  (`signoff run signoff/mbc_top_b0.toml --only crossings` and `--only power,ir`, each with its own `--out`). Hand-off
+  the workload's `cfg_clk` period), and `levels` because the caller's B0 GDS had been written again since the
+  caller's B0 sign-off. With the entries added, and the caller's B0 sign-off run again (SIGNOFF PASS, 29 checks),
+  the four passed in runs of their own (`signoff run signoff/mbc_top_b0.toml --only crossings`, `--only power,ir`
+  and `--only levels`, each with its own `--out`). Hand-off
   views of B0 (`make handoff-B0`) are written from this database.
 - The caller's timing views leave out the on-chip variation of the caller's own clock and data paths at its inputs
   (21.1 ps of setup and 20.1 ps of hold on average at SS, `make caller-view-gap`, C31 in `doc/design_review.rst`).
@@ -134,8 +136,9 @@ parasitics, the port budgets counted from sign-off's reference register) meets s
 modes. The project's own checks on the sixth round's database: scan shift passes (36 chains, 71,628 flip-flops with
 the callers' netlist), SLVT 2.3% (1,380 of 60,566 cells), hold buffers 4.41% (5,864 buffers); on the caller's A0 and
 B0 databases all pass (four-state, scan shift, SLVT 4.6%, hold buffers 3.34% and 3.41%). On the top's B0 database
-scan shift passes (36 chains, 71,628 flip-flops), SLVT is 2.4% and hold buffers 4.93%; flat timing of B0 has not
-been run.
+scan shift passes (36 chains, 71,628 flip-flops), SLVT is 2.4% and hold buffers 4.93%; flat timing of both B0
+netlists with their B0 sign-off parasitics fails as sign-off does: setup -50.7 ps at SS in func (-257.0 ps in all),
+and hold -3.4 ps at FF in func and shift, on one endpoint (-3.4 ps in all) against 25 through the caller's views.
 
 ## Surviving mutants and known weaknesses
 
