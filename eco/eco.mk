@@ -1,9 +1,17 @@
 ECO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ECO_CONSTRAINTS := $(wildcard $(FLOW_DIR)/constraints/*.sdc)
 
+# The detailed router repeats exactly only at a fixed thread count, so the rounds whose databases are signed off
+# keep the count they ran with: the sixth A0 repair round six, the top's B0 nine and the caller's B0 four. Any other
+# round takes FLOW_THREADS (eight by default, as the other A0 rounds ran).
+ECO_THREADS.mbc_top_a0_6 := 6
+ECO_THREADS.mbc_top_b0 := 9
+ECO_THREADS.mbc_caller_b0 := 4
+
 # one session of an ECO script: $(1) level, $(2) settings in eco/, $(3) script, $(4) log, $(5) more variables
 eco_session = cd $(MBC_ROOT) && ulimit -s 262144 && $(5) MBC_LEVEL=$(1) ECO_SETTINGS=$(2) MBC_ROOT=$(MBC_ROOT) MBC_BUILD=$(MBC_BUILD) \
-	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(FLOW_THREADS) $(if $(4),-log $(4)) $(ECO_DIR)/$(3)
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(or $(ECO_THREADS.$(2)),$(FLOW_THREADS)) $(if $(4),-log $(4)) \
+	$(ECO_DIR)/$(3)
 
 # a source database and its parasitics, with % in the parasitics' name standing for each corner
 eco_source_files = $(firstword $(1)) $(sort $(foreach corner,SS FF,$(subst %,$(corner),$(word 2,$(1)))))

@@ -126,9 +126,9 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
 - The flow's stage scripts are shared by both levels, and a stage reruns whenever its settings file or a shared
   script changes. Stamps renewed by hand for such changes must have their outputs touched in order, stage by stage,
   or make rebuilds the stages below; asking make for two stamps at once rebuilt the first round before it was stopped.
-- The top's fifth and sixth repair rounds ran with `FLOW_THREADS=6`, and the detailed router
-  repeats exactly only at a fixed count. `make signoff` from a clean build folder, which reruns every round at the
-  count it is given, has not been run on this flow.
+- The detailed router repeats exactly only at a fixed thread count. `eco/eco.mk` pins the rounds whose databases
+  are signed off to the counts they ran with (the top's sixth A0 round six, its B0 nine, the caller's B0 four); the
+  others take `FLOW_THREADS` (eight). `make signoff` from a clean build folder has not yet completed on this flow.
 
 Closed on the sixth repair round: clock slew (the slowest leaf's eight sinks, 65.0 ps at TT, on a buffer of their
 own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both netlists with their sign-off
@@ -253,7 +253,7 @@ all with it, against 46 s before.
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | both levels from a clean checkout to GDS, the top's A0 repair rounds, both B0 ECOs, `signoff run --record` on the four configurations and the project's own checks on the A0 and B0 databases (`checks-a0`, `checks-b0`); several hours |
+| `make signoff` | both levels from a clean checkout to GDS, the top's A0 repair rounds, both B0 ECOs, `signoff run --record` on the four configurations and the project's own checks on the A0 and B0 databases (`checks-a0`, `checks-b0`); with `make -j2 signoff` each sign-off starts as soon as its level's databases exist (`SIGNOFF_JOBS`, six cores by default), and a stopped run started again skips the sign-offs whose inputs are unchanged (`build/flow/signoff_status`); more than ten hours |
 | `make top-a0-eco`, `top-a0-eco-2` to `top-a0-eco-6`, `top-a0-image` | the top's six A0 repair rounds, each on the routed database and parasitics of the one before (`build/flow/mbc_top/a0_eco*/`), and the layout picture of the last |
 | `make top-floorplan-compare` | the global-route comparison of the present floorplan with the band between the caller rows (`runs/top_floorplan_comparison.rst`) |
 | `make bench`, `make coverage` | the testbench and its coverage on the RTL through `signoff`, both levels |
