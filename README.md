@@ -128,7 +128,11 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   or make rebuilds the stages below; asking make for two stamps at once rebuilt the first round before it was stopped.
 - The detailed router repeats exactly only at a fixed thread count. `eco/eco.mk` pins the rounds whose databases
   are signed off to the counts they ran with (the top's sixth A0 round six, its B0 nine, the caller's B0 four); the
-  others take `FLOW_THREADS` (eight). `make signoff` from a clean build folder has not yet completed on this flow.
+  others take `FLOW_THREADS` (eight). `make -j2 signoff` from a clean checkout of commit 829eca5 has
+  been started and has not completed (`runs/release_run.rst`): every database of the caller, its B0 ECO and the
+  top's flow to `6_final.odb` came out identical to the ones that the records come from, and the caller's A0 and B0
+  sign-offs gave SIGNOFF PASS with the recorded figures. The top's first repair round did not reproduce: its reroute
+  rounds left 666 violations where the recorded round left one, and the run stopped there.
 
 Closed on the sixth repair round: clock slew (the slowest leaf's eight sinks, 65.0 ps at TT, on a buffer of their
 own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both netlists with their sign-off
