@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
+# a recipe that fails leaves no target behind that a later run would take as made
+.DELETE_ON_ERROR:
 
 include flow/flow.mk
 include flow/floorplan_compare.mk

@@ -159,7 +159,9 @@ of the A0 flow or its constraints.
      - ``flow/`` from synthesis to ``6_final.odb``. The top then runs six rounds of its repair stage, each on the
        routed database and extracted parasitics of the one before (``make top-a0-eco`` to ``top-a0-eco-6``,
        ``eco/eco.tcl`` with ``eco/mbc_top_a0.tcl`` to ``eco/mbc_top_a0_6.tcl`` and the A0 constraints; the last two
-       through the callers' margined views), into ``a0_eco_6/7_eco.odb``.
+       through the callers' margined views), into ``a0_eco_6/7_eco.odb``. The first round runs its reroute rounds in
+       a session of their own (``eco/cleanup_session.tcl``) and leaves one router short, which the second routes
+       again beside a keep-out.
      - ``eco/eco.tcl`` with ``eco/mbc_caller_b0.tcl`` or ``eco/mbc_top_b0.tcl``, its reroute rounds
        (``eco/cleanup.tcl``), extraction (``eco/extract.tcl``), reports (``eco/report.tcl``) and the caller's views
        for the top (``eco/abstract.tcl``), all run from ``eco/eco.mk`` (``make caller-b0``, ``caller-b0-abstract``,

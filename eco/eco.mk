@@ -22,13 +22,17 @@ eco_source_files = $(firstword $(1)) $(sort $(foreach corner,SS FF,$(subst %,$(c
 # the margins.
 define eco_stage
 $(eval $(call stamp,$(1)/$(2),$(addprefix $(MBC_BUILD)/$(1)/,$(call eco_source_files,$(or $(5),6_final.odb 6_final.spef))) \
-	$(addprefix $(ECO_DIR)/,eco.tcl cleanup.tcl libraries.tcl $(2).tcl) \
+	$(addprefix $(ECO_DIR)/,eco.tcl session.tcl cleanup.tcl cleanup_session.tcl libraries.tcl $(2).tcl) \
 	$(addprefix $(FLOW_DIR)/,scripts/setup.tcl scripts/fences.tcl $(1)/settings.tcl) $(4)))
 
 $(MBC_BUILD)/$(1)/$(3)/7_eco.odb: $(MBC_BUILD)/stamps/$(1)/$(2).sha256
 	mkdir -p $$(dir $$@)
+	rm -f $(MBC_BUILD)/$(1)/$(3)/7_eco_routed.odb
 	set -o pipefail; $$(call eco_session,$(1),$(2),eco.tcl,$(MBC_BUILD)/$(1)/$(3)/7_eco.log,ECO_STDOUT=$(MBC_BUILD)/$(1)/$(3)/7_eco.out) \
 	  | tee $(MBC_BUILD)/$(1)/$(3)/7_eco.out
+	set -o pipefail; if [ -f $(MBC_BUILD)/$(1)/$(3)/7_eco_routed.odb ]; then \
+	  $$(call eco_session,$(1),$(2),cleanup_session.tcl,$(MBC_BUILD)/$(1)/$(3)/7_eco_cleanup.log) \
+	  | tee $(MBC_BUILD)/$(1)/$(3)/7_eco_cleanup.out; fi
 
 $(MBC_BUILD)/$(1)/$(3)/7_eco.def $(MBC_BUILD)/$(1)/$(3)/7_eco.v: $(MBC_BUILD)/$(1)/$(3)/7_eco.odb
 

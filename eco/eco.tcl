@@ -25,32 +25,7 @@ open_database_corners $build/$eco_source.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# global routes of the routed database, for the new nets' parasitics, with the ceiling layer that keeps M7 open
-# over the callers (flow/scripts/global_route.tcl); every later incremental global route takes the same layers
-set ceiling [expr {[info exists global_route_ceiling] ? $global_route_ceiling : $max_routing_layer}]
-# eco_route_regions ({x0 y0 x1 y1} um, layers, adjustment, repeated) takes capacity out of a crowded region for the
-# stage's global routes, so that the guides of the nets that it routes again pass round it.
-proc eco_global_layers {} {
-  global ceiling routing_adjustment max_routing_layer eco_route_regions
-  set_routing_layers -signal M2-$ceiling -clock M4-$ceiling
-  foreach {layers adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layers $adjustment
-  }
-  if {$ceiling ne $max_routing_layer} {
-    set_global_routing_layer_adjustment $ceiling 1.0
-  }
-  if {[info exists eco_route_regions]} {
-    foreach {box layers adjustment} $eco_route_regions {
-      foreach layer $layers {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-      }
-    }
-  }
-}
-proc eco_detail_layers {} {
-  global max_routing_layer
-  set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-}
+source $::env(MBC_ROOT)/eco/session.tcl
 eco_global_layers
 # A level whose guides no longer reach every pin of some net (RSZ-0074 at the top) estimates the new nets on
 # placement instead.
@@ -857,8 +832,9 @@ set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 step_time "detailed_route"
 
-# reroute rounds for what the detailed route left (eco/cleanup.tcl)
-if {$violations} {
+# reroute rounds for what the detailed route left (eco/cleanup.tcl): in this session, or where the settings set
+# eco_cleanup_session, in a session of its own on the filled database that this one writes (eco/cleanup_session.tcl)
+if {$violations && ![info exists eco_cleanup_session]} {
   source $::env(MBC_ROOT)/eco/cleanup.tcl
 }
 
@@ -879,10 +855,14 @@ global_connect
 check_placement
 step_time "fill"
 
-# Extraction drops the router's patches, so the views are written here and extracted in a session of their own.
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
-write_verilog $out/7_eco.v
-if {$violations} {
-  error "eco: detailed route left $violations violations"
+# A database with violations left for the cleanup session goes to it under a name of its own. Otherwise extraction
+# drops the router's patches, so the views are written here and extracted in a session of their own.
+if {$violations && [info exists eco_cleanup_session]} {
+  write_db $out/7_eco_routed.odb
+  puts "eco: $violations violations left to the cleanup session, database $out/7_eco_routed.odb"
+} else {
+  write_db $out/7_eco.odb
+  write_def $out/7_eco.def
+  write_verilog $out/7_eco.v
+  eco_check_violations $violations
 }

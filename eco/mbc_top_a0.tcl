@@ -18,3 +18,9 @@ set eco_new_nets placement
 # under the limit on the routed parasitics takes a stronger driver, weakest first.
 set eco_kept_net_slew 142.5
 set eco_kept_net_drivers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# The detailed route leaves 665 violations. Its reroute rounds run in a session of their own (eco/cleanup_session.tcl),
+# which took them to one, where the same rounds in the stage's session stopped at 666. The one left, a run's M6 wire
+# against u_caller3's east edge, stands for the second round, which routes it again beside a keep-out.
+set eco_cleanup_session 1
+set eco_violations_left 1
