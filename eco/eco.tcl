@@ -816,13 +816,19 @@ for {set attempt 0} {1} {incr attempt} {
   }
   lappend access_nets [$net getName]
   puts "eco detailed route: DRT-1231 at $pin_name, net [$net getName] loses its wires and is routed again"
-  eco_global_layers
+  # Settings with eco_access_retry_ceiling 0 route it on the detailed route's layers instead (see eco/mbc_top_a0.tcl).
+  set retry_ceiling [expr {![info exists eco_access_retry_ceiling] || $eco_access_retry_ceiling}]
+  if {$retry_ceiling} {
+    eco_global_layers
+  }
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -congestion_report_file $out/7_eco_congestion_access_$attempt.rpt
-  eco_detail_layers
+  if {$retry_ceiling} {
+    eco_detail_layers
+  }
   set file [open $out/7_eco_nets.txt a]
   puts $file [$net getName]
   close $file
