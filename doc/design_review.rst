@@ -145,8 +145,8 @@ a typical Liberty view, so timing figures on paths into or out of a caller, or t
      - A sender may run any number of state transfers ahead of their pulses. With only the stalls the interface
        stated, the dispatch model overflowed the chunk-order queue at the fifth header.
      - high
-     - The dispatch holds a header while five dispatched chunks wait for their first pulse (four queued and one
-       routed).
+     - The dispatch holds a header while five dispatched chunks wait for their last pulse (four queued and one
+       whose route is open).
      - ``make model`` (``dispatch.m`` found the overflow and passes with the stall, ``doc/protocol.rst``) and
        test ``proto_order_queue_full`` in phase ``protocol`` of bench run ``test=workload``, which passes
    * - C5

@@ -22,7 +22,8 @@ Clocks and resets
      - core reset, active low, asynchronous to both clocks
    * - ``cfg_clk``
      - in
-     - configuration clock, 10 ns, asynchronous to ``clk``
+     - configuration clock, 10 ns or longer, asynchronous to ``clk``. It may stop while ``cfg_req`` and ``cfg_ack``
+       are low, but not during a reset
    * - ``cfg_rst_n``
      - in
      - configuration reset, active low, asynchronous to both clocks
@@ -47,23 +48,26 @@ minimum length with both clocks running.
 The 64 cycles cover the synchronizer, the registered reset that is sent to each caller, the register fabric's depth of
 eight stages in each direction, and two ``cfg_clk`` cycles seen from the core side.
 
-While the core domain is in reset, ``pls_ready`` and ``sti_ready`` are low and ``sto_valid`` and ``call_valid`` are low.
-They reach that state at most four ``clk`` cycles after ``rst_n`` falls. A beat accepted in those cycles is lost with
-every other chunk, pulse, call record and state held in the core domain. The first beat can be accepted in the first
-cycle after the synchronized reset ends, at most four cycles after ``rst_n`` rises. The synchronizer's output is
-registered once more for each caller and for each unit of the band, so that every reset net stays within one unit.
+``pls_ready``, ``sti_ready``, ``sto_valid`` and ``call_valid`` are low from the fourth rising edge of ``clk`` after
+``rst_n`` falls, and stay low while the core domain is in reset. A beat accepted before that edge is lost with every
+other chunk, pulse, call record and state held in the core domain. After ``rst_n`` rises, the readies can be high from
+the fourth edge, so the first beat can move at the fifth. Each of these comes one edge later when ``rst_n`` changes
+within the synchronizer's setup window. The synchronizer's output is registered once more for each caller and for each
+unit of the band, so that every reset net stays within one unit.
 
 A reset of one domain alone leaves the other domain working:
 
 - ``rst_n`` alone: a configuration access whose request rises while the configuration half sees the core domain in
   reset (through its two-stage synchronizer) ends with ``cfg_err`` set, ``cfg_rdata`` zero and no effect. An access that
   is in flight when ``rst_n`` falls ends within 4 ``clk`` and 3 ``cfg_clk`` cycles. It ends normally if its
-  acknowledge had already crossed, else with ``cfg_err`` set, and then it may or may not have taken effect. After ``rst_n`` rises, the core half accepts a request only once it has seen
-  ``cfg_req`` low, so a request that was answered during the reset is never performed.
+  acknowledge had already crossed, else with ``cfg_err`` set, and then it may or may not have taken effect. A broadcast
+  write cut this way has taken effect in all callers or in none. After ``rst_n`` rises, the core half accepts a request
+  only once it has seen ``cfg_req`` low, so a request that was answered during the reset is never performed.
 - ``cfg_rst_n`` alone: ``cfg_ack``, ``cfg_rdata`` and ``cfg_err`` are low from the fourth ``cfg_clk`` edge after
   ``cfg_rst_n`` falls. The core domain and its traffic carry on. An access in flight may have taken effect, and its
   acknowledge is not given. After the reset, the next access starts once the core half has finished any access it
-  holds and has seen the request low.
+  holds and has seen the configuration half's own request low, which ``cfg_rst_n`` clears. ``cfg_req`` must be low
+  while ``cfg_rst_n`` is low, since a ``cfg_req`` still high when the reset ends is taken as a new access.
 - Both together: each domain is cleared as above. Which reset ends first is free. An access whose request is taken
   before the configuration half sees ``rst_n`` high ends with ``cfg_err`` and no effect, and every later access is
   performed.
@@ -124,7 +128,7 @@ State header (``sti_`` and ``sto_``, first beat):
      - returned unchanged on ``sto_``
    * - 26:24
      - ``instance``
-     - ``sto_`` only: the caller that ran the chunk; zero on ``sti_`` and ignored
+     - ``sto_`` only: the caller that ran the chunk; ignored on ``sti_``
    * - 31:27
      -
      - zero on ``sto_``, ignored on ``sti_``
@@ -205,7 +209,7 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
      - outcome
    * - records and the state of one chunk
      - every call record of a chunk leaves on ``call_`` before the first beat of its state leaves on ``sto_``, also when
-       either output is held back by its ready
+       either output is held back by its ready. The receiver must not make ``call_ready`` wait for a beat on ``sto_``
    * - records of chunks on different callers
      - their interleaving on ``call_`` is free; records of one caller keep their order
    * - states of chunks on different callers
@@ -223,10 +227,11 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
        check this
    * - a state transfer that cannot be dispatched yet
      - ``sti_`` takes at most its first two beats and then holds ``sti_ready`` low until a running caller has a free
-       well slot and pulse credits for the whole chunk, and fewer than five dispatched chunks wait for their first pulse
+       well slot and pulse credits for the whole chunk, and fewer than five dispatched chunks wait for their last pulse
    * - pulses that arrive before their chunk's state
      - ``pls_`` takes at most two beats and then holds ``pls_ready`` low until the chunk's state is dispatched; the
-       sender must not make a state transfer wait for its pulses to be accepted
+       sender must not make a state transfer wait for its pulses to be accepted, nor make a chunk's pulses wait for a
+       later chunk's state transfer to be accepted
    * - several callers with room
      - the next caller in round-robin order after the last one chosen takes the chunk; after ``rst_n`` the search
        starts at caller 0
@@ -244,7 +249,8 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
        idle; chunks already decided for it are delivered and finished
 
 A chunk of ``length`` pulses is finished on one caller in ``length`` times the cycles a pulse takes, 976 at 16 lanes,
-once its pulses are present. The ``call_`` and ``sto_`` outputs hold the engine back only when their queues are full.
+once its pulses are present. A caller's engine starts no new pulse while its record queue of four, or its queue of two
+finished states, is full, counting the pulses in the engine.
 The call merge takes at most one beat every third ``clk`` cycle, and the state merge one every third cycle from
 callers 0, 1, 4 and 5 and every fourth from callers 2, 3, 6 and 7. ``call_valid`` and ``sto_valid`` can therefore fall
 between beats, also within one state transfer, while ``call_ready`` and ``sto_ready`` are high.
@@ -296,6 +302,34 @@ Traffic only adds to them.
      - ``call_``
      - all
      - 5
+   * - state header held back by its records
+     - ``call_``, the chunk's last record
+     - ``sto_``
+     - 0, 1, 4, 5
+     - 6
+   * - state header held back by its records
+     - ``call_``, the chunk's last record
+     - ``sto_``
+     - 2, 3, 6, 7
+     - 7
+
+Inside an idle caller whose outputs are ready, counted at the caller's own ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - from
+     - to
+     - cycles
+   * - pulse, to its call record
+     - the caller's ``pls_``
+     - the caller's ``call_``
+     - the cycles a pulse takes plus 20 (996 at 16 lanes, 844 at 20)
+   * - the chunk's last call record, to its state header
+     - the caller's ``call_``
+     - the caller's ``sto_``
+     - 3
 
 Configuration port
 ------------------
@@ -375,7 +409,7 @@ Top registers
      - ``IDLE``
      - read
      - 0xFF
-     - bit i is set while caller i is stopped and idle
+     - bit i is set while caller i is stopped and idle; bits 31:8 read zero
    * - 0xF003
      - ``CHUNKS``
      - read
@@ -410,7 +444,8 @@ caller, unless all eight are stopped and idle.
      - ``STATUS``
      - read
      - 0x00000001
-     - bit 0 holds no chunk, bits 14:8 well slots in use, bits 23:16 pulses written to the pulse FIFO and not yet taken by the engine
+     - bit 0 holds no chunk, bits 14:8 well slots in use, bits 23:16 pulses written to the pulse FIFO and not yet
+       taken by the engine; other bits read zero
    * - 0x002
      - ``SHIFT``
      - read; write guarded
@@ -515,7 +550,7 @@ above; the caller leaves ``instance`` zero in records and headers, and the top f
      - in
      - synchronous reset, active low, from a register of the top. The caller registers it once more, so its control
        outputs take their reset values two cycles after ``rst_n`` falls, and ``reg_req`` and the link valids must
-       stay low for two cycles after it rises.
+       stay low for two cycles after it rises. It must stay low for at least 60 cycles.
    * - ``sti_*``, ``pls_*``
      - in
      - the caller's input links; the top sends only chunks for which the caller has room
@@ -539,7 +574,7 @@ above; the caller leaves ``instance`` zero in records and headers, and the top f
      - one cycle high, one or more cycles after ``reg_req``, to end the access
    * - ``reg_rdata[31:0]``, ``reg_err``
      - out
-     - valid with ``reg_ack``
+     - valid with ``reg_ack``; ``reg_rdata`` is zero for writes and refused accesses
    * - ``reg_idle``
      - out
      - the caller held no chunk, pulse, state or call record in the previous cycle, with the one exception given
@@ -559,8 +594,8 @@ links allow the same order of states and pulses as the top's, within the credits
      - outcome
    * - a guarded ``reg_req`` and the start of a chunk
      - the access is performed if ``reg_idle`` is high in the cycle after ``reg_req``, and refused otherwise.
-       ``reg_idle`` falls one cycle after the first beat of a chunk moves on ``sti_``. When no beat moves in the
-       cycle after that header, it is high for one more cycle before it stays low. A guarded access
+       ``reg_idle`` is low in the cycle after the header moves on ``sti_``. When no beat moves in the cycle after
+       the header, it is high in the next cycle and low from then on. A guarded access
        performed while a chunk starts leaves that chunk's results unspecified. The top never sends the two
        together, and it reads ``reg_idle`` only beside its credit counters, which already count the chunk, so
        ``IDLE`` does not see the extra cycle

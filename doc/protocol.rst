@@ -37,7 +37,7 @@ pulse, credit returns, a ``RUN`` write) chosen freely.
 
 Each chunk carries its well and a tag that the sender flips for every new chunk of a well. In the messages model the
 pulse credits equal the longest chunk, as in the design (128 and 128). The dispatch model needs three credits of each
-kind per caller, because only then can five chunks wait for their first pulse. The checks are:
+kind per caller, because only then can five dispatched chunks wait for their last pulse. The checks are:
 
 .. list-table::
    :header-rows: 1
@@ -143,19 +143,24 @@ Rules
 
 These rules close cases that the Interface chapter leaves open. Each has a directed test below.
 
-1. The dispatch holds a state header while five dispatched chunks wait for their first pulse: four in the chunk-order
-   queue and one whose route the pulse router has already opened. Such a header waits as it would for a caller with
-   room, and it is dispatched once the first pulse of the oldest waiting chunk arrives. The dispatch model keeps a
-   queue of four with the pop at the first pulse, which is the same rule with one place fewer.
+1. The dispatch holds a state header while five dispatched chunks wait for their last pulse: four in the chunk-order
+   queue and one whose route the pulse router holds from before its first pulse until its last. Such a header waits
+   as it would for a caller with room, and it is dispatched once the oldest of them has had its last pulse routed.
+   The dispatch model's queue of four pops at a chunk's first pulse. With no chunk part-way through its pulses, the
+   model holds a header one chunk earlier than the design. While a chunk streams its pulses, it holds headers as the
+   design does.
 2. A pulse is routed only once the state of its chunk has been dispatched. Until then ``pls_`` accepts at most the two
    beats that its port register holds. A sender may present pulses before their state, but it must not make the state
-   transfer wait for those pulses to be accepted.
+   transfer wait for those pulses to be accepted. Since a header can wait for room that only earlier pulses free, and
+   for the limit of rule 1, the sender must not make a chunk's pulses wait for a later chunk's state transfer to be
+   accepted either.
 3. Likewise, ``sti_`` accepts at most two beats of a transfer that cannot yet be dispatched. The transfer completes
    (``sti_last`` accepted) only after its dispatch.
 4. The state merge starts a caller's state transfer only while no record taken from that caller is still in the top. A
    caller raises ``sto_valid`` for a chunk no earlier than the cycle after the chunk's last record moved on its
    ``call_`` link, so that the top has counted that record. A state can therefore also wait for the records of the
-   same caller's later chunks. That order is allowed.
+   same caller's later chunks. That order is allowed, so the receiver must not make ``call_ready`` wait for a beat on
+   ``sto_``.
 5. ``IDLE`` bit i covers what is owed to caller i, not the caller's results on their way out of the top. Its credit
    counters at their start values already imply that nothing is queued toward it. When the bit is set, every record
    of the caller has left ``call_``, but the last beats of its last state may still wait for ``sto_ready``.

@@ -13,7 +13,8 @@ export SDC_FILE = $(MBC_ROOT)/flow/constraints/mbc_caller.func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# The stock adder map (FAx1, HAxp5) leaves the 8 x 8 multipliers far too slow, so adders go through ABC.
+# The stock adder map (FAx1, HAxp5) leaves the 8 x 8 multipliers far too slow, so adders stay as gates for the
+# flow's ABC mapping onto the library. -noabc drops only the generic ABC pass inside yosys's synth ahead of it.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -48,7 +48,7 @@ B0 sign-off, run again on its present GDS, gives SIGNOFF PASS on 29 checks. Rele
 | hold buffers | under 10% of cell area after the ECO | caller 3.3% (3,535 buffers), 3.41% (3,611) in B0; top 4.41% after its sixth repair round (5,864 buffers, 427.5 of 9,694.0 um2 of the top's own cells), 4.93% in B0 (6,656 buffers, 485.2 of 9,847.3 um2) | `checks/hold_buffers.tcl` |
 | caller utilization | 54% | 54.6% of the core with the clock tree and hold buffers | `make caller-check-final` |
 | top outline and channels | 2:1, channels at most 12 um | 826.7 x 413.4 um, 11.8 um channels | top floorplan check |
-| routing layers | callers M1-M6, top M1-M7 | as specified; sign-off `routing` passes its rules on both levels | sign-off |
+| routing layers | callers M1-M6, top M1-M7 | signal routes within those layers; the top's power grid also has M8 straps, and its supply pins are on M8; sign-off `routing` passes its rules on both levels | sign-off |
 | static IR drop | 3% a rail, 1% to the caller and 2% to the top | caller 0.50% on each rail (ideal supplies on its M6 pins); top 0.57% on VDD and 0.53% on VSS (ideal supplies on its M8 pins) | sign-off `ir` |
 | DRC and LVS | no class of error beyond a stock block's | caller passes both (with no LVS deck for the kit, metal and vias are traced to the cells' pins, and the SRAMs are black boxes); top passes both | sign-off `drc`, `lvs` |
 | line and branch coverage | 90% each | caller 100% of lines and branches; top 99.8% of lines (934 of 936) and 99.7% of branches (378 of 379), all that a legal sender reaches | `make coverage`, in CI |
@@ -224,8 +224,8 @@ that keeps to the specification makes a caller's link wait that long:
   take of the next chunk's first pulse.
 - The pulse link waits only for its chunk's header, which reaches the caller a cycle ahead of the chunk's first pulse,
   since the pulse router opens the route a cycle after the dispatch's decision.
-- The header waits only while eight chunks in the caller lack their last pulse. The top lets fewer than five
-  dispatched chunks wait for their first pulse and routes one chunk's pulses at a time, so that never happens.
+- The header waits only while eight chunks in the caller lack their last pulse. The top holds a header while five
+  dispatched chunks wait for their last pulse and routes one chunk's pulses at a time, so that never happens.
 
 Held outputs stall the engine but not the links, which feed only the state buffer and the pulse FIFO. A probe in a
 scratch copy of the bench counted, over all three runs and every caller, a single one-cycle wait on the state links
