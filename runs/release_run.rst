@@ -33,7 +33,73 @@ Progress
    * - top A0 repair rounds 2 to 6, top B0 ECO, top sign-offs, own checks
      - not run
 
-The clean build does not reproduce the top's first repair round: the reroute rounds took a different course from the
-same routed database. The cause is not yet found; the cleanup script and the shared ECO scripts changed after that
-round was run, with its stamp renewed by hand on the reading that the changes did not alter earlier rounds, and
-that reading is what this run contradicts. Release 1.0 is not declared.
+The clean build did not reproduce the top's first repair round: the reroute rounds took a different course from the
+same routed database. Release 1.0 is not declared.
+
+The run was started again at commit fbd1438 and at 4bfa97c (below). In both, the caller's B0 ECO, whose stamp the
+changed ECO scripts renewed, gave the same ``7_eco.odb`` again and its sign-off exited 0. The run at 4bfa97c was in the
+first round's detailed route when the machine stopped, and its build folder was not kept.
+
+Cause of the first round's divergence
+-------------------------------------
+
+The recorded first round was not made by one run of the stage as it stands. Its stage session (the ECO script of
+commit 87bad2a) stopped with the detailed route's 665 violations after writing its filled database, and the reroute
+rounds then ran in a session of their own on that database, which took the count to one. Two things in the
+committed flow differed from that:
+
+- the reroute rounds ran inside the stage's session (``eco/cleanup.tcl`` sourced by ``eco/eco.tcl``), whose
+  incremental global route still held the repair's state: 666 violations left (run above);
+- the stage's retry after DRT-1231 (``u_port6/caller_reg_addr[0]``, net ``net38975``) routed the net globally with
+  the ceiling layer, which the stage took for every incremental global route only after the recorded round ran.
+
+With the reroute rounds in a session of their own (``eco/cleanup_session.tcl``, commit fbd1438) the clean build's
+detailed route again left the same 665 violations, but the reroute rounds' first global route read 614,798 guides
+against the recorded 616,244, their first iteration stood at 185 violations at 10% against 212, and the router
+stopped on a new DRT-1231 (``u_port6/u_pls/spare_data[30]/SE``): make exit 2 at 07:06 UTC. The same session on the
+recorded pre-cleanup database repeated the recorded counts (212, 1,072, 1,355 and 1,594 violations at 10 to 40% of the
+first iteration) before it was stopped. Commit 4bfa97c routes the retry's net on the detailed route's layers for the
+first round alone (``eco_access_retry_ceiling 0`` in ``eco/mbc_top_a0.tcl``), and the run was started again there.
+
+Later rounds from the recorded databases
+----------------------------------------
+
+Each later A0 round was run by the stage of commit fbd1438 (``eco/eco.tcl`` with its settings, the recorded thread
+count) in a scratch build folder whose sources were the recorded databases and parasitics of the round before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - result against the recorded round
+   * - 2 (``a0_eco_2``, eight threads)
+     - ``7_eco.odb``, ``7_eco.def``, ``7_eco.v``, ``7_eco_drc.rpt`` and ``7_eco_nets.txt`` identical
+   * - 3 (eight threads)
+     - identical, the same five files
+   * - 4 (eight threads)
+     - identical, the same five files
+   * - 5 (eight threads)
+     - identical, the same five files
+   * - 6 (six threads), top B0 (nine threads)
+     - not compared: round 6 had not ended when the machine stopped, and top B0 was not started
+
+A first attempt at rounds 2 and 6 stopped with ``Error: eco.tcl, 487 can't read "driver": no such variable``, after
+the hold repair: ``eco/eco.tcl`` was edited while they ran, and a session reads its script as it goes, so it went on
+in the middle of the edited file. The scratch runs were then made from a clone of the commit, as the release run is.
+
+Run from an empty build folder on a new machine
+-----------------------------------------------
+
+``make -j2 signoff`` on a clean clone of commit 4bfa97c, with the same settings as above, started again from an empty
+build folder on another machine of the same kind at 00:54 UTC on 2026-12-30, since none of the earlier build folders
+had been kept. It is the run from which the top's databases, and so the item lists of the sign-off checks on them,
+are to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - caller flow, caller sign-offs, top flow, top repair rounds, top B0, top sign-offs
+     - started; no stage compared yet
+

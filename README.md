@@ -89,10 +89,12 @@ into `flow/mbc_top/south_pins.txt`; it stays as it is.
 ## Open items
 
 The top is not signed off. Its sign-off on the database of the sixth repair round
-(`build/flow/mbc_top/a0_eco_6/7_eco.odb`) ends in SIGNOFF OPEN, and its one miss has a row in `signoff/pending`:
+(`build/flow/mbc_top/a0_eco_6/7_eco.odb`) ends in SIGNOFF OPEN, and its one open check has a row in `signoff/pending`:
 
-- Data-net transition: 946 pins over 150 ps at SS, the worst 925.5 ps at `crossing_band48791/A`, most of them the far
-  ends of the 2,180 runs between the band and the upper callers, which cross the lower callers unbuffered on M7.
+- Data-net transition (`electrical`): 946 pins over 150 ps at SS, the worst 925.5 ps at `crossing_band48791/A`, most
+  of them the far ends of the 2,180 runs between the band and the upper callers, which cross the lower callers
+  unbuffered on M7. The check's failing items on this database were not recorded one by one, so its row still covers
+  the whole check.
   Three attempts missed: drivers sized on the layer's estimate at placement, drivers up to BUFx24 on extracted
   parasitics in the first repair round, and M3 and M5 closed beside the lower callers at global route
   (`runs/top_seventh_pass.rst`). M7 allows no width between 0.032 and 0.16 um. At global route with ideal clocks, a
@@ -104,9 +106,11 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   views, keeps the repair off the nets of the crowded patch of `u_dispatch` and the port registers and keeps new
   cells out of it (`eco_keep_box`, `keep_box_clear`). It added 1,264 cells and resized 11, and its detailed route
   converged to 0 violations. Its B0 sign-off (commit 36ed968) passes every check but slack and electrical, which are
-  on the pending list: setup -50.7 ps at SS on 11 endpoints behind `u_port2/call_ready`, where a slew buffer that
-  left the kept patch went to the side away from its loads, and hold -3.4 ps at FF on 25 endpoints, where the
-  stage's estimates on global routes had read +4.0 ps; 1,614 pins over 120 ps at SS. A second round on that
+  on the pending list. Slack fails three of its 30 items, each with a row of its own: `setup/func/SS` at -50.7 ps on
+  11 endpoints behind `u_port2/call_ready`, where a slew buffer that left the kept patch went to the side away from
+  its loads, and `hold/func/FF` and `hold/shift/FF` at -3.4 ps on the same 25 endpoints, where the stage's estimates
+  on global routes had read +4.0 ps. Electrical fails six of its 13 items. The recorded run names one of them,
+  `slew/func/SS` with 1,614 pins over 120 ps, and the row still covers the whole check. A second round on that
   database (`make top-b0-2`) met both on its estimates and came out at -120.5 and -24.6 ps once routed, its nets
   routed again through the south band far slower than estimated; B0 stays on the first round
   (`runs/top_repair_rounds.rst`, C32 in `doc/design_review.rst`). That run of sign-off failed `crossings`, `power`
@@ -128,11 +132,15 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   or make rebuilds the stages below; asking make for two stamps at once rebuilt the first round before it was stopped.
 - The detailed router repeats exactly only at a fixed thread count. `eco/eco.mk` pins the rounds whose databases
   are signed off to the counts they ran with (the top's sixth A0 round six, its B0 nine, the caller's B0 four); the
-  others take `FLOW_THREADS` (eight). `make -j2 signoff` from a clean checkout of commit 829eca5 has
-  been started and has not completed (`runs/release_run.rst`): every database of the caller, its B0 ECO and the
-  top's flow to `6_final.odb` came out identical to the ones that the records come from, and the caller's A0 and B0
-  sign-offs gave SIGNOFF PASS with the recorded figures. The top's first repair round did not reproduce: its reroute
-  rounds left 666 violations where the recorded round left one, and the run stopped there.
+  others take `FLOW_THREADS` (eight). `make -j2 signoff` from a clean checkout has not completed
+  (`runs/release_run.rst`). At commit 829eca5 every database of the caller, its B0 ECO and the top's flow to
+  `6_final.odb` came out identical to the ones that the records come from, and the caller's A0 and B0 sign-offs gave
+  SIGNOFF PASS with the recorded figures, but the top's first repair round left 666 router violations where the
+  recorded round left one. That round had been made by the stage's session and then a session of reroute rounds of
+  its own, with the net of a DRT-1231 retry routed on the detailed route's layers, and the stage now does the same
+  (commits fbd1438 and 4bfa97c). Rounds 2 to 5, run by the stage from the recorded databases, gave identical
+  databases. A run at commit 4bfa97c from an empty build folder, on a new machine, started at 00:54 UTC on
+  2026-12-30 and had not reached the top's repair rounds when this was written.
 
 Closed on the sixth repair round: clock slew (the slowest leaf's eight sinks, 65.0 ps at TT, on a buffer of their
 own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both netlists with their sign-off
