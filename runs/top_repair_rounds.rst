@@ -599,7 +599,14 @@ LVS, clocks, frozen and goals among them (``eco_changed_pct`` 2.14). Its misses:
    ERROR ir           the workload's power is not known
    FAIL  levels       fail mbc_caller: no run of its own has judged this GDS
 
-Slack and electrical are those of the stage's own reports, and stand in ``signoff/pending``. ``crossings``,
+Slack and electrical are those of the stage's own reports, and stand in ``signoff/pending`` under the items that
+miss. Slack's three failing items are all listed above, and their rows are ``mbc_top_b0:slack:setup/func/SS`` and
+``mbc_top_b0:slack:hold/*/FF``. The electrical lines above are cut short: the check has 13 items (slew and
+capacitance in each mode at SS, TT and FF, and ``port_buffers``, as the caller's report lists them), and the six that
+failed can only be the six slew items, since far ends almost eight times over 120 ps at SS stay over it at TT and FF.
+Their row is ``mbc_top_b0:electrical:slew/*/*``, and A0's ``mbc_top:electrical:slew/*/*`` on the same reasoning. No
+figure at TT or FF, nor the list of failing items on the A0 database, was recorded, and neither database was kept.
+``crossings``,
 ``power`` and ``ir`` failed on the B0 configuration itself: it lacked the ``[[crossing]]`` entry for the scan inputs
 into the callers and the workload's ``+fast_cfg_ns=10`` that ``signoff/mbc_top.toml`` has. With both added, runs
 of their own passed them (``--only crossings``: 6 of 6 items; ``--only power,ir``: power 4 of 4, 8.41 mW for the top's
