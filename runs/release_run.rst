@@ -100,6 +100,20 @@ are to come.
 
    * - stage
      - result
-   * - caller flow, caller sign-offs, top flow, top repair rounds, top B0, top sign-offs
-     - started; no stage compared yet
+   * - caller: synthesis to ``6_final.odb`` (01:10 UTC), its views
+     - no database of the earlier runs was left to compare with; the sign-offs below judged them
+   * - caller A0 sign-off
+     - SIGNOFF PASS, exit 0; ``runs/signoff.csv`` unchanged by its record, so every figure is the recorded one
+       (setup +5.4 ps, hold +1.4 ps, 28 checks)
+   * - caller B0 ECO and its sign-off
+     - SIGNOFF PASS, exit 0, 29 checks, setup +5.5 ps, hold +4.1 ps; record unchanged
+   * - top: synthesis to ``6_final.odb`` (04:28 UTC)
+     - detailed route ended with 0 violations; no earlier database left to compare with
+   * - top repair round 1 (``a0_eco``)
+     - the stage session's first detailed route met DRT-1231 at ``u_port6/caller_reg_addr[0]`` (net ``net38975``) as
+       recorded; its retry's global route read 616,244 guides, and its detailed route stood at 665 violations from
+       the 59th to the 64th iteration at 07:04 UTC, the count that the recorded round's session left. The session
+       of reroute rounds had not started when this record was written
+   * - top repair rounds 2 to 6, top B0, top sign-offs, own checks
+     - not reached
 

@@ -142,7 +142,8 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   its own, with the net of a DRT-1231 retry routed on the detailed route's layers, and the stage now does the same
   (commits fbd1438 and 4bfa97c). Rounds 2 to 5, run by the stage from the recorded databases, gave identical
   databases. A run at commit 4bfa97c from an empty build folder, on a new machine, started at 00:54 UTC on
-  2026-12-30 and had not reached the top's repair rounds when this was written.
+  2026-12-30: both caller sign-offs passed with their recorded figures, and the top's first repair round reached the
+  recorded 665 violations before its reroute rounds, where this record ends.
 
 Closed on the sixth repair round: clock slew (the slowest leaf's eight sinks, 65.0 ps at TT, on a buffer of their
 own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both netlists with their sign-off
