@@ -112,8 +112,49 @@ are to come.
    * - top repair round 1 (``a0_eco``)
      - the stage session's first detailed route met DRT-1231 at ``u_port6/caller_reg_addr[0]`` (net ``net38975``) as
        recorded; its retry's global route read 616,244 guides, and its detailed route stood at 665 violations from
-       the 59th to the 64th iteration at 07:04 UTC, the count that the recorded round's session left. The session
-       of reroute rounds had not started when this record was written
-   * - top repair rounds 2 to 6, top B0, top sign-offs, own checks
-     - not reached
+       the 59th to the 64th iteration at 07:04 UTC, the count that the recorded round's session left. The session of
+       reroute rounds then read 616,244 guides and stood at 212, 1,072, 1,355 and 1,594 violations at 10 to 40% of
+       its first iteration, as recorded, when the machine stopped
+   * - round 1's reroute rounds, again (14:23 UTC)
+     - the build folder was kept. The stage's second session (``eco/cleanup_session.tcl``, the command that make runs
+       for it, eight threads) was run by hand on the round's saved ``7_eco_routed.odb``, its violation report put
+       back under the name that the session reads (the stopped session had renamed it). Again 212 to 1,594 violations
+       at 10 to 40% of the first iteration; the rounds left 1 violation (554 nets routed again) at 15:29 UTC, as
+       recorded. ``make -j2 signoff`` then went on from there. After the round: setup -46.4 ps at SS on 25
+       endpoints (-195.4 ps in all), hold met at SS and FF, 913 data nets over 150 ps at SS (worst 928.1 ps at
+       ``crossing_band48791/A``) and 894 at FF (worst 910.4 ps), the recorded figures
+   * - top repair rounds 2 to 5 (eight threads each, 15:29 to 17:43 UTC)
+     - each routed to 0 violations; the stage's reports after them read setup -22.7, -2.8, 0.0 and -0.3 ps at SS in
+       func and hold at FF in func 0.0, -5.7, 0.0 and -9.1 ps, with 36, 59, 21 and 170 cells added: the recorded
+       figures of each round
+   * - top repair round 6 (six threads, 17:43 to 18:28 UTC)
+     - routed to 0 violations with 17 cells added, as recorded; the stage's reports read setup met at SS and hold met
+       at FF in both modes, 907 data nets over 150 ps at SS (worst 925.5 ps) and 890 at FF (worst 908.2 ps)
+   * - top B0 ECO (nine threads, from 18:30 UTC)
+     - running when this record was written
 
+Electrical and slack of the top's A0
+------------------------------------
+
+``signoff run signoff/mbc_top.toml --only electrical,slack -j 2 --out build/signoff/mbc_top.elec`` on the sixth
+round's database of this run (the build folder above, the configuration of the present commit), 19:00 UTC:
+``SIGNOFF PARTIAL``, slack PASS with 30 of 30 items (setup +4.4 ps, hold +4.0 ps, the recorded figures), electrical
+OPEN with 7 of 13 items passed. Every item of the electrical check::
+
+   fail slew/func/SS: 946 pins over; worst crossing_band48791/A 0.9255 ns (at most 0.15), crossing_band48781/A 0.9108 ns
+   pass capacitance/func/SS: 0 pins over; worst u_dispatch/_2193_/Y 3.595 fF (at most 23.04)
+   fail slew/func/TT: 928 pins over; worst crossing_band48791/A 0.9138 ns (at most 0.15), crossing_band48781/A 0.9069 ns
+   pass capacitance/func/TT: 0 pins over; worst u_dispatch/_2193_/Y 3.753 fF (at most 23.04)
+   fail slew/func/FF: 920 pins over; worst crossing_band48791/A 0.9082 ns (at most 0.15), crossing_band48781/A 0.9053 ns
+   pass capacitance/func/FF: 0 pins over; worst u_dispatch/_2193_/Y 3.942 fF (at most 23.04)
+   fail slew/shift/SS: 946 pins over; worst crossing_band48791/A 0.9255 ns (at most 0.15), crossing_band48781/A 0.9108 ns
+   pass capacitance/shift/SS: 0 pins over; worst u_dispatch/_2193_/Y 3.595 fF (at most 23.04)
+   fail slew/shift/TT: 928 pins over; worst crossing_band48791/A 0.9138 ns (at most 0.15), crossing_band48781/A 0.9069 ns
+   pass capacitance/shift/TT: 0 pins over; worst u_dispatch/_2193_/Y 3.753 fF (at most 23.04)
+   fail slew/shift/FF: 920 pins over; worst crossing_band48791/A 0.9082 ns (at most 0.15), crossing_band48781/A 0.9053 ns
+   pass capacitance/shift/FF: 0 pins over; worst u_dispatch/_2193_/Y 3.942 fF (at most 23.04)
+   pass port_buffers: 0 ports meet logic with no buffer or pad between
+   note: neither Liberty nor the SDC limits fanout
+
+The six failing items are the slew items of both modes at every corner, each at the same nets' far ends, and are
+what the pending row ``mbc_top:electrical:slew/*/*`` covers; no other item of either check fails.

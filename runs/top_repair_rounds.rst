@@ -604,8 +604,10 @@ miss. Slack's three failing items are all listed above, and their rows are ``mbc
 ``mbc_top_b0:slack:hold/*/FF``. The electrical lines above are cut short: the check has 13 items (slew and
 capacitance in each mode at SS, TT and FF, and ``port_buffers``, as the caller's report lists them), and the six that
 failed can only be the six slew items, since far ends almost eight times over 120 ps at SS stay over it at TT and FF.
-Their row is ``mbc_top_b0:electrical:slew/*/*``, and A0's ``mbc_top:electrical:slew/*/*`` on the same reasoning. No
-figure at TT or FF, nor the list of failing items on the A0 database, was recorded, and neither database was kept.
+Their row is ``mbc_top_b0:electrical:slew/*/*``. No B0 figure at TT or FF was recorded, and the database was not
+kept. On A0's database, rebuilt from an empty build folder, the check fails exactly its six slew items (946, 928 and
+920 pins over 150 ps at SS, TT and FF in each mode), with every capacitance item and ``port_buffers`` passing
+(``runs/release_run.rst``); its row is ``mbc_top:electrical:slew/*/*``.
 ``crossings``,
 ``power`` and ``ir`` failed on the B0 configuration itself: it lacked the ``[[crossing]]`` entry for the scan inputs
 into the callers and the workload's ``+fast_cfg_ns=10`` that ``signoff/mbc_top.toml`` has. With both added, runs

@@ -93,9 +93,11 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
 
 - Data-net transition (`electrical`): 946 pins over 150 ps at SS, the worst 925.5 ps at `crossing_band48791/A`, most
   of them the far ends of the 2,180 runs between the band and the upper callers, which cross the lower callers
-  unbuffered on M7. The row covers the check's six slew items (`slew/*/*`, both modes at SS, TT and FF), since far
-  ends six times over the limit at SS stay over it at the faster corners. Only the SS figure was recorded, and the
-  check's capacitance and port-buffer items are not covered.
+  unbuffered on M7. The check fails its six slew items and no other (`signoff run signoff/mbc_top.toml --only
+  electrical,slack` on the database rebuilt from an empty build folder, `runs/release_run.rst`): `slew/func/SS` and
+  `slew/shift/SS` with 946 pins over (worst 925.5 ps), `slew/func/TT` and `slew/shift/TT` with 928 (913.8 ps), and
+  `slew/func/FF` and `slew/shift/FF` with 920 (908.2 ps), all at `crossing_band48791/A`. Its six capacitance items
+  and `port_buffers` pass, and slack passes all 30 of its items. The row is `mbc_top:electrical:slew/*/*`.
   Three attempts missed: drivers sized on the layer's estimate at placement, drivers up to BUFx24 on extracted
   parasitics in the first repair round, and M3 and M5 closed beside the lower callers at global route
   (`runs/top_seventh_pass.rst`). M7 allows no width between 0.032 and 0.16 um. At global route with ideal clocks, a
