@@ -131,6 +131,9 @@ are to come.
      - routed to 0 violations with 17 cells added, as recorded; the stage's reports read setup met at SS and hold met
        at FF in both modes, 907 data nets over 150 ps at SS (worst 925.5 ps) and 890 at FF (worst 908.2 ps)
    * - top B0 ECO (nine threads, from 18:30 UTC)
+     - its detailed route stood at 625 violations after its 12th iteration at 19:51 UTC, still falling, when this
+       record was written; not compared yet
+   * - top A0 sign-off (``signoff run signoff/mbc_top.toml -j 6 --record``, from 18:33 UTC)
      - running when this record was written
 
 Electrical and slack of the top's A0
