@@ -88,7 +88,8 @@ Engine and shell
        pulse's ``pulse_meta`` and ``pulse_last``
    * - ``engine_hold``
      - shell
-     - the record queue cannot take another pulse's result; the engine starts no new pulse
+     - the record queue of four or the queue of two finished states is full, counting the pulses in the engine; the
+       engine starts no new pulse
    * - ``engine_idle``
      - engine
      - no pulse is in the engine and no state store is open

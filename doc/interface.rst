@@ -250,7 +250,9 @@ blank (label 0) gives none. The outcome of every case in which transfers meet is
 
 A chunk of ``length`` pulses is finished on one caller in ``length`` times the cycles a pulse takes, 976 at 16 lanes,
 once its pulses are present. A caller's engine starts no new pulse while its record queue of four, or its queue of two
-finished states, is full, counting the pulses in the engine.
+finished states, is full, counting the pulses in the engine. The record presented on ``call_`` is held in an output
+register outside the queue, so up to five records of a caller wait while ``call_ready`` is low. A finished state stays
+in its queue until its last beat has moved on ``sto_``.
 The call merge takes at most one beat every third ``clk`` cycle, and the state merge one every third cycle from
 callers 0, 1, 4 and 5 and every fourth from callers 2, 3, 6 and 7. ``call_valid`` and ``sto_valid`` can therefore fall
 between beats, also within one state transfer, while ``call_ready`` and ``sto_ready`` are high.
