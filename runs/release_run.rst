@@ -131,16 +131,31 @@ are to come.
      - routed to 0 violations with 17 cells added, as recorded; the stage's reports read setup met at SS and hold met
        at FF in both modes, 907 data nets over 150 ps at SS (worst 925.5 ps) and 890 at FF (worst 908.2 ps)
    * - top B0 ECO (nine threads, from 18:30 UTC)
-     - its detailed route stood at 625 violations after its 12th iteration at 19:51 UTC, still falling, when this
-       record was written; not compared yet
+     - stopped by the machine stop at 20:10 UTC in its detailed route, at 258 violations in its 13th iteration
    * - top A0 sign-off (``signoff run signoff/mbc_top.toml -j 6 --record``, from 18:33 UTC)
-     - running when this record was written
+     - stopped by the same machine stop before it ended; not run again
+   * - top B0 ECO, again (``make top-b0`` in the same clone and build folder, nine threads, 21:39 to 23:24 UTC)
+     - 1,264 cells added and 11 resized, 2,513 nets routed again; the router read 20,683, 3,318 and 2,348 violations
+       in its first three iterations and the recorded counts after them, and ended at 0 (``eco detailed route: 0
+       violations``). The stage's reports after it read the recorded figures: setup -50.7 ps at SS in func on 11
+       endpoints (-257.0 ps in all), hold -3.4 ps at FF in func on 25 endpoints, hold at SS +11.0 ps, setup and hold
+       met in shift (+0.7 ps of hold at FF), 1,334 data nets over 120 ps at SS (worst 928.7 ps at
+       ``crossing_band48791/A``) and 1,079 at FF (worst 911.3 ps)
+
+Before ``make top-b0`` ran, a restarted ``make -j2 signoff`` had extracted the first round's parasitics again, and
+the second round's stamp changed, so that round began again. Each SPEF that the stage writes holds the time of its
+writing in its ``*DATE`` line, and each GDS holds it too; a stamp over such a file changes whenever the file is
+written again, although nothing else in it changes. The same had made rounds 2 to 6 run again in the restart at
+15:20 UTC. That make was stopped in the second round's detailed route, the second round's stamp was given back its
+date (its inputs differ from the ones the round ran on only in that line), and ``make top-b0`` then started from the
+sixth round's databases as they were. The top's B0 stamp changed through the caller's B0 abstract GDS, which had been
+written again, and B0 had no database left in any case.
 
 Electrical and slack of the top's A0
 ------------------------------------
 
 ``signoff run signoff/mbc_top.toml --only electrical,slack -j 2 --out build/signoff/mbc_top.elec`` on the sixth
-round's database of this run (the build folder above, the configuration of the present commit), 19:00 UTC:
+round's database of this run (the build folder above, the configuration of commit 5a33808), ended 18:49 UTC:
 ``SIGNOFF PARTIAL``, slack PASS with 30 of 30 items (setup +4.4 ps, hold +4.0 ps, the recorded figures), electrical
 OPEN with 7 of 13 items passed. Every item of the electrical check::
 
@@ -161,3 +176,37 @@ OPEN with 7 of 13 items passed. Every item of the electrical check::
 
 The six failing items are the slew items of both modes at every corner, each at the same nets' far ends, and are
 what the pending row ``mbc_top:electrical:slew/*/*`` covers; no other item of either check fails.
+
+Electrical and slack of the top's B0
+------------------------------------
+
+``signoff run signoff/mbc_top_b0.toml --only electrical,slack -j 8 --out build/signoff/mbc_top_b0.elec`` on the B0
+database above (the build folder of this run, the configuration of commit c0b7b93), ended 23:59 UTC: ``SIGNOFF
+PARTIAL``, figures ``setup_slack_ns=-0.050667 hold_slack_ns=-0.003394``. Slack is OPEN with 27 of 30 items passed,
+and electrical OPEN with 7 of 13 items passed. The failing slack items::
+
+   fail setup/func/SS: -0.050667 ns (at least 0), u_port2/call_ready$_SDFF_PN0_/QN to u_call_merge/east_held[16]$_DFF_P_/D; 11 of 22928 endpoints miss, by 0.257 ns in all
+   fail hold/func/FF: -0.003394 ns (at least 0), u_sti_in/head_data[57]$_DFF_P_/QN to u_dispatch/u_fanout/out_data[57]$_DFF_P_/D; 25 of 22913 endpoints miss, by 0.01901 ns in all
+   fail hold/shift/FF: -0.003394 ns (at least 0), u_sti_in/head_data[57]$_DFF_P_/QN to u_dispatch/u_fanout/out_data[57]$_DFF_P_/D; 25 of 22913 endpoints miss, by 0.01901 ns in all
+
+The other 27 pass; of the setup items the least is +125.4 ps (TT, func), and of the hold items +8.8 ps at TT and
++11.0 ps at SS.
+Every item of the electrical check::
+
+   fail slew/func/SS: 1614 pins over; worst crossing_band48791/A 0.9287 ns (at most 0.12), crossing_band48781/A 0.9109 ns (at most 0.12)
+   pass capacitance/func/SS: 0 pins over; worst u_dispatch/_2193_/Y 3.904 fF (at most 23.04)
+   fail slew/func/TT: 1299 pins over; worst crossing_band48791/A 0.9169 ns (at most 0.12), crossing_band48781/A 0.907 ns (at most 0.12)
+   pass capacitance/func/TT: 0 pins over; worst u_dispatch/_2193_/Y 4.061 fF (at most 23.04)
+   fail slew/func/FF: 1195 pins over; worst crossing_band48791/A 0.9113 ns (at most 0.12), crossing_band48781/A 0.9054 ns (at most 0.12)
+   pass capacitance/func/FF: 0 pins over; worst u_dispatch/_2193_/Y 4.251 fF (at most 23.04)
+   fail slew/shift/SS: 1614 pins over; worst crossing_band48791/A 0.9287 ns (at most 0.12), crossing_band48781/A 0.9109 ns (at most 0.12)
+   pass capacitance/shift/SS: 0 pins over; worst u_dispatch/_2193_/Y 3.904 fF (at most 23.04)
+   fail slew/shift/TT: 1299 pins over; worst crossing_band48791/A 0.9169 ns (at most 0.12), crossing_band48781/A 0.907 ns (at most 0.12)
+   pass capacitance/shift/TT: 0 pins over; worst u_dispatch/_2193_/Y 4.061 fF (at most 23.04)
+   fail slew/shift/FF: 1195 pins over; worst crossing_band48791/A 0.9113 ns (at most 0.12), crossing_band48781/A 0.9054 ns (at most 0.12)
+   pass capacitance/shift/FF: 0 pins over; worst u_dispatch/_2193_/Y 4.251 fF (at most 23.04)
+   pass port_buffers: 0 ports meet logic with no buffer or pad between
+
+The failing items are covered by the rows ``mbc_top_b0:slack:setup/func/SS``, ``mbc_top_b0:slack:hold/*/FF`` and
+``mbc_top_b0:electrical:slew/*/*``, the last being the slew items of both modes at every corner, each at the same
+nets' far ends. No other item of either check fails.

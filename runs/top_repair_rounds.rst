@@ -601,13 +601,13 @@ LVS, clocks, frozen and goals among them (``eco_changed_pct`` 2.14). Its misses:
 
 Slack and electrical are those of the stage's own reports, and stand in ``signoff/pending`` under the items that
 miss. Slack's three failing items are all listed above, and their rows are ``mbc_top_b0:slack:setup/func/SS`` and
-``mbc_top_b0:slack:hold/*/FF``. The electrical lines above are cut short: the check has 13 items (slew and
-capacitance in each mode at SS, TT and FF, and ``port_buffers``, as the caller's report lists them), and the six that
-failed can only be the six slew items, since far ends almost eight times over 120 ps at SS stay over it at TT and FF.
-Their row is ``mbc_top_b0:electrical:slew/*/*``. No B0 figure at TT or FF was recorded, and the database was not
-kept. On A0's database, rebuilt from an empty build folder, the check fails exactly its six slew items (946, 928 and
-920 pins over 150 ps at SS, TT and FF in each mode), with every capacitance item and ``port_buffers`` passing
-(``runs/release_run.rst``); its row is ``mbc_top:electrical:slew/*/*``.
+``mbc_top_b0:slack:hold/*/FF``. The electrical lines above are cut short. On the same B0 database, rebuilt from an
+empty build folder with the same router counts and reports, ``--only electrical,slack`` fails the same three slack
+items with the same figures, and exactly the six slew items of the electrical check: 1,614, 1,299 and 1,195 pins over
+120 ps at SS, TT and FF in each mode, the worst 928.7, 916.9 and 911.3 ps at ``crossing_band48791/A``. Every
+capacitance item and ``port_buffers`` pass (``runs/release_run.rst``). The row of the slew items is
+``mbc_top_b0:electrical:slew/*/*``. On A0's database the check fails exactly its six slew items too (946, 928 and
+920 pins over 150 ps), and its row is ``mbc_top:electrical:slew/*/*``.
 ``crossings``,
 ``power`` and ``ir`` failed on the B0 configuration itself: it lacked the ``[[crossing]]`` entry for the scan inputs
 into the callers and the workload's ``+fast_cfg_ns=10`` that ``signoff/mbc_top.toml`` has. With both added, runs

@@ -39,7 +39,7 @@ B0 sign-off, run again on its present GDS, gives SIGNOFF PASS on 29 checks. Rele
 | core clock at SS with 5% OCV, 28 ps setup uncertainty | 943 ps (1.06 GHz) | caller +5.4 ps setup over both corners and modes; top +4.4 ps at SS in func after its sixth repair round, met at every corner and in shift, and met in flat timing of both netlists | sign-off, `runs/signoff.csv`; `make check-flat-timing` |
 | hold, 5 ps uncertainty (A0), at FF and SS | at least 0 | caller +1.4 ps at FF after the hold ECO; top +4.0 ps at FF and +8.3 ps at SS after its sixth repair round, met in flat timing | sign-off `slack`; `make check-flat-timing` |
 | hold, 10 ps uncertainty (B0), at FF and SS | at least 0 | caller B0 +4.1 ps at FF, +15.8 ps at SS; top B0 -3.4 ps at FF on 25 endpoints (open), and its setup at SS -50.7 ps on 11 (open) | caller and top B0 sign-off, `runs/caller_b0_eco.rst`, `runs/top_repair_rounds.rst` |
-| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 925.5 ps at SS on 946 pins over 150 ps, the far ends of the runs over the lower callers; top B0 928.7 ps at SS on 1,614 pins over 120 ps | sign-off `electrical` |
+| data-net transition | 150 ps (A0), 120 ps (B0) | caller: no net over 150 ps, and none over 120 ps in B0 (worst 111.7 ps at SS); top 925.5 ps at SS on 946 pins over 150 ps, the far ends of the runs over the lower callers; top B0 928.7 ps at SS on 1,614 pins over 120 ps (1,299 at TT, 1,195 at FF) | sign-off `electrical` |
 | port registers within 5% of the period of the mean arrival | 47 ps | caller passes; top 30.8 ps at SS, 25.3 ps at TT, 22.3 ps at FF; clock slew at most 54.9 ps at TT (limit 60 ps) | sign-off `clocks` |
 | sustained throughput, eight callers | at least 8,550 pulses a ms | 8,692 pulses a ms, 976.00 cycles a pulse on every caller | testbench run `test=workload` |
 | caller size | 27,000 cells planned, 54,000 ceiling | 41,268 cells after synthesis, 7,715 um2 of cells after routing | caller sign-off |
@@ -112,9 +112,12 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   on the pending list. Slack fails three of its 30 items, each with a row of its own: `setup/func/SS` at -50.7 ps on
   11 endpoints behind `u_port2/call_ready`, where a slew buffer that left the kept patch went to the side away from
   its loads, and `hold/func/FF` and `hold/shift/FF` at -3.4 ps on the same 25 endpoints, where the stage's estimates
-  on global routes had read +4.0 ps. Electrical fails six of its 13 items, its six slew items (`slew/*/*`), with
-  1,614 pins over 120 ps at SS in func. The run recorded no other item's figure, and its capacitance and port-buffer
-  items pass. A second round on that
+  on global routes had read +4.0 ps. Electrical fails six of its 13 items, its six slew items (`slew/*/*`):
+  `slew/func/SS` and `slew/shift/SS` with 1,614 pins over 120 ps (worst 928.7 ps), `slew/func/TT` and
+  `slew/shift/TT` with 1,299 (916.9 ps), and `slew/func/FF` and `slew/shift/FF` with 1,195 (911.3 ps), all at
+  `crossing_band48791/A`; its capacitance items and `port_buffers` pass (`signoff run signoff/mbc_top_b0.toml --only
+  electrical,slack` on the B0 database rebuilt from an empty build folder, `runs/release_run.rst`, where slack fails
+  the same three items with the same figures). A second round on that
   database (`make top-b0-2`) met both on its estimates and came out at -120.5 and -24.6 ps once routed, its nets
   routed again through the south band far slower than estimated; B0 stays on the first round
   (`runs/top_repair_rounds.rst`, C32 in `doc/design_review.rst`). That run of sign-off failed `crossings`, `power`
@@ -144,8 +147,14 @@ The top is not signed off. Its sign-off on the database of the sixth repair roun
   its own, with the net of a DRT-1231 retry routed on the detailed route's layers, and the stage now does the same
   (commits fbd1438 and 4bfa97c). Rounds 2 to 5, run by the stage from the recorded databases, gave identical
   databases. A run at commit 4bfa97c from an empty build folder, on a new machine, started at 00:54 UTC on
-  2026-12-30: both caller sign-offs passed with their recorded figures, and the top's first repair round reached the
-  recorded 665 violations before its reroute rounds, where this record ends.
+  2026-12-30: both caller sign-offs passed with their recorded figures, the top's six A0 repair rounds and its B0
+  ECO gave the recorded router counts and timing reports, and `--only electrical,slack` on the top's A0 and B0
+  databases gave the item lists above. Two machine stops cut it; round 1's session of reroute rounds was run
+  again by hand with the command that make runs for it, and the top's two full sign-offs have not run on these
+  databases.
+- A SPEF or GDS written again holds a new time in its header (`*DATE`, the GDS library's dates), so a stamp over it
+  changes although nothing else does: a restarted make that extracts a round again reruns every round below it.
+  The flow does not yet leave the time out of these files or out of their stamps.
 
 Closed on the sixth repair round: clock slew (the slowest leaf's eight sinks, 65.0 ps at TT, on a buffer of their
 own: sign-off `clocks` passes), and flat timing (`make check-flat-timing`, both netlists with their sign-off
